@@ -59,6 +59,8 @@ ci: ci-function ci-layout
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
 # A run takes most of an hour and about 36 GB, so it runs four jobs at a time and one run at a time.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # the specification's cell count and threshold mix, and the same check on a netlist that breaks the mix
 targets: $(FLOW_DIR)/final.odb
@@ -75,11 +77,13 @@ own-checks: views
 	$(MAKE) flow-check
 	$(MAKE) targets-bad
 	$(MAKE) targets
+	$(MAKE) clock-tree-bad
+	$(MAKE) clock-tree
 
 # every check runs, and a failure of either part fails the target
 signoff: views image
 	$(MAKE) -k own-checks; own=$$?; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); command=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
 .PHONY: signoff own-checks targets targets-bad

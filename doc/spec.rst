@@ -493,6 +493,26 @@ synchronizer, ``scan_en`` is buffered as a tree, and the macros are not in
 the chains. The RTL drives ``scan_out`` to 0, and the layout flow connects
 the chain ends.
 
+The routed clock trees are held to the targets below at SS and FF, measured
+with extracted wires and without the OCV derates at every clock pin of a
+register, clock gate or macro. The insertion limit of ``clk`` is the
+crossbar output budget (1,000 ps less 400 ps outside and the 30 ps
+uncertainty), and each skew limit is a tenth of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - clock
+     - insertion delay (ps)
+     - skew (ps)
+   * - ``clk``
+     - at most 470
+     - at most 100
+   * - ``ring_clk``
+     - at most 1,000
+     - at most 1,000
+
 
 Floorplan
 =========

@@ -89,6 +89,21 @@ image: $(FLOW_DIR)/final.odb
 
 .PHONY: flow-final views image
 
+# insertion delay and skew of the routed trees, one corner a session, and the same check on a tree that misses
+CLOCK_CORNERS := SS FF
+
+$(FLOW_DIR)/reports/clock_tree_%.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/clock_tree.tcl
+	export CLOCK_CORNER=$* CLOCK_REPORT=$@; $(call pnr_run,flow/clock_tree.tcl,$(FLOW_DIR)/logs/clock_tree_$*.log,$@)
+
+clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tree_$(corner).rpt)
+	python3 scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(FLOW_DIR)/reports/clock_tree_$(corner).rpt)
+
+clock-tree-bad:
+	! python3 scripts/check_clock_tree.py SS=tests/cases/clock_tree_bad.rpt
+	! python3 scripts/check_clock_tree.py SS=tests/cases/clock_tree_missing.rpt
+
+.PHONY: clock-tree clock-tree-bad
+
 # floorplan and scan targets of the placed design
 flow-check: $(FLOW_DIR)/detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail.def --netlist $(FLOW_NETLIST) \

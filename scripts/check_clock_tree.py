@@ -1,0 +1,66 @@
+"""Holds the routed clock trees to the specification's insertion delay and skew, which sign-off does not judge."""
+
+import argparse
+import re
+import sys
+
+# limits in ps of the rising edge at every clock pin of a register or macro
+LIMITS = {
+    "clk": {"insertion": 470.0, "skew": 100.0},
+    "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
+}
+
+CLOCK = re.compile(r"^Clock (\S+)$")
+EDGE = re.compile(r"^(rise|fall) -> (rise|fall)$")
+LATENCY = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency$")
+SKEW = re.compile(r"^\s*(-?\d+\.\d+)\s+skew$")
+
+
+def read_report(path):
+    figures = {}
+    clock = edge = None
+    with open(path) as report:
+        for line in report:
+            line = line.rstrip("\n")
+            if match := CLOCK.match(line):
+                clock, edge = match.group(1), None
+            elif match := EDGE.match(line):
+                edge = match.group(1)
+            elif clock and edge == "rise" and (match := LATENCY.match(line)):
+                figures.setdefault(clock, {})["latency"] = (float(match.group(1)), float(match.group(2)))
+            elif clock and edge == "rise" and (match := SKEW.match(line)):
+                figures.setdefault(clock, {})["skew"] = float(match.group(1))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="CORNER=FILE, the clock latency report of each corner")
+    arguments = parser.parse_args()
+
+    failed = False
+    for entry in arguments.reports:
+        corner, _, path = entry.partition("=")
+        try:
+            figures = read_report(path)
+        except OSError as error:
+            print(f"FAIL {corner}: {error}")
+            failed = True
+            continue
+        for clock, limit in LIMITS.items():
+            found = figures.get(clock, {})
+            if "latency" not in found or "skew" not in found:
+                print(f"FAIL {corner} {clock}: no rising-edge latency and skew in {path}")
+                failed = True
+                continue
+            low, high = found["latency"]
+            skew = found["skew"]
+            verdict = "PASS" if high <= limit["insertion"] and skew <= limit["skew"] else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"{verdict} {corner} {clock}: insertion {low:.1f} to {high:.1f} ps (at most {limit['insertion']:.0f}), "
+                  f"skew {skew:.1f} ps (at most {limit['skew']:.0f})")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
