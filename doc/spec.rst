@@ -646,8 +646,11 @@ M7.
 Static IR drop must stay within 3% per rail. It is analyzed with each
 ``fakeram_256x128`` and ``fakeram7_64x256`` at 5 mW and each
 ``fakeram_256x64`` at 3 mW while active, 74 mW for all 18, and the cells at
-the activity of the testbench's workload run. Strap pitch and width are set
-in the power-grid script and checked by that analysis.
+the activity of the testbench's workload run. The supply bumps are modeled
+as 16 um squares on a 50 um grid centered on the die, VDD and VSS alternating
+like a chessboard, and each bump feeds every M9 strap of its rail that lies
+wholly under it. The M8 and M9 meshes have 2.0 um straps with each rail at a
+10.8 um pitch, so that every bump covers at least one strap of its rail.
 
 
 Timing budgets

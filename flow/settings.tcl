@@ -145,11 +145,11 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
-set mesh_width 1.6
-set mesh_spacing 2.0
-set m8_pitch 21.6
+set mesh_width 2.0
+set mesh_spacing 3.4
+set m8_pitch 10.8
 set m8_offset 4.0
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 4.0
 
 # placement
