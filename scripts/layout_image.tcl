@@ -43,10 +43,11 @@ if {[info exists ::env(IMAGE_HEIGHT)]} {
   set die_height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
   set resolution [expr {$die_height / $::env(IMAGE_HEIGHT)}]
 }
+# the M8 and M9 meshes and the M9 supply pins cover the whole die, so they are left out
+set display {{Layers/M8 false} {Layers/M9 false}}
 # IMAGE_WIRES=0 leaves out signal and clock wiring, which hides the macros at a small size
-set display {}
 if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
-  set display {{Nets/Signal false} {Nets/Clock false}}
+  lappend display {Nets/Signal false} {Nets/Clock false}
 }
 set options [list -resolution $resolution]
 foreach option $display {
