@@ -801,6 +801,7 @@ routed database, proved equivalent to the changed RTL and signed off again.
    with the status transfer. The clear travels as a second toggle with the
    configuration transfer.
 
-The base design prepares for both. Spare gates without flip-flops are spread
-through the middle band and the corrector channels after global placement.
-The register map keeps STATUS and the reserved bits for new status.
+The base design prepares for both only in its register map, which keeps
+STATUS and the reserved bits for new status. No spare gates are placed,
+because an ECO may add cells. New cells are legalized into free sites near
+their loads.
