@@ -70,15 +70,18 @@ targets-bad:
 	! python3 scripts/check_targets.py --netlist tests/cases/targets_bad/netlist.v
 
 # own checks of the routed design, beside the sign-off command
+# every check runs even after one fails, and the target fails if any did
 own-checks: views
-	$(MAKE) reset-x
-	$(MAKE) reset-x-netlist NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/final.v CHAINS=$(FLOW_DIR)/scan_chains.tsv
-	$(MAKE) flow-check
-	$(MAKE) targets-bad
-	$(MAKE) targets
-	$(MAKE) clock-tree-bad
-	$(MAKE) clock-tree
+	@failed=0; \
+	$(MAKE) reset-x || failed=1; \
+	$(MAKE) reset-x-netlist NETLIST=$(FLOW_DIR)/final.v || failed=1; \
+	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/final.v CHAINS=$(FLOW_DIR)/scan_chains.tsv || failed=1; \
+	$(MAKE) flow-check || failed=1; \
+	$(MAKE) targets-bad || failed=1; \
+	$(MAKE) targets || failed=1; \
+	$(MAKE) clock-tree-bad || failed=1; \
+	$(MAKE) clock-tree || failed=1; \
+	test $$failed -eq 0
 
 # every check runs, and a failure of either part fails the target
 signoff: views image
