@@ -54,3 +54,39 @@ Times are in ps; the clock period is 1000 ps.
      - 0
      - 0 (router), deck passed on 154 windows
      - 40,254 cells
+   * - power-grid (denser M8 and M9; trial IR analyses)
+     - b6a99da
+     - fill (detailed route)
+     - +8.6 (flow)
+     - 0
+     - +2.3 (flow)
+     - 0
+     - 0 (router)
+     - 19,940 cells
+   * - signoff-whole (sign-off, whole run with record)
+     - b6a99da
+     - sign-off on the routed layout
+     - +14.4 (sign-off, all modes and corners)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - deck passed
+     - 19,940 cells
+   * - port-buffer fix (flow only)
+     - detail.tcl after b6a99da, this record's commit
+     - fill (detailed route)
+     - +3.2 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+   * - eco-first-pass (flow of the ECO, sign-off equivalence)
+     - working tree before the ECO commit
+     - ECO fill, final
+     - -24.9 (flow)
+     - not measured
+     - +10.9 (flow)
+     - not measured
+     - not measured
+     - 15,428 cells added, 5,094 removed
