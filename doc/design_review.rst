@@ -238,12 +238,20 @@ and ``ecc_tag`` fail; the design uses eight.
        a reloaded bus while the ring still sampled the old one, and a ring
        read could return a torn value.
      - low
-     - Open until a run shows it closed. The RTL holds each side's running
-       flag low after its reset until the other side has sent it back, so
-       the ring sees every core reset as a level and drops its copy before
-       the core starts a new transfer.
-     - ``reset_core`` with a 4-cycle reset during status transfers
-       (planned)
+     - The RTL holds each side's running flag low after its reset until
+       the other side has sent it back, so the ring sees every core reset
+       as a level and drops its copy before the core starts a new transfer.
+       The ports are covered, the echo itself is not. An RTL copy without
+       the echo passes ``reset_core``, because a zero-delay simulation
+       captures the held bus whole even when the core reloaded it under a
+       request that the ring had already synchronized.
+     - ``reset_core``, which passes. It makes twelve core resets of exactly
+       4 ``clk`` cycles, stepped through the status handshake and the
+       ``ring_clk`` period (eight fall between two ``ring_clk`` edges),
+       with counters above 255 and ring reads of the status registers
+       around each. All 36 reads within the copy delay gave the whole value
+       before the reset or 0, and every register read 0 once settled. An
+       RTL copy whose upper counter byte lags one transfer fails the case.
    * - C7
      - The counters were not defined for a data read made in the same S3
        cycle in which the lookup finds an uncorrectable tag entry.

@@ -45,9 +45,15 @@ of the last round have no effect that the ports can show:
   gated off;
 - the command pointer's order between ready trackers, which the interface
   manual leaves free;
-- the ring's echo of a core reset, whose loss only matters within one copy
-  delay of a reset shorter than a ring clock period, where the manual leaves
-  the status value open.
+- the ring's echo of a core reset. Its loss is not confined to one copy
+  delay. An RTL copy whose core running flag rises without the echo passes
+  ``reset_core``, its twelve 4-cycle resets with status reads included, but
+  traced in that run the status handshake fell one step out of phase at the
+  first short reset and stayed so for thousands of cycles, until a later
+  reset happened to put it back in step.
+  The ring then took the held bus less than one ``ring_clk`` period after
+  the core had reloaded it, 1,767 times in the run (never with the echo). A
+  zero-delay simulation still captures one whole value, so no read shows it.
 
 Coverage over all twelve runs (sign-off's coverage check, bench commit
 162e833): lines 99.8% (1226 of 1228), branches 99.5% (426 of 428).

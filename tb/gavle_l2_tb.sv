@@ -842,6 +842,7 @@ module gavle_l2_tb;
   bit [31:0]  ring_reply [int];
   bit [7:0]   ring_reply_header [int];
   bit         ring_reply_done [int];
+  realtime    ring_sample_time [int];
   int         ring_edge;
   int         ring_reset_edges;
   bit         ring_driven_valid;
@@ -979,6 +980,9 @@ module gavle_l2_tb;
       1: begin
         expect_data = data;
         predict_address = data;
+        if (predict_frame >= 0) begin
+          ring_sample_time[predict_frame] = $realtime;
+        end
         if (predict_kind == RING_TAKE) begin
           predict_value = model.register_after(1'b0, data, '0, exact);
           predict_exact = exact;
@@ -2995,6 +2999,110 @@ module gavle_l2_tb;
     wait_idle();
   endtask
 
+  // the shortest core reset during the status copy, with ring reads of the status registers around it
+  localparam int SHORT_RESET_PHASES = 12;
+  localparam int SHORT_RESET_FRAMES = 9;
+
+  int short_reset_inside;
+  int short_reset_window_reads;
+  int short_reset_window_before;
+
+  task automatic short_reset_case(int phase);
+    bit [7:0]  addresses [7];
+    bit [31:0] previous [7];
+    int        frames [SHORT_RESET_FRAMES];
+    line_t     data_line;
+    line_t     tag_line;
+    bit [31:0] value;
+    bit [31:0] expected;
+    realtime   reset_fall;
+    realtime   edge0;
+    realtime   sample;
+    longint    ring_cycle_fall;
+
+    addresses = '{REG_CORR_DATA_B0, REG_CORR_DATA_B1, REG_CORR_TAG_B0, REG_CORR_TAG_B1,
+                  REG_UNCORR_B0, REG_UNCORR_B1, REG_LAST_ERROR};
+
+    // counters above 255 and an error record with bits in both bytes
+    // Both lines land in way 0 of sets that the last reset emptied.
+    data_line = fresh_line(40, 0);
+    tag_line = fresh_line(45, 1);
+    read(data_line);
+    read(tag_line);
+    wait_idle();
+    for (int word = 0; word < 8; word++) begin
+      flip_data(0, 40, 0, word, (5 + 7 * word) % 64);
+    end
+    for (int way = 0; way < 4; way++) begin
+      flip_tag(1, 45, way, 3 + 11 * way);
+    end
+    flips_settle();
+    repeat (36) read(data_line);
+    wait_idle();
+    repeat (70) read(tag_line);
+    wait_idle();
+    model.corr_data[0] += 8 * 36;
+    model.corr_tag[1] += 4 * 70;
+    model.last_error = last_error_value(1'b0, 1'b1, 1, 45, 0, 0);
+    check_status($sformatf("before the 4-cycle core reset at phase %0d", phase));
+    foreach (addresses[index]) begin
+      previous[index] = model.status_value(addresses[index]);
+    end
+
+    // The status handshake repeats every few ring_clk cycles, so whole ring cycles of delay move the
+    // reset through its steps, and the remainder moves it within one ring_clk period.
+    repeat (phase) @(posedge ring_clk);
+
+    // status reads back to back, the first address byte near the reset
+    @(posedge ring_clk);
+    for (int index = 0; index < SHORT_RESET_FRAMES; index++) begin
+      ring_queue_frame(8'h00, addresses[(index + phase) % 7], '0, 0, frames[index]);
+    end
+    @(posedge ring_clk);
+    #(0.6 + (37 * phase % 90) / 10.0);
+    reset_fall = $realtime;
+    ring_cycle_fall = ring_cycle;
+    rst_n = 1'b0;
+    #(4.0 * period_ns);
+    rst_n = 1'b1;
+    if (ring_cycle == ring_cycle_fall) begin
+      short_reset_inside++;
+    end
+    @(posedge clk);
+    edge0 = $realtime;
+
+    // Nothing counts after the reset, so the core's value since the reset is 0.
+    foreach (frames[index]) begin
+      ring_wait(frames[index], value);
+      expected = previous[(index + phase) % 7];
+      if (!ring_sample_time.exists(frames[index])) begin
+        fail($sformatf("phase %0d: ring frame %0d has no address sample", phase, frames[index]));
+        continue;
+      end
+      sample = ring_sample_time[frames[index]];
+      if (sample < reset_fall) begin
+        if (value !== expected) begin
+          fail($sformatf("phase %0d: register %h read before the core reset gives %h, expected %h",
+                         phase, addresses[(index + phase) % 7], value, expected));
+        end
+      end else if (sample <= edge0 + COPY_DELAY_NS) begin
+        short_reset_window_reads++;
+        if (value === expected && expected != 0) begin
+          short_reset_window_before++;
+        end
+        if (value !== expected && value !== 0) begin
+          fail($sformatf("phase %0d: register %h read %0.1f ns after the core reset fell gives %h, neither %h nor 0",
+                         phase, addresses[(index + phase) % 7], sample - reset_fall, value, expected));
+        end
+      end else if (value !== 0) begin
+        fail($sformatf("phase %0d: register %h read %0.1f ns after edge 0 gives %h, expected 0",
+                       phase, addresses[(index + phase) % 7], sample - edge0, value));
+      end
+    end
+    wait_core_ready();
+    check_status($sformatf("settled after the 4-cycle core reset at phase %0d", phase));
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_reset_core();
     line_t a;
@@ -3102,6 +3210,22 @@ module gavle_l2_tb;
       flip_tag(1, set, 2, 21);
     end
     flips_settle();
+
+    // 4-cycle core resets at twelve phases against ring_clk and the status handshake
+    short_reset_inside = 0;
+    short_reset_window_reads = 0;
+    short_reset_window_before = 0;
+    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
+      short_reset_case(phase);
+    end
+    note($sformatf("4-cycle core resets: %0d of %0d between two ring_clk edges, %0d status reads within the copy delay (%0d gave the value before the reset)",
+                   short_reset_inside, SHORT_RESET_PHASES, short_reset_window_reads, short_reset_window_before));
+    if (short_reset_inside == 0) begin
+      fail("no 4-cycle core reset fell between two ring_clk edges");
+    end
+    if (short_reset_window_reads == 0) begin
+      fail("no status read fell within the copy delay of a 4-cycle core reset");
+    end
   endtask
 
   // ring reset alone in mid-traffic
