@@ -8,6 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the scan enable reaches every scan flop, so repair_design builds its buffer tree here.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Later repairs rebuild cones of logic and could take a port's buffer into them, which leaves the port on logic.
+set_dont_touch [get_cells {input* output*}]
 repair_design
 repair_timing -setup
 
