@@ -1,5 +1,5 @@
-# usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [THREADS]
-lassign $argv out_dir file_list threads
+# usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [THREADS [CHOICES]]
+lassign $argv out_dir file_list threads like
 if {$threads eq ""} {
   set threads 6
 }
@@ -60,7 +60,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 set ::flow_test_free 0
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-synthesize -effort medium -stages $out_dir/stages
+# A changed RTL is built with the operators and polarities of the run that wrote CHOICES, so that the
+# functional ECO finds most of its logic in the routed base.
+if {$like ne ""} {
+  synthesize -effort medium -stages $out_dir/stages -like $like
+} else {
+  synthesize -effort medium -stages $out_dir/stages
+}
+report_choices > $out_dir/synth_choices.txt
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt

@@ -23,6 +23,11 @@ pnr_run = mkdir -p $(dir $(2)) && FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLI
   timeout $(STAGE_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
   || { rm -f $(3); tail -n 30 $(2); exit 1; }
 
+# $(call pnr_run_in,FOLDER,SCRIPT,LOG,DATABASE): one stage run on the databases of another layout folder
+pnr_run_in = mkdir -p $(dir $(3)) && FLOW_DIR=$(1) FLOW_NETLIST=$(FLOW_NETLIST) \
+  timeout $(STAGE_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+  || { rm -f $(4); tail -n 30 $(3); exit 1; }
+
 # $(call pnr_try,SCRIPT,LOG): one run that gives its exit status back to make, for checks that must fail
 pnr_try = mkdir -p $(dir $(2)) && FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
   timeout $(STAGE_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
@@ -85,8 +90,35 @@ TEST ?= basic
 
 sim:
 	mkdir -p $(SIM_DIR)
-	timeout $(STAGE_TIMEOUT) $(SIM) sim $(RTL_FILES) $(TB_FILES) --top $(TOP)_tb +test=$(TEST) > $(SIM_DIR)/$(TEST).log 2>&1 \
+	timeout $(STAGE_TIMEOUT) $(SIM) sim $(RTL_FILES) $(TB_FILES) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --top $(TOP)_tb +test=$(TEST) +period_ns=1.0 > $(SIM_DIR)/$(TEST).log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/$(TEST).log; exit 1; }
-	tail -n 1 $(SIM_DIR)/$(TEST).log
+	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1
 
 .PHONY: synth equiv equiv-rtl equiv-layout sim
+
+# functional ECO: the changed RTL is synthesized like the base, and both RTL versions are written as elaborated
+ECO_DIR ?= build/eco
+# settings of the router's repair that the layout script of the ECO sources
+export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(RTL_FILES))
+REF_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
+
+$(SYNTH_DIR)/synth_choices.txt: $(SYNTH_DIR)/$(TOP).v ;
+
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/src/patched $(SYNTH_DIR)/synth_choices.txt tools/synth.tcl
+	@mkdir -p $(ECO_DIR)/synth
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/synth/files.f
+	timeout $(STAGE_TIMEOUT) $(SYNTH) tools/synth.tcl $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f $(THREADS) \
+	  $(SYNTH_DIR)/synth_choices.txt > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(ECO_DIR)/synth/synth.log; exit 1; }
+
+$(ECO_DIR)/synth/synth_registers.tsv: $(ECO_DIR)/synth/$(TOP).v ;
+
+$(ECO_DIR)/base_ref.json: $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(ECO_DIR)
+	$(SYNTH) ref --top $(TOP) $(REF_LIBS) --remove-port scan_out -o $(ECO_DIR)/base_ref.v --json $@ $(RTL_FILES) \
+	  > $(ECO_DIR)/base_ref.log 2>&1 || { tail -n 20 $(ECO_DIR)/base_ref.log; exit 1; }
+
+$(ECO_DIR)/new_ref.json: $(ECO_DIR)/src/patched
+	$(SYNTH) ref --top $(TOP) $(REF_LIBS) --remove-port scan_out -o $(ECO_DIR)/new_ref.v --json $@ $(ECO_RTL_FILES) \
+	  > $(ECO_DIR)/new_ref.log 2>&1 || { tail -n 20 $(ECO_DIR)/new_ref.log; exit 1; }
