@@ -9,6 +9,8 @@ include flow/flow.mk
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/gavle_l2.toml
 
+include flow/eco.mk
+
 help:
 	@echo "make ci       the checks that run on every landing"
 	@echo "make bench    testbench runs on the RTL (sign-off's design and bench checks)"

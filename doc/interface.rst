@@ -536,7 +536,8 @@ Registers
      - RW
    * - 0x02
      - ERR_CLEAR
-     - [0] write 1 to clear every counter and LAST_ERROR
+     - [0] write 1 to clear every counter and LAST_ERROR, [1] write 1 to
+       clear STATUS[1:0] (late-change revision)
      - 0x00000000
      - W, reads 0
    * - 0x04
@@ -577,13 +578,13 @@ Registers
      - RO
    * - 0x0B
      - STATUS
-     - reserved, reads 0
+     - reserved, reads 0. Late-change revision: [0] scrub flag of bank 0,
+       [1] scrub flag of bank 1
      - 0x00000000
      - RO
 
-Address 0x03 and addresses 0x0C to 0xFF are unknown addresses. The
-late-change revision adds STATUS[1:0] and ERR_CLEAR[1], as given in the
-*Gavle-L2 specification*, section Late changes.
+Address 0x03 and addresses 0x0C to 0xFF are unknown addresses. In the base
+revision ERR_CLEAR[1] is ignored and STATUS reads 0.
 
 Counters and error record
 -------------------------
@@ -601,6 +602,11 @@ full, counts only at its first read. A request that is answered with an
 error because of an uncorrectable tag entry, and a scrub read of a way
 whose own tag entry is uncorrectable, count their tag entries and no data
 word.
+
+In the late-change revision a demand write or a fill can cancel the
+write-back of a scrub check. The check keeps the words it counted. A write
+that cancels the write-back reads the line as stored, so it counts the same
+corrected words once more.
 
 The tag entries of a set count, all four, valid or not, at every lookup of
 the set by a demand request or a scrub read. A read hit and a write hit on
@@ -621,6 +627,28 @@ ring domain and are copied to the core domain continuously. Each copy is at
 most 16 ``ring_clk`` cycles old, which is called the copy delay below. An
 event and an ERR_CLEAR that meet within one copy delay may leave the event
 counted or not.
+
+Scrub flags
+-----------
+
+This section applies to the late-change revision. STATUS[0] and STATUS[1]
+are sticky flags of banks 0 and 1. A flag is set when the scrubber writes
+back a line of its bank that had at least one corrected data word, whether
+or not the line also had uncorrectable words. Nothing else sets a flag: a
+scrub check that finds the line clean, a write-back of a line whose only
+findings are uncorrectable words, a tag row written back by the scrubber,
+and every demand access, fill and victim read leave both flags as they are.
+The flag is set when the line is loaded for its write-back, so a write-back
+that a demand write or a fill then cancels has set it too, although the
+cancelling access stores the repaired line.
+
+Writing 1 to ERR_CLEAR[1] clears both flags and leaves the counters and
+LAST_ERROR. Writing 1 to ERR_CLEAR[0] leaves both flags. One write with both
+bits set clears all of them. The flags live in the core domain and are
+copied to the ring domain with the counters, within the copy delay. A scrub
+write-back and an ERR_CLEAR[1] that meet within one copy delay may leave the
+flag set or clear, and where they take effect in one ``clk`` cycle the flag
+stays set.
 
 Scrubbing
 ---------
@@ -665,12 +693,14 @@ edge 0 both banks write their 64 tag sets as invalid, one set per cycle.
 Both are first high at edge 67. A request held valid from edge 0 on is
 accepted at edge 67.
 
-The counters and LAST_ERROR return to 0. The core domain uses the default
-configuration until the continuous copy delivers the ring's values. The ring
-domain runs on and keeps its configuration registers. A ring read of a
-counter or of LAST_ERROR during a core reset, or within one copy delay
-after its edge 0, returns the value before the reset, 0, or the core's
-value since the reset. Afterwards it returns the core's value.
+The counters, LAST_ERROR and the scrub flags return to 0. The core domain
+uses the default configuration until the continuous copy delivers the ring's
+values. An ERR_CLEAR written within one copy delay before the reset, or
+during it, may be dropped or may take effect once the core runs again. The
+ring domain runs on and keeps its configuration registers. A ring read of a
+counter, of LAST_ERROR or of STATUS during a core reset, or within one copy
+delay after its edge 0, returns the value before the reset, 0, or the
+core's value since the reset. Afterwards it returns the core's value.
 
 Ring reset
 ----------
@@ -683,9 +713,12 @@ overlaps the reset, edge 0 or edge 1 has no defined effect.
 
 A ring reset restores SCRUB_CTRL and SCRUB_INTERVAL to their reset values.
 The core runs on with its copy of the old configuration until the
-continuous copy delivers the defaults. A ring reset clears no counter and no
-LAST_ERROR. Within one copy delay after edge 0, a read of these registers
-returns either 0 or the core's value, and afterwards the core's value.
+continuous copy delivers the defaults. A ring reset clears no counter, no
+LAST_ERROR and no scrub flag. Within one copy delay after edge 0, a read of
+these registers returns either 0 or the core's value, and afterwards the
+core's value. An ERR_CLEAR written within one copy delay before the ring
+reset may be performed or dropped, and one written earlier has been
+performed.
 
 
 Requests that meet
@@ -719,11 +752,12 @@ the testbench must accept both.
    * - a demand request to a line with a scrub write-back pending
      - A read is served at once. A write waits until the write-back is done
        or the line is found clean. In the late-change revision the write
-       proceeds and cancels the write-back. The data seen later is the same
-       in every case.
+       proceeds and cancels the write-back, so it never waits for the
+       write-back. The data seen later is the same in every case.
    * - a fill to a location with a scrub write-back pending
-     - The fill's data write waits until the write-back is done. Not
-       visible at the ports.
+     - The fill's data write waits until the write-back is done. In the
+       late-change revision the fill is written at once and cancels the
+       write-back. Not visible at the ports.
    * - a fill for a tracker that a core reset cleared
      - Cannot arrive while the memory fabric's end is reset with the core.
        ``mem_fill_ready`` is low during the reset and the sweep. A fill that
@@ -752,6 +786,9 @@ the testbench must accept both.
      - Not visible at the ports except in the counters and LAST_ERROR.
    * - ERR_CLEAR and a counted event
      - The order is free, as given under Counters and error record.
+   * - ERR_CLEAR[1] and a scrub write-back of a corrected line
+     - The order is free, as given under Scrub flags (late-change
+       revision).
    * - two ring frames to one register
      - Performed in ring order. A read after a write returns the written
        value.

@@ -190,10 +190,10 @@ registered state.
 
 The order is merged write, fill write, victim read, S1 candidate, scrub
 write-back. A scrub write-back is urgent when it has waited 16 cycles or
-when a fill write waits on its location. A scrub read that has waited 16
-cycles takes the S1 of its bank ahead of the head request. A scrub read and
-a scrub write-back of one bank never meet, since a bank has one scrub
-tracker.
+(base revision only) when a fill write waits on its location. A scrub read
+that has waited 16 cycles takes the S1 of its bank ahead of the head
+request. A scrub read and a scrub write-back of one bank never meet, since a
+bank has one scrub tracker.
 
 
 Two correction passes
@@ -426,6 +426,8 @@ fill buffer is free.
 
 A fill write waits while a scrub tracker of its bank is pending at the same
 ``{set, way}`` (``fill_blocked``), and makes that scrub write-back urgent.
+In the late-change revision ``fill_blocked`` is 0, and the same compare
+cancels the scrub tracker (``scrub_cancel``).
 
 
 Scrubbing
@@ -440,6 +442,13 @@ S5 checks the words when the way was valid, not reserved and not flagged.
 Without a finding the tracker returns to idle. With one, S6 re-encodes the
 corrected line, with its uncorrectable words poisoned, into the write-back
 buffer, and the tracker waits for a data slot.
+
+In the late-change revision ``scrub_cancel`` is raised by a demand write
+that passes S1 (``head_accept``) on the tracker's line and by a pending fill
+at the tracker's location. A tracker waiting for its slot becomes idle. A
+tracker still reading clears ``scrub_tag_valid`` and becomes idle, instead
+of waiting, when S5 ends its check. The write-back buffer may still be
+loaded by that check, but nothing grants it.
 
 
 Response queue and credits

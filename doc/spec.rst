@@ -362,7 +362,8 @@ result. A request stalls in S1 while any of these holds:
   hits as well as misses,
 * all four ways of its set are reserved by active trackers or fill buffers,
   counting a demand request in S2 as reserving one,
-* it is a demand write and its line equals the line of a scrub tracker,
+* it is a demand write and its line equals the line of a scrub tracker
+  (base revision only),
 * it is a demand write and its bank's write-data entry is still to be read
   by an older write,
 * no response credit is free.
@@ -395,6 +396,21 @@ found clean or its write-back is done. The same-set stall on S2 covers the
 one cycle in which the line is not yet known. A fill write is compared by
 location with the scrub trackers and waits behind a match. A demand read
 passes a scrub tracker, because it corrects what it reads.
+
+In the late-change revision neither a demand write nor a fill waits on a
+scrub tracker. A demand write that passes S1 on the line of a scrub tracker,
+and a fill that asks for the data slot of the tracker's location, cancel the
+tracker's write-back, because the write's read-correct-write or the fill
+stores a repaired line. A tracker that waits for its write-back becomes idle
+at once. A tracker whose check is still in S3 to S5 drops its line and
+becomes idle when the check ends, without a write-back, so that the check in
+flight cannot start one. A write-back granted before the cancel writes the
+data macros two cycles after its grant, which is before the S3 read of the
+demand write and before the fill write (three cycles after the fill's
+grant). A write-back is never granted in the cycle in which a demand write
+of its bank passes S1, because an urgent write-back blocks S1 and any other
+needs S1 idle. The scrubber then goes on with its next location, and the
+findings of the cancelled check stay counted.
 
 A scrub read that has waited 16 cycles at steering enters S1 ahead of a port
 request, in the same way as at the bank arbiter, so a demand stream to one
@@ -450,6 +466,10 @@ handshake on a held bus, repeated continuously:
 
 * ring to core: SCRUB_CTRL, SCRUB_INTERVAL and an ERR_CLEAR toggle,
 * core to ring: the six counters and LAST_ERROR.
+
+The late-change revision adds a second toggle for ERR_CLEAR[1] to the
+first transfer and the two scrub flags to the second, as given in section
+Late changes.
 
 The held bus is stable while the request crosses the receiver's two-stage
 synchronizer, and it is sampled only after that. After its reset each side
@@ -755,13 +775,15 @@ bits through the macro models.
    * - hazard
      - same line, same set, scrub write-back, last tracker with hits behind
        it, fill and write hit in one set, late second fill beat, tracker
-       number reused
+       number reused, fill to a location with a scrub write-back pending
    * - scrub
-     - correction and write-back by the scrubber, interval, starvation
+     - correction and write-back by the scrubber, interval, starvation,
+       latency of demand writes to lines under scrub
    * - evict
      - victim line during eviction, dirty and poisoned victims
    * - reset_core
-     - core reset alone in mid-traffic, access in the first cycle after
+     - core reset alone in mid-traffic, access in the first cycle after,
+       4-cycle core resets during status transfers
    * - reset_ring
      - ring reset alone in mid-traffic, access in the first cycle after
    * - ring
@@ -801,7 +823,49 @@ routed database, proved equivalent to the changed RTL and signed off again.
    with the status transfer. The clear travels as a second toggle with the
    configuration transfer.
 
+The flags of the second change are set where the scrub write-back is
+committed. In the cycle after a scrub check decides to write its line back,
+``l2_rcw`` holds ``s6_scrub_wb`` high while ``l2_scrub`` presents the
+corrected words of the same line as ``corr_data_count``. A flag is set when
+both hold, so a line whose findings are all uncorrectable sets nothing. In
+the base revision every write-back that is loaded is also performed. Each
+flag is a flip-flop in ``l2_ring`` beside its bank's corrected-data counter
+and shares that counter's clock gate, whose enable gains the flag clear. A
+set in the clearing cycle is kept, as for the counters. The second toggle
+follows the ERR_CLEAR[0] path flop for flop (``flag_clear_toggle``,
+``flag_clear_pending``, ``config_hold.flag_clear_toggle``,
+``flag_toggle_seen``, ``flag_toggle_applied``), with the same rule that the
+first transfer after either reset only sets the reference. The flags join
+``status_hold`` and ``status_copy`` above their existing fields, under the
+existing gates of the status transfer. A core reset clears the flags. A ring
+reset leaves them and drops a clear that has not yet reached the core. The
+change adds 11 flip-flops, 6 of them on the ``clk`` side.
+
 The base design prepares for both only in its register map, which keeps
 STATUS and the reserved bits for new status. No spare gates are placed,
 because an ECO may add cells. New cells are legalized into free sites near
 their loads.
+
+The revision is built by ``make eco`` from the routed base. The patches in
+``eco/`` are applied in order to copies of ``rtl/`` and ``tb/``, and the
+changed RTL is synthesized with the operators and register polarities that
+the base synthesis chose. Both RTL versions are elaborated without
+optimization, and every register bit, clock-gate enable, macro input and
+output whose logic the patches touch is listed. For these points the changed
+netlist is compared with the netlist of the routed base itself, since layout
+repairs rebuild cones of logic and move inverters, so that a net of the
+synthesized base may no longer exist with its function. A net that both
+build alike, or that a proof over a cut of shared nets shows equal or
+complementary to a base net, is taken from the routed database. A base gate
+of the same function that feeds only the changed point keeps its place and
+gets new inputs, unless its output already stands for its old function
+elsewhere in the patch. The remaining gates of the changed netlist are
+copied. The layout
+script applies this patch to the base's final database and removes the
+gates that nothing reads any more. It places the new cells among the held
+cells of the base, connects each new flip-flop to the nearest leaf of its
+clock's tree and into the scan chain behind the nearest flip-flop of that
+tree, repairs timing on the new cells first and then on the cells of failing
+paths, and routes the changed nets again. Sign-off proves the result
+equivalent to the synthesized changed RTL and compares it with the base
+under its frozen items.

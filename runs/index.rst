@@ -62,7 +62,7 @@ Times are in ps; the clock period is 1000 ps.
      - +2.3 (flow)
      - 0
      - 0 (router)
-     - 19,940 cells
+     - 19,940 cell area
    * - signoff-whole (sign-off, whole run with record)
      - b6a99da
      - sign-off on the routed layout
@@ -71,7 +71,7 @@ Times are in ps; the clock period is 1000 ps.
      - +5.4 (sign-off, FF)
      - 0
      - deck passed
-     - 19,940 cells
+     - 19,940 cell area
    * - port-buffer fix (flow only)
      - detail.tcl after b6a99da, this record's commit
      - fill (detailed route)

@@ -1,0 +1,871 @@
+"""Writes the logic patch that turns the routed base database into the changed netlist.
+
+The base is the netlist written from the routed database. For every point that the RTL change touches, the gates
+of the changed netlist behind it are compared with the base: a net that both build alike, or that a proof over a
+cut of shared nets shows equal (or complementary) to a base net, is taken from the database, a base gate of the
+same function that feeds only the point gets new inputs, and the other gates are copied. Candidates for the
+proofs come from a simulation of both netlists on the same values at their registers, ports and macro outputs.
+The equivalence check of the patched database against the changed netlist proves the result.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+
+BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
+FLOP = re.compile(r"^(DFF|SDF)")
+PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*);$")
+
+
+def plain(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:].rstrip()
+    return name
+
+
+STATEMENT = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
+
+
+class Netlist:
+    """A flat netlist of cells, as synthesis or the layout tool writes it."""
+
+    def __init__(self, path):
+        self.instances = {}
+        self.inputs = []
+        self.outputs = []
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source:
+            text = source.read()
+        for line in text.splitlines():
+            match = PORT_DECLARATION.match(line)
+            if match:
+                direction, high, low, name = match.groups()
+                bits = [name] if high is None else [f"{name}[{index}]" for index in range(int(low), int(high) + 1)]
+                (self.inputs if direction == "input" else self.outputs).extend(bits)
+        if re.search(r"^\s*assign\s", text, re.M):
+            raise ValueError(f"{path}: assignments are not handled")
+        for master, name, body in STATEMENT.findall(text):
+            if master in ("module", "input", "output", "wire", "inout"):
+                continue
+            if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            pins = {}
+            for pin, connected in PIN.findall(body):
+                connected = " ".join(connected.split())
+                if connected.startswith("{"):
+                    bits = [plain(bit) for bit in connected.strip("{} ").split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                elif connected:
+                    pins[pin] = plain(connected)
+            self.instances[plain(name)] = {"master": master, "pins": pins}
+
+
+class Library:
+    """Pin directions and output functions of the kit's cells, from the slow-corner Liberty files."""
+
+    def __init__(self, paths, masters):
+        self.cells = {}
+        self.input_cache = {}
+        wanted = {master for master in masters if not master.startswith("fakeram")}
+        for path in paths:
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as source:
+                text = source.read()
+            for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+                name = match.group(1)
+                if name not in wanted or name in self.cells:
+                    continue
+                body = self.group_body(text, match.end())
+                pins = {}
+                for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                    pin_body = self.group_body(body, pin.end())
+                    direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
+                    function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                    pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                          function.group(1) if function else None)
+                self.cells[name] = pins
+        missing = wanted - set(self.cells)
+        if missing:
+            raise ValueError(f"no Liberty cell for {sorted(missing)[:5]}")
+
+    @staticmethod
+    def group_body(text, start):
+        depth = 1
+        position = start
+        while depth:
+            opening = text.find("{", position)
+            closing = text.find("}", position)
+            if closing < 0:
+                raise ValueError("unbalanced Liberty group")
+            if 0 <= opening < closing:
+                depth += 1
+                position = opening + 1
+            else:
+                depth -= 1
+                position = closing + 1
+        return text[start:position - 1]
+
+    def is_output(self, master, pin):
+        if master.startswith("fakeram"):
+            return pin.startswith("rd_out")
+        return self.cells[master][pin][0] == "output"
+
+    def is_input(self, master, pin):
+        if master.startswith("fakeram"):
+            return not pin.startswith("rd_out")
+        return self.cells[master].get(pin, (None,))[0] == "input"
+
+    def inputs(self, master):
+        if master not in self.input_cache:
+            self.input_cache[master] = frozenset(pin for pin, (direction, _) in self.cells[master].items()
+                                                 if direction == "input")
+        return self.input_cache[master]
+
+    def function(self, master, pin):
+        function = self.cells[master][pin][1]
+        if function is None:
+            if master.startswith("TIEHI"):
+                return "1"
+            if master.startswith("TIELO"):
+                return "0"
+            raise ValueError(f"{master}/{pin} has no function")
+        return " ".join(function.split())
+
+
+def expression(library, master, pin):
+    """The output function as a Python expression over the input values in v."""
+    function = library.function(master, pin)
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if text == "1":
+        return "MASK"
+    return re.sub(r"\b([A-Za-z][A-Za-z0-9_]*)\b", r"v['\1']", text)
+
+
+class Model:
+    """A netlist as nets with their drivers and loads."""
+
+    def __init__(self, netlist, library, registers):
+        self.netlist = netlist
+        self.library = library
+        self.registers = registers
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, instance in netlist.instances.items():
+            master = instance["master"]
+            for pin, net in instance["pins"].items():
+                if library.is_output(master, pin):
+                    if net in self.driver:
+                        raise ValueError(f"net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in netlist.inputs:
+            self.driver[port] = ("", port)
+
+    def leaf_key(self, net):
+        """The name under which a register output, input port or macro output is shared by both netlists."""
+        name, pin = self.driver[net]
+        if name == "":
+            return ("port", pin)
+        master = self.netlist.instances[name]["master"]
+        if FLOP.match(master):
+            return ("register", self.registers.get(name, name), pin)
+        if BOUNDARY.match(master):
+            return ("instance", name, pin)
+        return None
+
+    def gate(self, net):
+        """The driving gate of a net: its master, output pin and input pins with their nets."""
+        name, pin = self.driver[net]
+        instance = self.netlist.instances[name]
+        inputs = self.library.inputs(instance["master"])
+        return instance["master"], pin, [(input_pin, input_net) for input_pin, input_net in
+                                         sorted(instance["pins"].items()) if input_pin in inputs]
+
+    def evaluate(self, net, values, leaf_value, mask, compiled, stop=None):
+        """The value of a net, from values already known, leaves and the gates between."""
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            key = stop(top) if stop else None
+            if key is None:
+                key = self.leaf_key(top)
+            if key is not None:
+                values[top] = leaf_value(key)
+                stack.pop()
+                continue
+            master, pin, inputs = self.gate(top)
+            pending = [input_net for _, input_net in inputs if input_net not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            code = compiled.get((master, pin))
+            if code is None:
+                code = compiled[(master, pin)] = compile(expression(self.library, master, pin), master, "eval")
+            values[top] = eval(code, {"MASK": mask}, {"v": {input_pin: values[input_net]
+                                                             for input_pin, input_net in inputs}}) & mask
+            stack.pop()
+        return values[net]
+
+    def structure(self, table):
+        """A number for every net, equal in both netlists exactly where the nets are built alike."""
+        numbers = {}
+        for net in self.driver:
+            self.number(net, numbers, table)
+        return numbers
+
+    def number(self, net, numbers, table):
+        if net in numbers:
+            return numbers[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in numbers:
+                stack.pop()
+                continue
+            if top not in self.driver:
+                raise ValueError(f"net {top} has no driver")
+            key = self.leaf_key(top)
+            if key is not None:
+                node = ("leaf",) + key
+            else:
+                name, pin = self.driver[top]
+                instance = self.netlist.instances[name]
+                inputs = self.library.inputs(instance["master"])
+                pending = [input_net for input_pin, input_net in instance["pins"].items()
+                           if input_pin in inputs and input_net not in numbers]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                function = self.library.function(instance["master"], pin)
+                node = (function,) + tuple(numbers[instance["pins"][input_pin]]
+                                           for input_pin in sorted(instance["pins"]) if input_pin in inputs)
+            numbers[top] = table.setdefault(node, len(table))
+            stack.pop()
+        return numbers[net]
+
+
+def make_stimuli(seed, words):
+    """Random leaf values, half of them uniform and half close to one common value, so that wide compares of
+    registers against each other are seen true too."""
+    generator = random.Random(seed)
+    mask = (1 << (64 * words)) - 1
+    common = [generator.getrandbits(64) for _ in range(words)]
+    rates = ([0] * (words // 2) + [3, 4, 5, 6, 8, 10] * words)[:words]
+    cache = {}
+
+    def stimulus(key):
+        if key not in cache:
+            local = random.Random(f"{seed}:{key}")
+            value = 0
+            for word, rate in enumerate(rates):
+                if rate == 0:
+                    bits = local.getrandbits(64)
+                else:
+                    flips = (1 << 64) - 1
+                    for _ in range(rate):
+                        flips &= local.getrandbits(64)
+                    bits = common[word] ^ flips
+                value |= bits << (64 * word)
+            cache[key] = value
+        return cache[key]
+
+    return stimulus, mask
+
+
+def read_registers(path):
+    """Instance name to register name, from the synthesis register record."""
+    registers = {}
+    with open(path) as record:
+        for line in record:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 3 and fields[1] == "kept":
+                registers[fields[2]] = fields[0]
+    return registers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="netlist written from the routed database")
+    parser.add_argument("--base-registers", required=True, help="register record of the base synthesis")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--new-registers", required=True)
+    parser.add_argument("--points", required=True, help="points that the RTL change touches (scripts/eco_points.py)")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--map", help="writes which base net or patch net stands for each net of the changed netlist")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    base_netlist = Netlist(arguments.base)
+    new_netlist = Netlist(arguments.new)
+    if sorted(base_netlist.inputs) != sorted(new_netlist.inputs) or sorted(base_netlist.outputs) != sorted(new_netlist.outputs):
+        print("FAIL the two netlists have different ports")
+        return 1
+    masters = {instance["master"] for netlist in (base_netlist, new_netlist) for instance in netlist.instances.values()}
+    library = Library(arguments.lib, masters)
+    base_registers = read_registers(arguments.base_registers)
+    new_registers = read_registers(arguments.new_registers)
+    base = Model(base_netlist, library, base_registers)
+    new = Model(new_netlist, library, new_registers)
+
+    table = {}
+    base_values = base.structure(table)
+    new_values = new.structure(table)
+
+    # base nets by their structure, where the database still has their driver
+    # The base is the routed database's own netlist, so a base net is taken exactly as the database computes
+    # it. (The synthesized base netlist would not do: layout repairs move inverters and rebuild cones of logic,
+    # and keep some gates under their old names with other functions.)
+    in_database = set(base_netlist.instances)
+    database_pins = {(name, pin): net for name, instance in base_netlist.instances.items()
+                     for pin, net in instance["pins"].items()}
+    database_reach = defaultdict(int)
+    for net in database_pins.values():
+        database_reach[net] += 1
+
+    def is_trusted(net):
+        return True
+
+    by_value = {}
+    for net, value in base_values.items():
+        name, _ = base.driver[net]
+        if name != "" and name not in in_database:
+            continue
+        by_value.setdefault(value, net)
+
+    # registers and macro pins of both netlists by name
+    base_by_register = {register: name for name, register in base_registers.items()}
+    new_by_register = {register: name for name, register in new_registers.items()}
+
+    def points(netlist, registers):
+        found = {}
+        for name, instance in netlist.instances.items():
+            master = instance["master"]
+            if not BOUNDARY.match(master):
+                continue
+            key_name = registers.get(name, name) if FLOP.match(master) else name
+            for pin, net in instance["pins"].items():
+                if library.is_input(master, pin) and pin not in ("CLK", "clk", "SE", "SI"):
+                    found[(key_name, pin)] = (name, net)
+        return found
+
+    base_points = points(base_netlist, base_registers)
+    new_points = points(new_netlist, new_registers)
+
+    # points that the RTL change touches, by their names in the netlists
+    source_names = set(base_registers.values()) | set(new_registers.values())
+    touched = set()
+    unmapped = []
+    with open(arguments.points) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[1] == "register":
+                names = [fields[2]] + [alias for alias in fields[3].split("|") if alias]
+                matches = [name for name in names if name in source_names]
+                if not matches:
+                    # synthesis kept no flip-flop for this bit (constant, unread or joined with another)
+                    unmapped.append(fields[2])
+                touched.update((name, "D") for name in matches)
+            elif fields[1] == "box":
+                name, pin, index = fields[2], fields[3], int(fields[4])
+                touched.add((name, pin))
+                touched.add((name, f"{pin}[{index}]"))
+            elif fields[1] == "output":
+                raise ValueError(f"output {fields[2]} changes, which a patch of register inputs can't mend")
+
+    changed = []
+    for key, (new_name, new_net) in sorted(new_points.items()):
+        if key not in base_points:
+            changed.append((key, "new"))
+            continue
+        if key not in touched:
+            continue
+        base_name, base_net = base_points[key]
+        if new_values.get(new_net) != base_values.get(base_net):
+            changed.append((key, "changed"))
+    removed = sorted({key[0] for key in base_points if key not in new_points})
+
+
+    # simulation of both netlists from the same leaf values, for candidates of equal nets
+    stimulus, mask = make_stimuli(1, 32)
+    compiled = {}
+    base_signature = {}
+    new_signature = {}
+    for net in base.driver:
+        base.evaluate(net, base_signature, stimulus, mask, compiled)
+    # A point that the RTL change does not touch may still differ where the RTL leaves a value open (an index
+    # past the end of an array), since the two syntheses may choose differently there. Such a point is
+    # patched as well.
+    unlisted = 0
+    listed = {key for key, _ in changed}
+    for key, (new_name, new_net) in sorted(new_points.items()):
+        if key in listed or key not in base_points or new_net not in new.driver:
+            continue
+        base_net = base_points[key][1]
+        if base_net not in base.driver:
+            continue
+        if (new.evaluate(new_net, new_signature, stimulus, mask, compiled)
+                != base.evaluate(base_net, base_signature, stimulus, mask, compiled)):
+            changed.append((key, "changed"))
+            unlisted += 1
+
+    # outputs of the netlist must keep their values, which simulation shows here and the equivalence check proves
+    output_misses = []
+    for port in new_netlist.outputs:
+        if port.startswith("scan_out"):
+            continue
+        if port not in new.driver or port not in base.driver:
+            output_misses.append(port)
+        elif (new.evaluate(port, new_signature, stimulus, mask, compiled)
+              != base.evaluate(port, base_signature, stimulus, mask, compiled)):
+            output_misses.append(port)
+
+    candidates = defaultdict(list)
+    for net, value in base_signature.items():
+        name, _ = base.driver[net]
+        if name != "" and name not in in_database:
+            continue
+        if base.leaf_key(net) is not None or not is_trusted(net):
+            continue
+        for key in (value, mask ^ value):
+            if len(candidates[key]) < 8:
+                candidates[key].append(net)
+
+    # base nets of the shared leaves, and the output nets of each base gate
+    base_leaf_net = {}
+    base_outputs = defaultdict(list)
+    for net, (name, _) in base.driver.items():
+        key = base.leaf_key(net)
+        if key is not None:
+            base_leaf_net[key] = net
+        elif name:
+            base_outputs[name].append(net)
+
+    # the patch: gates of the new netlist behind nets that the base does not have
+    patch_nets = {}
+    reused = {}
+    reuse_targets = set()
+    repurposed = set()
+    leaves = {}
+    proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0}
+    # cuts of up to 16 nets are compared exhaustively, larger ones up to 96 nets by a SAT solver
+    truth_limit = 16
+    sat_limit = 96
+    cone_limit = 400
+    truth_tables = {}
+
+    def truth_table(master, pin, count):
+        key = (master, pin)
+        if key not in truth_tables:
+            code = compile(expression(library, master, pin), master, "eval")
+            truth_tables[key] = code
+        return truth_tables[key]
+
+    def sat_equal(net, base_net, inverted, new_gates, base_gates, new_cut, base_cut):
+        """A miter of the two cones over their shared cut nets, which a SAT solver must find unsatisfiable."""
+        numbers = {}
+        clauses = []
+
+        def variable(key):
+            if key not in numbers:
+                numbers[key] = len(numbers) + 1
+            return numbers[key]
+
+        def literal(model, side, candidate, cut):
+            found = cut(candidate)
+            if found is not None:
+                value = variable(("cut", found[0], found[1]))
+                return -value if found[2] else value
+            return variable((side, candidate))
+
+        for model, side, gates, cut in ((new, "new", new_gates, new_cut), (base, "base", base_gates, base_cut)):
+            for gate_net in gates:
+                master, pin, inputs = model.gate(gate_net)
+                output = variable((side, gate_net))
+                inputs_literals = [literal(model, side, input_net, cut) for _, input_net in inputs]
+                code = truth_table(master, pin, len(inputs))
+                names = [input_pin for input_pin, _ in inputs]
+                for row in range(1 << len(names)):
+                    values = {name: (row >> index) & 1 for index, name in enumerate(names)}
+                    result = eval(code, {"MASK": 1}, {"v": values}) & 1
+                    clause = [-lit if (row >> index) & 1 else lit for index, lit in enumerate(inputs_literals)]
+                    clause.append(output if result else -output)
+                    clauses.append(clause)
+        first = literal(new, "new", net, lambda candidate: None)
+        second = literal(base, "base", base_net, lambda candidate: None)
+        if inverted:
+            second = -second
+        clauses.append([first, second])
+        clauses.append([-first, -second])
+        with tempfile.NamedTemporaryFile("w", suffix=".cnf") as cnf:
+            cnf.write(f"p cnf {len(numbers)} {len(clauses)}\n")
+            for clause in clauses:
+                cnf.write(" ".join(str(item) for item in clause) + " 0\n")
+            cnf.flush()
+            try:
+                answer = subprocess.run(["yices-sat", cnf.name], capture_output=True, text=True, timeout=60)
+            except subprocess.TimeoutExpired:
+                return False
+        # anything but a clear unsat, an error included, leaves the nets unmatched
+        return answer.returncode == 0 and answer.stdout.strip() == "unsat"
+
+    def cut_cone(model, net, is_cut, gate_limit, cut_limit):
+        """Gates from a net back to cut nets, and the cut nets reached; None where the cone is too large."""
+        gates = []
+        cuts = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            variable = is_cut(top)
+            if variable is not None:
+                cuts.add(variable)
+                continue
+            gates.append(top)
+            if len(gates) > gate_limit or len(cuts) > cut_limit:
+                return None, None
+            _, _, inputs = model.gate(top)
+            stack.extend(input_net for _, input_net in inputs)
+        return gates, cuts
+
+    def prove(net, base_net, inverted):
+        """Exhaustive comparison of two cones over the cut nets that both reach."""
+        def new_cut(candidate):
+            if candidate in reused:
+                kind, matched = reused[candidate]
+                return ("base", matched, kind == "complement")
+            if candidate in leaves:
+                return ("leaf", leaves[candidate], False)
+            return None
+        new_gates, new_cuts = cut_cone(new, net, new_cut, cone_limit, sat_limit)
+        if new_gates is None:
+            return False
+        wanted = {(kind, item) for kind, item, _ in new_cuts}
+
+        def base_cut(candidate):
+            if ("base", candidate) in wanted and candidate != base_net:
+                return ("base", candidate, False)
+            key = base.leaf_key(candidate)
+            if key is not None:
+                return ("leaf", key, False)
+            return None
+        base_gates, base_cuts = cut_cone(base, base_net, base_cut, cone_limit, sat_limit)
+        if base_gates is None:
+            return False
+        variables = sorted({(kind, item) for kind, item, _ in new_cuts | base_cuts}, key=str)
+        if len(variables) > sat_limit:
+            proofs["too_large"] += 1
+            return False
+        if len(variables) > truth_limit:
+            proofs["tried"] += 1
+            if sat_equal(net, base_net, inverted, new_gates, base_gates, new_cut, base_cut):
+                proofs["proved"] += 1
+                proofs["by_sat"] += 1
+                return True
+            return False
+        size = 1 << len(variables)
+        full = (1 << size) - 1
+        patterns = {}
+        for index, variable in enumerate(variables):
+            block = (1 << (1 << index)) - 1
+            pattern = 0
+            for start in range(1 << index, size, 2 << index):
+                pattern |= block << start
+            patterns[variable] = pattern
+
+        def new_leaf(candidate):
+            cut = new_cut(candidate)
+            if cut is None:
+                return None
+            value = patterns[(cut[0], cut[1])]
+            return ("value", full ^ value if cut[2] else value)
+
+        def base_leaf(candidate):
+            cut = base_cut(candidate)
+            if cut is None:
+                return None
+            return ("value", patterns[(cut[0], cut[1])])
+        proofs["tried"] += 1
+        new_value = new.evaluate(net, {}, lambda key: key[1], full, compiled, stop=new_leaf)
+        base_value = base.evaluate(base_net, {}, lambda key: key[1], full, compiled, stop=base_leaf)
+        if inverted:
+            base_value ^= full
+        if new_value == base_value:
+            proofs["proved"] += 1
+            return True
+        return False
+
+    def resolve(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in reused or net in leaves or net in patch_nets:
+                stack.pop()
+                continue
+            key = new.leaf_key(net)
+            if key is not None:
+                leaves[net] = key
+                stack.pop()
+                continue
+            number = new_values[net]
+            if number in by_value and by_value[number] not in repurposed:
+                reused[net] = ("same", by_value[number])
+                reuse_targets.add(by_value[number])
+                stack.pop()
+                continue
+            _, _, inputs = new.gate(net)
+            pending = [input_net for _, input_net in inputs
+                       if not (input_net in reused or input_net in leaves or input_net in patch_nets)]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            value = new.evaluate(net, new_signature, stimulus, mask, compiled)
+            matched = False
+            # first the base gates that read what this gate's inputs became, then any net of equal values
+            nearby = []
+            for _, input_net in inputs:
+                image = reused[input_net][1] if input_net in reused else base_leaf_net.get(leaves.get(input_net))
+                if image is None:
+                    continue
+                for load_name, _ in base.loads.get(image, [])[:32]:
+                    if load_name not in in_database:
+                        continue
+                    for output in base_outputs.get(load_name, []):
+                        signature = base_signature.get(output)
+                        if signature in (value, mask ^ value) and output not in nearby and is_trusted(output):
+                            nearby.append(output)
+            for base_net in nearby[:6] + [item for item in candidates.get(value, [])[:3] if item not in nearby]:
+                if base_net in repurposed:
+                    continue
+                inverted = base_signature[base_net] != value
+                if prove(net, base_net, inverted):
+                    reused[net] = ("complement" if inverted else "same", base_net)
+                    reuse_targets.add(base_net)
+                    matched = True
+                    break
+            if not matched:
+                patch_nets[net] = None
+
+    # Where a changed net and the base net at the same place are driven by gates of one function, and the base
+    # gate feeds nothing else, the base gate stays and only its inputs that differ are rewired.
+    rewires = []
+    kept_points = set()
+    # A base gate that gets new inputs computes a new function, so its output can no longer stand for the old
+    # one, and a net that already stands for an old function keeps its gate as it is.
+
+    def descend(net, base_net, depth):
+        if net in reused and reused[net] == ("same", base_net):
+            return True
+        if depth > 8 or net not in new.driver or new.leaf_key(net) is not None:
+            return False
+        if base_net not in base.driver or base.leaf_key(base_net) is not None:
+            return False
+        base_name, base_pin = base.driver[base_net]
+        if base_name == "" or base_name not in in_database or len(base.loads.get(base_net, [])) != 1:
+            return False
+        if not all(is_trusted(base_input) for _, base_input in base.gate(base_net)[2]):
+            return False
+        # in the database too the gate must feed one pin, since layout repairs may have shared its output
+        if database_reach.get(database_pins.get((base_name, base_pin)), 0) != 2:
+            return False
+        master, pin, inputs = new.gate(net)
+        base_master, _, base_inputs = base.gate(base_net)
+        if library.function(master, pin) != library.function(base_master, base_pin):
+            return False
+        if [input_pin for input_pin, _ in inputs] != [input_pin for input_pin, _ in base_inputs]:
+            return False
+        # Layout repairs swap the inputs of like pins and put buffers in front of them, so a pin is rewired
+        # only where the database still connects it as synthesis did.
+        for input_pin, base_input in base_inputs:
+            driver_name, driver_pin = base.driver[base_input]
+            expected = driver_pin if driver_name == "" else database_pins.get((driver_name, driver_pin))
+            if expected is None or database_pins.get((base_name, input_pin)) != expected:
+                return False
+        if base_net in reuse_targets:
+            return False
+        repurposed.add(base_net)
+        for (input_pin, input_net), (_, base_input) in zip(inputs, base_inputs):
+            resolve(input_net)
+            if input_net in reused and reused[input_net] == ("same", base_input):
+                continue
+            if descend(input_net, base_input, depth + 1):
+                continue
+            rewires.append((base_name, input_pin, input_net))
+        return True
+
+    for key, kind in changed:
+        new_name, new_net = new_points[key]
+        if new_net not in new.driver:
+            continue
+        if kind == "changed" and descend(new_net, base_points[key][1], 0):
+            kept_points.add(key)
+            continue
+        resolve(new_net)
+
+    # gates that the points and rewires still need, in order from the leaves
+    patch_cells = {}
+    order = []
+    needed = set()
+    stack = [new_points[key][1] for key, _ in changed if new_points[key][1] in patch_nets and key not in kept_points]
+    stack.extend(net for _, _, net in rewires if net in patch_nets)
+    while stack:
+        net = stack.pop()
+        if net in needed or net not in patch_nets:
+            continue
+        needed.add(net)
+        _, _, inputs = new.gate(net)
+        stack.extend(input_net for _, input_net in inputs)
+    for net in list(patch_nets):
+        if net not in needed:
+            del patch_nets[net]
+    for index, net in enumerate(sorted(patch_nets, key=lambda item: new.driver[item])):
+        patch_nets[net] = f"{arguments.prefix}_net_{index}"
+    for net in sorted(patch_nets, key=lambda item: new.driver[item]):
+        name, _ = new.driver[net]
+        if name not in patch_cells:
+            patch_cells[name] = f"{arguments.prefix}_cell_{len(patch_cells)}"
+            order.append(name)
+
+    # the database's net for a base net: the net on its driver's pin
+    def base_driver_reference(net):
+        name, pin = base.driver[net]
+        if name == "":
+            return ("port", pin)
+        return ("pin", name, pin)
+
+    def leaf_reference(key):
+        if key[0] == "port":
+            return ("port", key[1])
+        if key[0] == "register":
+            name = base_by_register.get(key[1])
+            if name is None:
+                return ("new_register", new_by_register[key[1]], key[2])
+            return ("pin", name, key[2])
+        return ("pin", key[1], key[2])
+
+    def reference(net):
+        if net in patch_nets:
+            return ("patch", patch_nets[net])
+        if net in leaves:
+            return leaf_reference(leaves[net])
+        kind, base_net = reused[net]
+        if kind == "same":
+            return base_driver_reference(base_net)
+        return ("inverted",) + base_driver_reference(base_net)
+
+    def tcl_reference(item):
+        kind = item[0]
+        if kind == "patch":
+            return f"[eco_net {{{item[1]}}}]"
+        if kind == "port":
+            return f"[eco_port_net {{{item[1]}}}]"
+        if kind == "pin":
+            return f"[eco_pin_net {{{item[1]}}} {item[2]}]"
+        if kind == "new_register":
+            return f"[eco_new_register_net {{{item[1]}}} {item[2]}]"
+        if kind == "inverted":
+            return f"[eco_inverted {tcl_reference(item[1:])}]"
+        raise ValueError(item)
+
+    lines = ["# generated by scripts/eco_patch.py: the logic patch of the changed netlist", ""]
+    lines.append("# new registers")
+    new_flops = []
+    for (key_name, pin), kind in changed:
+        if kind == "new" and pin == "D":
+            new_name, _ = new_points[(key_name, pin)]
+            instance = new_netlist.instances[new_name]
+            clock = instance["pins"].get("CLK")
+            new_flops.append(new_name)
+            clock_source = new.driver.get(clock)
+            lines.append(f"eco_add_register {{{new_name}}} {instance['master']} {{{clock_source[0]}}} {clock_source[1]}")
+    lines.append("")
+    lines.append("# gates")
+    for name in order:
+        lines.append(f"eco_add_cell {patch_cells[name]} {new_netlist.instances[name]['master']}")
+    for net in sorted(patch_nets, key=lambda item: int(patch_nets[item].rsplit("_", 1)[1])):
+        lines.append(f"eco_add_net {patch_nets[net]}")
+    for name in order:
+        instance = new_netlist.instances[name]
+        for pin, net in instance["pins"].items():
+            lines.append(f"eco_connect {tcl_reference(reference(net))} {patch_cells[name]} {pin}")
+    lines.append("")
+    lines.append("# changed inputs of registers, clock gates and macros")
+    lines.append("")
+    lines.append("# inputs of base gates that the change rewires")
+    for base_name, input_pin, input_net in rewires:
+        lines.append(f"eco_reconnect {{{base_name}}} {input_pin} {tcl_reference(reference(input_net))}")
+    for (key_name, pin), kind in changed:
+        if (key_name, pin) in kept_points:
+            continue
+        new_name, new_net = new_points[(key_name, pin)]
+        target = new_name if kind == "new" else base_points[(key_name, pin)][0]
+        if new_net in new.driver:
+            lines.append(f"eco_reconnect {{{target}}} {pin} {tcl_reference(reference(new_net))}")
+        else:
+            lines.append(f"eco_reconnect {{{target}}} {pin} {{}}")
+    lines.append("")
+    lines.append("# registers that the changed netlist no longer has")
+    for name in removed:
+        base_name = base_points[(name, "D")][0] if (name, "D") in base_points else name
+        lines.append(f"eco_remove_register {{{base_name}}}")
+    with open(arguments.tcl, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    if arguments.map:
+        with open(arguments.map, "w") as out:
+            for net, name in patch_nets.items():
+                out.write(f"patch\t{net}\t{name}\n")
+            for net, (kind, base_net) in reused.items():
+                out.write(f"{kind}\t{net}\t{base_net}\n")
+
+    unmatched_signature = sum(1 for net in patch_nets if new_signature.get(net) not in candidates)
+    with open(arguments.report, "w") as out:
+        out.write(f"patch nets without any base net of equal values: {unmatched_signature} of {len(patch_nets)}\n")
+        out.write(f"changed inputs: {sum(1 for _, kind in changed if kind == 'changed')}\n")
+        out.write(f"new registers: {len(new_flops)}\n")
+        out.write(f"removed registers: {len(removed)}\n")
+        out.write(f"patch cells: {len(patch_cells)}\n")
+        out.write(f"points kept on their base gates: {len(kept_points)}, base gate inputs rewired: {len(rewires)}\n")
+        out.write(f"proofs: {proofs['proved']} of {proofs['tried']} tried ({proofs['by_sat']} by SAT), "
+                  f"{proofs['too_large']} too large\n")
+        out.write(f"reused base nets: {sum(1 for kind, _ in reused.values() if kind == 'same')}, "
+                  f"inverted: {sum(1 for kind, _ in reused.values() if kind == 'complement')}\n")
+        out.write(f"outputs that differ: {len(output_misses)}\n")
+        out.write(f"touched register bits without a flip-flop: {len(unmapped)}\n")
+        out.write(f"points that the change does not touch but simulation shows differing: {unlisted}\n")
+        for (key_name, pin), kind in changed:
+            out.write(f"{kind}\t{key_name}\t{pin}\n")
+        for name in removed:
+            out.write(f"removed\t{name}\n")
+        for port in output_misses:
+            out.write(f"output\t{port}\n")
+    print("".join(open(arguments.report).readlines()[:6]), end="")
+    print(f"database instances read: {len(in_database)}")
+    if output_misses:
+        print("FAIL outputs of the changed netlist differ, which a patch of register inputs can't mend")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
