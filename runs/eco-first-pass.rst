@@ -94,7 +94,50 @@ extracted wires, the script's own report; not sign-off figures):
 
 With the patch that passes equivalence, on the base with the port-buffer
 fix, the script reports -24.9 ps setup and +10.9 ps hold after its last
-round, with 26,269 nets routed again (``eco_changes.rpt``). Every failing
+round, with 26,269 nets routed again (``eco_changes.rpt``). ``make eco`` at
+aeb3bef rebuilt the same base and the same ECO layout, byte for byte, as the
+scratch run.
+
+Sign-off of that layout with ``signoff/gavle_l2-eco.toml``, checks run
+alone (``--only``, not a whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench (with the revision's bench), equiv, rtl
+     - passed
+   * - frozen
+     - passed: pins, pin order, outline, ports, clock tree (its eleven new
+       flip-flops excepted) and M8, M9 and V8 unchanged; 15,428 cells added,
+       5,094 removed, 38 resized, 12 moved, 33,530 nets routed again
+   * - structure, placement, grid, macros, corners
+     - passed
+   * - slack
+     - **failed**: setup -17.7 ps at func SS, 4 of 56,544 endpoints, all at
+       the enable of ``u_fill.u_wdata_gate`` (from
+       ``u_fill.victim_owner[4]``); hold +8.1 ps at FF
+   * - electrical
+     - **failed**: 6 pins over the slew limit (0.346 ns against 0.32 at
+       ``_172221_``), and 63 input ports meet logic with no buffer
+   * - parasitics
+     - **failed**: 30 loaded nets have no or partial parasitics
+   * - drc, lvs, routing, power, ir, clocks, sdc, constrained, exceptions,
+       crossings, gatesim, coverage, mutants
+     - not run
+
+The timing checks ran on the same layout from a scratch folder (identical
+DEF) with a configuration that named that folder. Two of the failures come
+from the layout script, and their causes are known but not yet mended:
+
+- The patch takes an input port's net as the port itself
+  (``eco_port_net``), which is the net ahead of the port's buffer, so 63
+  copied gates read ports directly. They should read the buffer's output.
+- The repair rounds on the routed layout destroy the wires of every net
+  that any round touched, but the incremental global route of a later
+  round guides only the nets that this round changed, so 30 nets were left
+  without wires. Each round should take up only its own changes. Every failing
 path ends at the enable of the fill write-data clock gate
 (``u_fill.u_wdata_gate``), whose clock arrives about 250 ps before its
 launching flip-flops'. The gate's own logic is not changed, and in the base

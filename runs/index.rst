@@ -81,12 +81,12 @@ Times are in ps; the clock period is 1000 ps.
      - 0
      - 0 (router)
      - not measured
-   * - eco-first-pass (flow of the ECO, sign-off equivalence)
-     - working tree before the ECO commit
+   * - eco-first-pass (ECO layout; sign-off checks run alone)
+     - aeb3bef
      - ECO fill, final
-     - -24.9 (flow)
-     - not measured
-     - +10.9 (flow)
+     - -24.9 (flow), -17.7 (sign-off, func SS)
+     - -22.2 (sign-off, func SS)
+     - +10.9 (flow), +8.1 (sign-off, FF)
      - not measured
      - not measured
      - 15,428 cells added, 5,094 removed
