@@ -89,3 +89,8 @@ min = 990
 [[goal]]
 figure = "bench_mem_victim_beats_per_kcycle"
 min = 990
+
+[[goal]]
+figure = "die_area_um2"
+min = 75000
+max = 76100
