@@ -64,12 +64,34 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# the specification's cell count and threshold mix, and the same check on a netlist that breaks the mix
+# the specification's cell count and threshold mix, and the same check on netlists that break each
 targets: $(FLOW_DIR)/final.odb
 	python3 scripts/check_targets.py --netlist $(FLOW_DIR)/final.v
 
 targets-bad:
 	! python3 scripts/check_targets.py --netlist tests/cases/targets_bad/netlist.v
+	! python3 scripts/check_targets.py --netlist tests/cases/targets_bad/unknown_cell.v
+	mkdir -p build/targets-bad
+	python3 tests/cases/targets_bad/oversize.py > build/targets-bad/oversize.v
+	! python3 scripts/check_targets.py --netlist build/targets-bad/oversize.v > build/targets-bad/oversize.log
+	cat build/targets-bad/oversize.log
+	grep -q '^FAIL cells as placed' build/targets-bad/oversize.log
+
+# where the cells of the synthesized netlist are, and the same script on a netlist that its report does not match
+cell-plan: $(SYNTH_DIR)/$(TOP).v
+	python3 scripts/cell_plan.py --netlist $(SYNTH_DIR)/$(TOP).v --registers $(SYNTH_DIR)/synth_registers.tsv \
+	  --results $(SYNTH_DIR)/synth_results.txt --out $(SYNTH_DIR)/cell_plan.rst \
+	  --detail $(SYNTH_DIR)/cell_plan_registers.tsv
+
+cell-plan-bad: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p build/cell-plan-bad
+	python3 tests/cases/cell_plan_bad.py $(SYNTH_DIR)/synth_results.txt > build/cell-plan-bad/synth_results.txt
+	! python3 scripts/cell_plan.py --netlist $(SYNTH_DIR)/$(TOP).v --registers $(SYNTH_DIR)/synth_registers.tsv \
+	  --results build/cell-plan-bad/synth_results.txt --out build/cell-plan-bad/cell_plan.rst \
+	  > build/cell-plan-bad/cell_plan.log
+	grep '^FAIL' build/cell-plan-bad/cell_plan.log
+	test "$$(grep -c '^FAIL' build/cell-plan-bad/cell_plan.log)" -eq 1
+	grep -q '^FAIL cells: ' build/cell-plan-bad/cell_plan.log
 
 # own checks of the routed design, beside the sign-off command
 # every check runs even after one fails, and the target fails if any did
@@ -81,6 +103,8 @@ own-checks: views
 	$(MAKE) flow-check || failed=1; \
 	$(MAKE) targets-bad || failed=1; \
 	$(MAKE) targets || failed=1; \
+	$(MAKE) cell-plan-bad || failed=1; \
+	$(MAKE) cell-plan || failed=1; \
 	$(MAKE) clock-tree-bad || failed=1; \
 	$(MAKE) clock-tree || failed=1; \
 	test $$failed -eq 0
@@ -91,4 +115,4 @@ signoff: views image
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-.PHONY: signoff own-checks targets targets-bad
+.PHONY: signoff own-checks targets targets-bad cell-plan cell-plan-bad

@@ -66,5 +66,7 @@ At 4 the ``ecc_tag`` run also fails one check whose timing the bench assumes
 for 8 words a cycle (a data finding and a tag finding in one cycle). That
 setting is not in use, and the failure is listed here rather than fixed.
 
-Neither setting comes near 50,000 cells. The count is listed as a miss in
-signoff/pending with this cause.
+Neither setting comes near 50,000 cells. The count was listed as a miss
+with this cause until the planned size was corrected to about 100,000
+cells synthesized and about 123,000 as placed (*Gavle-L2 specification*,
+section Size), which the own cell check now holds.

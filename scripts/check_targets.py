@@ -4,24 +4,40 @@ import argparse
 import re
 import sys
 
-# about 50,000 cells as placed, read as at most 20% above
-PLANNED_CELLS = 50000
+# the corrected plan of about 123,000 standard cells as placed, read as at most 20% above
+PLANNED_CELLS = 123000
 CELL_MARGIN = 1.2
 SLVT_SHARE_MAX = 0.35
 
-CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL))\s")
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*(\(|$)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+CELL = re.compile(r"^[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACRO = re.compile(r"^fakeram")
 
 
 def count_cells(path):
     counts = {"R": 0, "L": 0, "SL": 0}
+    macros = 0
+    physical = 0
+    unknown = set()
     with open(path) as netlist:
         for line in netlist:
-            match = CELL.match(line)
-            if not match or PHYSICAL_ONLY.match(match.group(1)):
+            match = INSTANCE.match(line)
+            if not match or match.group(1) in KEYWORDS:
                 continue
-            counts[match.group(2)] += 1
-    return counts
+            cell_type = match.group(1)
+            cell = CELL.match(cell_type)
+            if cell:
+                if PHYSICAL_ONLY.match(cell_type):
+                    physical += 1
+                else:
+                    counts[cell.group(1)] += 1
+            elif MACRO.match(cell_type):
+                macros += 1
+            else:
+                unknown.add(cell_type)
+    return counts, macros, physical, unknown
 
 
 def main():
@@ -29,19 +45,23 @@ def main():
     parser.add_argument("--netlist", required=True)
     arguments = parser.parse_args()
 
-    counts = count_cells(arguments.netlist)
+    counts, macros, physical, unknown = count_cells(arguments.netlist)
     total = sum(counts.values())
+    if unknown:
+        print(f"FAIL instances of unknown cells in {arguments.netlist}: {', '.join(sorted(unknown))}")
+        return 1
     if total == 0:
         print(f"FAIL no standard cells found in {arguments.netlist}")
         return 1
     share = counts["SL"] / total
     failed = False
 
-    limit = int(PLANNED_CELLS * CELL_MARGIN)
+    limit = round(PLANNED_CELLS * CELL_MARGIN)
     verdict = "PASS" if total <= limit else "FAIL"
     failed |= verdict == "FAIL"
-    print(f"{verdict} cells as placed: {total} (RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}), "
-          f"planned about {PLANNED_CELLS}, at most {limit}")
+    print(f"{verdict} cells as placed: {total} standard cells (RVT {counts['R']}, LVT {counts['L']}, "
+          f"SLVT {counts['SL']}; not counted: {macros} macros, {physical} physical-only cells), planned about "
+          f"{PLANNED_CELLS}, at most {limit}")
 
     verdict = "PASS" if share <= SLVT_SHARE_MAX else "FAIL"
     failed |= verdict == "FAIL"
