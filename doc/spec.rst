@@ -49,7 +49,8 @@ Pipeline.
 
 The block is not partitioned. A bank boundary would cut both critical paths
 (the correction path and the hazard check from the west port) and add port
-budgets that gain nothing at about 50,000 cells.
+budgets that gain nothing at the first estimate of about 50,000 cells, nor
+at the corrected plan of about 123,000 (section Size).
 
 
 Address map
@@ -534,14 +535,183 @@ uncertainty), and each skew limit is a tenth of the period.
      - at most 1,000
 
 
+Size
+====
+
+The first estimate was about 50,000 cells as placed, about 12,000 of them
+scan flip-flops (see the first plan in section Floorplan). The first
+synthesis of the full RTL at ``WORDS_PER_CYCLE`` 8 gave 99,576 cells, 27,138
+of them flip-flops, and the routed layout holds about 123,000 standard
+cells. The estimate was low mainly in its registers. Most of the flip-flops
+hold data in buffers that the architecture requires.
+
+- The twelve fill trackers hold the write data and byte mask of a write miss
+  until its fill arrives, 576 flip-flops each and 6,912 in all.
+- The response queue holds six entries of two 256-bit beats, 3,072
+  flip-flops.
+- Each bank's read-correct-write pipeline holds its corrected line, two write
+  entries, the merged line and a scrub write-back line. With the fill buffers
+  and the victim buffers these line registers take 11,360 flip-flops.
+
+Each of these registers also has selection logic in front of it, so the
+three groups take 44,105 cells, 44% of the netlist. The remaining logic is
+also larger than estimated. The netlist has 72,420 cells that are neither
+flip-flops nor macros, against about 38,000 in the whole estimate as placed,
+and the correctors and encoders take 31,455 of them. Setting
+``WORDS_PER_CYCLE`` to 4 saves only 5% of the cells (94,556), because it
+halves the word correctors and leaves the registers as they are, and it
+misses three stream targets (run record *Synthesis size against
+WORDS_PER_CYCLE*). The setting stays at 8.
+
+The planned size is therefore corrected to about 100,000 cells synthesized
+and about 123,000 standard cells as placed. The sign-off limits give the
+same plan as their cell count of 100,000. The routed layout of commit
+07ba79e adds 24,042 standard cells to the 99,558 of synthesis, nearly all of
+them buffers and inverters. The routed netlist is held to at most 20% above
+the planned 123,000 standard cells (147,600), with macros and physical-only
+cells not counted. The design is neither padded nor cut to meet a cell
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - figure
+     - value
+     - run
+   * - first estimate, as placed
+     - about 50,000 cells, about 12,000 flip-flops
+     - first plan (section Floorplan)
+   * - synthesized at ``WORDS_PER_CYCLE`` 8
+     - 99,576 cells (99,558 standard cells and 18 macros), 27,138
+       flip-flops
+     - synthesis of commit 07ba79e (RTL of 40be890)
+   * - synthesized at ``WORDS_PER_CYCLE`` 4
+     - 94,556 cells, 27,142 flip-flops
+     - run record *Synthesis size against WORDS_PER_CYCLE*
+   * - routed layout
+     - 123,600 standard cells and 18 macros
+     - own cell check on the routed netlist of commit 07ba79e
+   * - planned size
+     - about 100,000 cells synthesized, about 123,000 standard cells as
+       placed
+     -
+   * - limit on the routed netlist
+     - 147,600 standard cells
+     - own cell check
+
+Where the cells are
+-------------------
+
+The table below divides the synthesized netlist into groups. Registers are
+grouped by their source name in the synthesis register record, and each
+clock gate goes with the registers that it gates. A combinational cell is
+followed forward through combinational cells to the first register inputs,
+macro input pins and output ports that it reaches. It counts as a corrector
+or encoder when every path from it ends at a check bit or a corrector's
+result register, or when it lies after a macro's read output or a registered
+syndrome and reaches such an input. Any other cell goes to the group whose
+registers, pins or ports it reaches by the most paths, and a tie goes to the
+group listed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - registers
+     - logic
+     - cells
+     - share of cells
+   * - fill trackers' write data
+     - 6,912
+     - 1,194
+     - 8,106
+     - 8.1%
+   * - response queue
+     - 3,413
+     - 10,122
+     - 13,535
+     - 13.6%
+   * - line registers
+     - 11,360
+     - 11,104
+     - 22,464
+     - 22.6%
+   * - correctors and encoders
+     - 0
+     - 31,455
+     - 31,455
+     - 31.6%
+   * - tag path
+     - 2,540
+     - 5,709
+     - 8,249
+     - 8.3%
+   * - the rest
+     - 2,913
+     - 12,836
+     - 15,749
+     - 15.8%
+   * - macros
+     -
+     -
+     - 18
+     - 0.0%
+   * - total
+     - 27,138
+     - 72,420
+     - 99,576
+     - 100.0%
+
+The table was made by ``make cell-plan`` (``scripts/cell_plan.py``) on the
+synthesis of the RTL frozen at commit 40be890 with the synthesis script of
+commit 07ba79e. Its sums equal the netlist's and the synthesis report's
+totals. Logic counts the 54 clock gates.
+
+The groups hold these registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - registers
+   * - fill trackers' write data
+     - write data and byte masks of the twelve fill trackers
+   * - response queue
+     - the six entries with their state, the queue pointers and credits,
+       and the response output registers
+   * - line registers
+     - the S4 line register of each bank (corrected data, syndromes and flip
+       vectors), the write entries, the merged line, the scrub write-back
+       line, the fill buffers with the held upper half of a write miss, and
+       the victim buffer entries
+   * - correctors and encoders
+     - none, since every corrector and encoder result is registered in the
+       line registers or the tag path
+   * - tag path
+     - tag lookup from S2 to S3 with pseudo-LRU, and the line, victim and
+       scrub addresses of the trackers that S1 compares
+   * - the rest
+     - crossbar request registers (skid buffer and head), memory port
+       registers, fill beat register, tracker state, bank slot control,
+       pipeline control, scrubber, register ring and reset synchronizers
+
+Of the line registers, 1,536 hold the syndromes and flip vectors from which
+the flags are computed one stage after correction. The S5 flags are counted
+with the correctors.
+
+
 Floorplan
 =========
 
 Data flows from the west edge through the banks to the east edge. The die
-is sized from the cell and macro area at 48% starting utilization (cells and
-macros over the core area at the floorplan), with height to width about
-1.6:1. The cell area is estimated until the first synthesis and then
-recomputed by the same rule.
+was sized from the cell and macro area at 48% starting utilization (cells
+and macros over the core area at the floorplan), with height to width about
+1.6:1. The cell area was estimated until the first synthesis and then
+recomputed by the same rule until RTL freeze, when the outline was fixed
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +730,8 @@ recomputed by the same rule.
      - 2
      - 3,112
    * - standard cells, about 50,000 with about 12,000 scan flip-flops at
-       0.36 um2 and the rest at about 0.10 um2 (estimate)
+       0.36 um2 and the rest at about 0.10 um2 (first estimate; corrected in
+       section Size)
      - 
      - 8,200
    * - total
@@ -574,6 +745,42 @@ recomputed by the same rule.
      - 191 x 306 um
 
 The long west and east edges carry the 612 crossbar and 607 memory pins.
+
+Outline fixed at RTL freeze
+---------------------------
+
+The table above is the first plan. At RTL freeze (commit 40be890) the
+outline was derived once from the frozen netlist by the same rule and then
+fixed, so that later netlists, repairs and the late changes keep it. The
+layout settings give the core as fixed numbers, and the floorplan stops if
+a netlist would fill more than 48% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - standard cells of the frozen netlist (99,576 cells, synthesis at
+       commit 40be890)
+     - 15,977.6 um2
+   * - macros (18)
+     - 19,966.0 um2
+   * - core at 48%
+     - 74,882.5 um2
+   * - core at 1.6:1, snapped to whole sites (0.054 um) and rows (0.27 um)
+     - 216.324 x 346.140 um (74,878.4 um2; 48.00%, height over width
+       1.6001)
+   * - margin between core and die edge
+     - 1.08 um on each side
+   * - die
+     - 218.484 x 348.300 um, 76,098.0 um2
+
+Whole sites and rows leave the core 4 um2 short of an exact 48%, so the
+frozen netlist fills 48.003% of it; the floorplan and its check judge
+utilization to the 0.01% that they report. One more row or site would take
+the die past 76,100 um2, the upper end of the outline goal (75,000 to
+76,100 um2).
 
 Banks
 -----
