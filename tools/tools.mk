@@ -3,7 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
-THREADS ?= 6
+THREADS ?= 8
 STAGE_TIMEOUT ?= 3600
 
 TOP := gavle_l2
@@ -16,7 +16,8 @@ SS_LIBS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # the tree builder spends skew on timing unless it is bounded
-CTS_ARGS ?= -max_skew 30
+# and it may copy clock gates too where its proof allows (the flow's own copies per leaf group come first)
+CTS_ARGS ?= -max_skew 30 -clone_clock_gates
 
 # $(call pnr_run,SCRIPT,LOG,DATABASE): one stage of the layout flow; a failed stage leaves no database
 pnr_run = mkdir -p $(dir $(2)) && FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) CTS_ARGS='$(CTS_ARGS)' \
@@ -101,6 +102,9 @@ sim:
 ECO_DIR ?= build/eco
 # settings of the router's repair that the layout script of the ECO sources
 export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+
+# repair of the routed layout on extracted wires, sourced by the route stage
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(RTL_FILES))
 REF_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
 
