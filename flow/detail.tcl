@@ -11,7 +11,7 @@ buffer_ports -inputs -outputs
 # Later repairs rebuild cones of logic and could take a port's buffer into them, which leaves the port on logic.
 set_dont_touch [get_cells {input* output*}]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # legal placement
 detailed_placement

@@ -3,7 +3,7 @@ load_stage fill 1
 
 # final database, layout and netlist
 save_stage final 1
-write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/final.v
 
 # abstract for the chip
 set view_dir $flow_dir/views

@@ -45,7 +45,7 @@ foreach bank {0 1} {
   }
 }
 
-# die from the netlist's area
+# the netlist's area, against the fixed core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -65,9 +65,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set core_width [snap [expr {sqrt($core_area / $floorplan_aspect)}] $site_width 0 nearest]
-set core_height [snap [expr {$core_area / $core_width}] $row_height 0 nearest]
+foreach {name value grid} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs([snap $value $grid 0 nearest] - $value) > 1e-6} {
+    error "$name $value um is not a whole number of sites or rows"
+  }
+}
+set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.2f%%" [expr {100 * $starting_utilization}]]
+# judged to the 0.01% that the floorplan reports: whole sites and rows leave the fixed core 0.003% short of an exact 48%
+if {round(10000 * $starting_utilization) > round(10000 * $floorplan_utilization)} {
+  error [format "the netlist fills %.2f%% of the fixed core, above %.0f%%" \
+    [expr {100 * $starting_utilization}] [expr {100 * $floorplan_utilization}]]
+}
 
 # bank row and stack from the macro sizes
 set data_master [[dict get $macros 0 data0] getMaster]

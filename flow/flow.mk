@@ -26,10 +26,13 @@ flow_before_route := global_route
 flow_before_fill := route
 flow_before_final := fill
 
+# inputs of one stage beyond the common ones
+flow_inputs_route = $(ROUTE_REPAIR_HOOK)
+
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(if $(flow_before_$(1)),$(FLOW_DIR)/$(flow_before_$(1)).stamp,$(FLOW_NETLIST)) FORCE \
   | $(if $(flow_before_$(1)),$(FLOW_DIR)/$(flow_before_$(1)).odb)
-	$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(if $(flow_before_$(1)),$(FLOW_DIR)/$(flow_before_$(1)).stamp,$(FLOW_NETLIST)))
+	$$(call stamp,$$@,flow/$(1).tcl $(FLOW_COMMON) $(flow_inputs_$(1)) $(if $(flow_before_$(1)),$(FLOW_DIR)/$(flow_before_$(1)).stamp,$(FLOW_NETLIST)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	$$(call pnr_run,flow/$(1).tcl,$(FLOW_DIR)/logs/$(1).log,$$@)
@@ -73,21 +76,10 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb ;
 $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc flow/views.tcl
 	export VIEW_CORNER=$*; $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_$*.log,$@)
 
-$(VIEW_DIR)/$(TOP).sdc: $(VIEW_DIR)/$(TOP)_SS.lib ;
-
-views: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP).sdc \
+views: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 
-# layout picture for the README, about 600 pixels tall
-IMAGE_HEIGHT ?= 600
-
-image: $(FLOW_DIR)/final.odb
-	@mkdir -p runs
-	DEF=$(FLOW_DIR)/final.def IMAGE=runs/layout.png IMAGE_COPY=$(FLOW_DIR)/layout_image.def IMAGE_HEIGHT=$(IMAGE_HEIGHT) QT_QPA_PLATFORM=offscreen \
-	  timeout 900 openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/layout_image.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
-
-.PHONY: flow-final views image
+.PHONY: flow-final views
 
 # insertion delay and skew of the routed trees, one corner a session, and the same check on a tree that misses
 CLOCK_CORNERS := SS FF

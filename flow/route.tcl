@@ -9,6 +9,12 @@ global_route
 
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# repair on extracted wires of the routed layout, with new routes for what it changes
+# The router's own command for it stands in the tools' hook; without the hook the stage keeps the first route.
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
 save_stage route 1
 
 set report $report_dir/route_summary.rpt

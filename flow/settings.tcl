@@ -113,6 +113,11 @@ proc report_plan_path {title from to file} {
 }
 
 # floorplan
+# The core is fixed at RTL freeze (Gavle-L2 specification, section Floorplan): 15,977.6 um2 of cells and
+# 19,966.0 um2 of macros in the frozen netlist at 48% starting utilization and 1.6:1, snapped to whole sites
+# and rows. A later netlist keeps this outline; the floorplan stops if it would start above 48%.
+set core_width 216.324
+set core_height 346.140
 set floorplan_utilization 0.48
 set floorplan_aspect 1.6
 set core_margin 1.08
@@ -129,6 +134,16 @@ set pin_layer_side M4
 set pin_layer_south M5
 set pin_corner_keepout 5.0
 set pin_min_distance 0.4
+
+# fill: decoupling cells widest first, then the narrow fillers, of every threshold
+# Wide cells keep the count of fill instances, and with it the size of the routed database, about a tenth of what
+# one- and two-site fillers alone give.
+set fill_cells {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt $vt_tags {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
+}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -161,12 +176,17 @@ set clock_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
+# most registers behind one clock gate; a gate with more is copied per group of nearby registers
+set gate_group_size 64
 # options of the tree builder that its tool adds to OpenROAD's, as the flow's CTS_ARGS
 set clock_tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set clock_tree_options $::env(CTS_ARGS)
 }
-set hold_margin 10
+# repairs aim past zero, for the difference between the flow's timing and sign-off's and for the late changes
+# (Gavle-L2 specification, section Timing closure)
+set setup_margin 25
+set hold_margin 20
 
 # global route
 set route_adjustment 0.25

@@ -209,16 +209,21 @@ def main():
                             width, height, orient, status)
     macro_area = sum(entry[3] * entry[4] for entry in macros.values())
 
-    # starting utilization and aspect
-    # The core is snapped to whole sites and rows, which moves its width by up to half a site and its height
-    # by up to half a row; the ratio of the netlist's area to the core moves by those shares at most.
+    # fixed outline, starting utilization and aspect
+    # The core is fixed in the settings at RTL freeze; the netlist that is placed in it may fill at most the
+    # starting utilization. The fixed core was sized from the frozen netlist at that utilization and aspect,
+    # snapped to whole sites and rows, which moves the aspect by up to half a site and half a row.
+    fixed = (float(settings["core_width"]), float(settings["core_height"]))
+    report.check("fixed core", abs(core_width - fixed[0]) < 1e-3 and abs(core_height - fixed[1]) < 1e-3,
+                 f"core {core_width:.3f} x {core_height:.3f} um, settings {fixed[0]:.3f} x {fixed[1]:.3f} um")
     target = float(settings["floorplan_utilization"])
     snap_share = site_width / 2 / core_width + row_height / 2 / core_height
     utilization = (netlist_area + macro_area) / (core_width * core_height)
-    tolerance = target * snap_share + 1e-4
-    report.check("starting utilization", abs(utilization - target) <= tolerance,
+    # Judged to the 0.01% that is reported: the fixed core is whole sites and rows, which leaves it 0.003% short of
+    # an exact 48% for the frozen netlist, and one more site or row would take the die past its outline goal.
+    report.check("starting utilization", round(10000 * utilization) <= round(10000 * target),
                  f"{100 * utilization:.2f}% of the core from {netlist_cells} netlist cells and "
-                 f"{len(macros)} macros, target {100 * target:.1f}% +- {100 * tolerance:.2f}")
+                 f"{len(macros)} macros, at most {100 * target:.1f}%")
     aspect_target = float(settings["floorplan_aspect"])
     aspect = core_height / core_width
     aspect_tolerance = aspect_target * snap_share + 1e-4
