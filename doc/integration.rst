@@ -4,10 +4,20 @@ Gavle-L2 integration notes
 
 The chip places eight ``gavle_l2`` slices, 256 KB in all. Each slice is a
 hard block with the crossbar port on its west edge, the memory port on its
-east edge and the register ring and scan ports on its south edge. These notes
-give what the chip must provide around it. The port behaviour is specified in
-the *Gavle-L2 interface*, and the floorplan in the *Gavle-L2 specification*,
-section Floorplan.
+east edge and the register ring and scan ports on its south edge. Two
+revisions are delivered: the base ``gavle_l2`` and ``gavle_l2-eco``, which
+carries both late changes. They share outline, pins, power grid and clock
+trees, so everything below holds for both unless a table gives each its own
+figure. The port behaviour is specified in the *Gavle-L2 interface*, and
+the floorplan in the *Gavle-L2 specification*, section Floorplan.
+
+Figures name the run that made them. "The layouts of 07ba79e" are the base
+layout that the flow builds at that commit and the late-change layout that
+``make eco`` builds on it.
+
+Neither revision has passed sign-off yet. The misses stand in
+``signoff/pending``, and the views are delivered from the best routed
+layouts.
 
 
 Clocks
@@ -15,17 +25,20 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 14 14 14 58
 
    * - clock
      - period
+     - uncertainty
      - source and use
    * - ``clk``
      - 1.0 ns
+     - 30 ps setup, 8 ps hold
      - the chip's core clock, shared with the crossbar and the memory fabric
        ends of the slice's ports. It enters at the middle of the west edge.
    * - ``ring_clk``
      - 10 ns
+     - 30 ps setup, 8 ps hold
      - the ring clock, shared by the eight slices and the ring controller,
        asynchronous to ``clk``. It enters on the south edge.
 
@@ -33,44 +46,75 @@ Both ports of a slice run on ``clk`` itself, and the ring on ``ring_clk``
 itself. Neither is a divided clock, so the chip supplies each at the
 boundary with no further phase relation. In the ``shift`` mode both clocks
 run at 10 ns. The slice synchronizes every signal that crosses between its
-two clocks.
+two clocks, and bounds each crossing to one ``clk`` period instead of
+cutting it.
 
-The slice's timing assumes the external delays below at the boundary. The
-chip's side of every path must fit in what remains. Every output leaves the
-slice from a flip-flop.
+Each clock drives its own tree inside the slice. The chip sees the tree as
+insertion delay between the clock pin and the slice's registers. The clock
+tree check (``make clock-tree`` and the revision's ``clock_tree`` reports)
+measured these trees on the layouts of 07ba79e with extracted wires and
+without derates. Macros and clock gates are included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 16 12 18 18 18 18
 
-   * - ports
-     - external delay
-     - mode
-   * - ``xbar_*``
-     - 400 ps
-     - ``func``
-   * - ``mem_*``
-     - 500 ps
-     - ``func``
-   * - ``ring_in*``, ``ring_out*``
-     - 4 ns
-     - ``func``
-   * - ``scan_*``
-     - 4 ns
-     - ``shift``
+   * - clock
+     - corner
+     - insertion, base (ps)
+     - skew, base (ps)
+     - insertion, late change (ps)
+     - skew, late change (ps)
+   * - ``clk``
+     - SS
+     - 367.9 to 414.2
+     - 46.3
+     - 368.4 to 414.9
+     - 46.6
+   * - ``clk``
+     - FF
+     - 212.5 to 244.4
+     - 31.9
+     - 213.2 to 244.8
+     - 31.6
+   * - ``ring_clk``
+     - SS
+     - 166.0 to 177.5
+     - 11.5
+     - 166.5 to 178.6
+     - 12.1
+   * - ``ring_clk``
+     - FF
+     - 97.4 to 104.7
+     - 7.4
+     - 97.9 to 105.0
+     - 7.2
 
-The block's inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and its
-outputs with a 10 fF load.
+The Liberty views carry this insertion as clock tree path arcs of the clock
+pin, and every clock-to-output arc runs from the clock pin, insertion
+included. The chip must therefore time the slice with propagated clocks. An
+ideal clock makes the timer take the insertion out of the arcs again. The
+base's SS view, read in OpenROAD with the settings of ``make handoff-check``
+but an ideal clock, gave 255.0 ps from ``clk`` to ``xbar_rsp_valid``, where
+the check with its propagated clock reads 671.3 ps.
 
 
 Resets
 ======
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
-are active low and may be asserted and released at any time, because each
-is synchronized inside the slice. Each clock must run while its reset is
-low. At power-on both are asserted together and may be released in either
-order.
+are active low and asynchronous at the pins. Each passes a two-stage
+synchronizer of its own clock (``u_core_reset_sync`` and
+``u_ring_reset_sync``, built from ``l2_sync``), and every register behind it
+has a synchronous reset. The synchronizer flip-flops have no reset pin, so
+the clock must run while the pin is low. A reset must be held low for at
+least 4 cycles of its clock, and it takes effect within 3 rising edges after
+the pin falls. Its release may come at any time relative to the clock. The
+constraints bound only the wire from each reset pin to its synchronizer
+(500 ps) and check no hold there. While ``scan_mode`` is 1, both internal
+resets are held inactive and the reset pins have no effect.
+
+At power-on both are asserted together and may be released in either order.
 
 A core reset must be applied together with the crossbar's end and the
 memory fabric's end of this slice's ports. Their resets are asserted no later
@@ -78,8 +122,8 @@ than ``rst_n`` and held at least as long, and are released no later than the
 end of the slice's tag sweep. Otherwise a stale response, a fill for a
 tracker that the reset cleared, or half of a two-beat transfer can survive
 on one side. After a core reset the slice refuses requests and fills for the
-duration of the tag sweep, and takes the first of them at edge 67, counting as edge 0 the first rising
-edge of ``clk`` at which ``rst_n`` is high.
+duration of the tag sweep, and takes the first of them at edge 67, counting
+as edge 0 the first rising edge of ``clk`` at which ``rst_n`` is high.
 
 The memory fabric must send the two beats of every fill in consecutive
 cycles, as the *Gavle-L2 interface* specifies in section Fills. The slice
@@ -87,9 +131,121 @@ tolerates a gap between them, but a fill with a gap may hold requests to
 its bank until it is written.
 
 ``ring_rst_n`` is shared by the eight slices and the ring controller, which
-must send no frame while the ring is in reset. A ring reset leaves the core
-domains running. The two domains of a slice agree again after either reset
-without help from the chip.
+must send no frame while the ring is in reset. A frame whose first byte
+arrives at ``ring_clk`` edge 2 or later is handled. A ring reset leaves the
+core domains running. The two domains of a slice agree again after either
+reset without help from the chip.
+
+
+Port timing
+===========
+
+Every output leaves the slice from a flip-flop, and no path runs from an
+input to an output without one. The slice's timing assumes the external
+delays below at the boundary, with a ``BUFx2_ASAP7_75t_R`` driving each
+input and 10 fF on each output. The chip's side of every path must fit in
+them, its hold side included. The minimum external delay is 0, so an input
+must not change before the clock reaches the slice's registers, and the
+receiver of an output must need no hold time beyond that arrival.
+
+The delays do not count from the clock pin. Once the tree is built, the
+constraints refer them to the clock pin of one register of the slice whose
+arrival lies nearest the mean arrival of its clock (``-reference_pin`` in
+the constraints of the views). On the layouts of 07ba79e these are
+``u_bank0.u_rcw.g_write_entry[1].data_q[290]$_DFF_P_`` for ``clk`` in both
+revisions, ``u_ring.status_copy[9]$_DFF_P_`` for ``ring_clk`` in the base
+and ``u_ring.status_copy[13]$_DFF_P_`` in the late change. An input delay
+of 400 ps therefore means that an input must reach the slice's pin within
+400 ps after the launching edge of ``clk`` reaches that reference register.
+An output delay of 400 ps leaves the receiver 400 ps of the cycle, counted
+the same way. The chip's tree must balance its clock at the crossbar and
+memory fabric registers against the slice's insertion delay, not against
+the ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16 26
+
+   * - ports
+     - clock
+     - ``func`` external delay, max and min
+     - ``shift`` external delay, max and min
+     - inside the slice in ``func``
+   * - ``xbar_*``, inputs and outputs
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+     - 570 ps
+   * - ``mem_*``, inputs and outputs
+     - ``clk``
+     - 500 ps, 0
+     - 500 ps, 0
+     - 470 ps
+   * - ``ring_in*``, ``ring_out*``
+     - ``ring_clk``
+     - 4 ns, 0
+     - 4 ns, 0
+     - 5,970 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 400 ps, 0
+     - 4 ns, 0
+     - 570 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4 ns, 0
+     - 4 ns, 0
+     - 5,970 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 500 ps inside, no hold
+     - 500 ps inside, no hold
+     -
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+     -
+
+The slice's share is the period less the external delay and the setup
+uncertainty. In ``shift`` the clocks run at 10 ns, so every share there is
+larger than in ``func``. The functional ports keep their functional delays in
+``shift``, and the scan ports keep the crossbar's (chains 0 to 14) or the
+ring's (chain 15) delays in ``func``, so the same chip wiring serves both
+modes.
+
+The Liberty views give what the slice itself uses of each budget. For
+example, ``make handoff-check`` read the clock-to-output arc of
+``xbar_rsp_valid`` from each view alone in OpenROAD, with a 20 ps clock slew
+and 10 fF, on the layouts of 07ba79e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure (ps)
+     - base, SS
+     - base, FF
+     - late change, SS
+     - late change, FF
+   * - ``clk`` to ``xbar_rsp_valid``, late
+     - 671.3
+     - 368.6
+     - 672.4
+     - 369.1
+   * - ``clk`` to ``xbar_rsp_valid``, early
+     - 643.2
+     - 358.9
+     - 644.3
+     - 359.4
+   * - minimum period of ``clk``
+     - 996.9
+     - 675.7
+     - 1,024.9
+     - 678.6
+
+The minimum period of the late change's SS view exceeds 1,000 ps by its
+setup miss inside the slice, which ``signoff/pending`` lists.
 
 
 Register ring
@@ -108,8 +264,8 @@ the fast corner with the ``ring_clk`` skew between the two slices. The
 controller's clock is the same ``ring_clk``.
 
 
-Scan
-====
+Scan and test controls
+======================
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +274,63 @@ Scan
    * - port
      - use
    * - ``scan_mode``
-     - 1 for the whole test, holds both internal resets inactive
+     - 1 for the whole test. It holds both internal resets inactive.
    * - ``scan_en``
-     - 1 to shift, also enables every clock gate
+     - 1 to shift. Every scan flip-flop then takes its scan input, and every
+       clock gate is open (its SE pin).
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - chains 0 to 14, in the ``clk`` domain
    * - ``scan_in[15]``, ``scan_out[15]``
      - chain 15, in the ``ring_clk`` domain
 
-The chains are stitched by location in the layout flow, and their lengths
-are reported with the hand-off. The chip may join the chains of the eight
-slices in series or lead them out in parallel. The macros are not in the
-chains. In functional use ``scan_mode`` and ``scan_en`` are tied to 0 and
-``scan_out`` carries no meaning.
+Plain flip-flops are replaced by scan flip-flops after the floorplan, and
+the 16 chains are stitched by location after global placement. The chains
+below are those of the routed netlists of the layouts of 07ba79e, and the
+scan shift simulation (``make scan-shift``) shifted through every chain of
+both netlists at these lengths. For the late change they follow the
+netlist, because the chain list that ``make eco`` writes leaves out two of
+the new flip-flops (``u_ring.status_hold[112]`` in chain 1 and
+``u_ring.flag_clear_toggle`` in chain 15). With that list the shift
+simulation fails on chains 1 and 15, and with the two flip-flops added it
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chain
+     - base
+     - late change
+   * - 0
+     - 1,793
+     - 1,796
+   * - 1
+     - 1,794
+     - 1,797
+   * - 2 to 14
+     - 1,793 or 1,794 each, 23,316 together
+     - as the base
+   * - 15 (``ring_clk``)
+     - 235
+     - 240
+   * - all
+     - 27,138
+     - 27,149
+
+Every stage of a chain inverts its data, because ``SDFHx1`` has only an
+inverted output, so test patterns must take the chains from the routed
+netlist. The macros are not in the chains. The chip may join the chains of
+the eight slices in series or lead them out in parallel.
+
+The ``shift`` mode holds ``scan_mode`` and ``scan_en`` at 1 and both clocks
+at 10 ns. It times every chain from flip-flop to flip-flop through the scan
+inputs, the scan ports with 4 ns outside, and the functional ports with
+their functional delays. Capture (``scan_mode`` 1 with ``scan_en`` 0) and
+the change of ``scan_en`` between shift and capture are not timed, because
+both modes hold ``scan_en`` constant, so the tester must change it with the
+clocks stopped. No test patterns are delivered. In functional use
+``scan_mode`` and ``scan_en`` are tied to 0, and ``scan_out`` follows the
+last flip-flop of each chain and must be left unused.
 
 
 Pins and layers
@@ -142,63 +342,146 @@ Pins and layers
 
    * - edge
      - pins
-     - layers
+     - layer
    * - west
-     - crossbar port, ``clk``, ``rst_n``
-     - M4, M6
+     - crossbar port (612), ``clk`` at the middle, ``rst_n``
+     - M4
    * - east
-     - memory port
-     - M4, M6
+     - memory port (607)
+     - M4
    * - south
-     - register ring, ``ring_clk``, ``ring_rst_n``, scan
+     - register ring, ``ring_clk``, ``ring_rst_n``, scan (54 in all)
      - M5
    * - north
      - none
      -
 
-The slice routes signals on M1 to M7 and uses M8 and M9 for its own power
-grid, so chip signals pass around the slice, not over it.
+The slice is 218.484 um wide and 348.3 um high. It routes signals on M1 to
+M7 and uses M8 and M9 for its own power grid, so chip signals pass around
+the slice, not over it.
 
 
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the slice's M9 straps, spread over
-its whole area. The chip's M9 grid connects to them along their length, or
-its M9 straps continue them.
+The supply pins ``VDD`` and ``VSS`` are the slice's M9 straps, 2.0 um wide,
+upright and spread over its whole width, each rail at a pitch of 10.8 um
+(20 straps a rail). The M8 mesh beneath has the same width and pitch. The
+chip's M9 grid connects to the straps along their length, or its M9 straps
+continue them.
 
 The static IR-drop limit of 3% per rail applies inside the slice, from its
-M9 pins to every cell and macro, with the macro powers stated in the
-*Gavle-L2 specification*, section Power grid and layers. The drops of the
-chip grid and the slice grid add, so the chip must hold the drop from its
+M9 pins to every cell and macro. The slice's figure rests on these
+assumptions:
+
+- Supply bumps are 16 um squares on a 50 um grid centred on the die, VDD
+  and VSS alternating like a chessboard, 4 columns by 7 rows and 14 bumps a
+  rail. Each bump feeds every M9 strap of its rail that lies wholly under
+  it, at three points 6 um apart along the strap (54 ideal sources a
+  rail). ``scripts/bump_sources.py`` derives the points from the routed
+  DEF, and they stand as the sources in ``signoff/gavle_l2.toml``.
+- The macros draw 5 mW for each ``fakeram_256x128`` and ``fakeram7_64x256``
+  and 3 mW for each ``fakeram_256x64``, as the specification states in
+  section Power grid and layers. The cells draw the power of the testbench's
+  workload run.
+- The drop is static, at the typical corner (0.70 V), with the kit's layer
+  resistances.
+
+The whole sign-off run on the layout of b6a99da gave 155.2 mW on the
+workload run and a drop of 1.75% (12.3 mV) on VDD and 2.01% (14.1 mV) on
+VSS, both at bank 0's check macros. The layouts of 07ba79e have the same
+grid and have not been through the ``ir`` check.
+
+The drops of the chip grid and the slice grid add. The chip must therefore
+deliver the supply at the bump sites above and hold the drop from its
 supply pads to the slice's M9 pins to its total allowance less these 3%.
+Where the chip's bumps stand elsewhere over the slice, the slice's figure
+no longer holds and the ``ir`` check must be run again with those sources.
 
 
 Hand-off views
 ==============
 
-The Makefile builds, from the routed database of each revision (base and
-late change):
+``make handoff`` collects the views of each revision from its routed
+layout into ``build/handoff/gavle_l2/`` and ``build/handoff/gavle_l2-eco/``.
+Each set has a generated ``README.rst`` and a ``manifest.tsv`` with the
+size, the SHA-256 and the flow stage of every file. The target also runs
+the Liberty check above, which fails if a fast view is not faster than its
+slow view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 43 35
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the full layout, cells and macros merged
-   * - LEF
+     - use
+   * - ``gavle_l2.gds``
+     - the full layout, with the kit's cell layouts merged. The SRAMs have
+       no layout in the kit and stay empty cells.
+     - the chip's GDS merge, DRC and LVS
+   * - ``gavle_l2.lef``
      - the abstract: outline, pins with their layers, the M9 supply pins
-       and blockage on every other part of M1 to M9
-   * - Liberty
-     - the block's timing at the slow and fast corners, for both modes
-   * - netlist
-     - the routed Verilog netlist with scan chains
-   * - SPEF
-     - the extracted parasitics of each corner
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+       and blockage over the rest of M1 to M9
+     - chip floorplan and routing
+   * - ``gavle_l2_SS.lib``, ``gavle_l2_TT.lib``, ``gavle_l2_FF.lib``
+     - the block's timing in the ``func`` mode at each corner, with its
+       clock insertion, each written with that corner alone loaded and
+       without ``set_driving_cell``
+     - chip timing with the slice as one cell, propagated clocks
+   * - ``gavle_l2.v``
+     - the routed netlist with clock trees and scan chains, without
+       physical-only cells
+     - chip timing of the slice in full, gate-level simulation, test
+   * - ``gavle_l2_SS.spef``, ``gavle_l2_TT.spef``, ``gavle_l2_FF.spef``
+     - the extracted parasitics, one file per corner, identical because
+       the kit has one set of extraction rules
+     - with the netlist, the slice in full in chip timing
+   * - ``gavle_l2_func.sdc``, ``gavle_l2_shift.sdc``
+     - the constraints of each mode as the flow reads them after the clock
+       tree, with reference registers resolved and the port driver named
+       without its library
+     - timing of the slice alone from the netlist and SPEF, and the budgets
 
-The macros inside have typical timing only, so every timing view of the
-block is an estimate where a path meets a macro.
+The setup, hold, pulse-width and period checks of the Liberty views include
+the slice's derates (5% on cells and wires, 10% on the SRAMs). Their clock
+tree path and clock-to-output arcs do not: a trial write of the base's SS
+view with the derates removed (by hand, not part of ``make handoff``) gave
+the same 671.3 ps to ``xbar_rsp_valid`` and a minimum period of 932.0 ps in
+place of 996.9 ps. The chip's own derates therefore apply to those arcs.
+The views leave out exceptions with ``-through`` or ``-to``, so they may be
+tighter than the slice's own timing. The ``shift`` mode has no Liberty view
+and is timed from the netlist, the SPEF and ``gavle_l2_shift.sdc``. Each
+SDC view was read in OpenROAD with its routed netlist, its SPEF and the
+kit's SS or FF Liberty, by hand and outside ``make handoff``, and gave no
+warning about the constraints. The SRAMs have typical timing only, which every
+corner takes with a derate of 10%, so every figure of these views that rests
+on an SRAM is an estimate. The equivalence of each routed netlist with its
+RTL is recorded in ``runs/equivalence.rst``.
+
+
+What the chip must hold
+=======================
+
+- Propagated clocks in chip timing of the Liberty views, and a chip clock
+  tree balanced against the slice's insertion delay (about 368 to 415 ps
+  at SS and 212 to 245 ps at FF for ``clk``).
+- The external delays of section Port timing in both modes, measured from
+  the clock at the slice's registers, with no input changing before that
+  arrival and no receiver needing hold time beyond it (minimum external
+  delay 0).
+- ``clk`` and ``ring_clk`` running while ``rst_n`` or ``ring_rst_n`` is low,
+  and each reset held low for at least 4 cycles of its clock.
+- The crossbar's and the memory fabric's ends of the slice's ports reset
+  with ``rst_n``, and released no later than the end of the tag sweep
+  (edge 67).
+- The two beats of every fill in consecutive cycles.
+- No ring frame from the controller while ``ring_rst_n`` is low, and the
+  controller on the same ``ring_clk``.
+- Hold between neighbouring slices' ring ports at the fast corner.
+- ``scan_mode`` and ``scan_en`` tied to 0 in functional use, ``scan_out``
+  unused, and ``scan_en`` changed only with the clocks stopped.
+- Supply at the bump sites of section Power, and a chip drop to the slice's
+  M9 pins within the chip's allowance less 3%.
+- No chip signal over the slice on M1 to M9, and no chip wiring that
+  changes the slice's M8 and M9 grid.
