@@ -10,12 +10,15 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/gavle_l2.toml
 
 include flow/eco.mk
+include flow/pictures.mk
+include flow/handoff.mk
 
 help:
 	@echo "make ci       the checks that run on every landing"
 	@echo "make bench    testbench runs on the RTL (sign-off's design and bench checks)"
 	@echo "make flow     synthesis and layout through detailed placement"
-	@echo "make signoff  every stage from a clean checkout to GDS, and the sign-off run"
+	@echo "make signoff  both revisions from a clean checkout to GDS, their own checks and sign-off runs"
+	@echo "make signoff-base  the base alone"
 	@echo "make model    the protocol models (outside CI)"
 
 # function checks
@@ -59,8 +62,8 @@ ci: ci-function ci-layout
 .PHONY: help bench ci ci-function ci-layout flow-checks flow-checks-bad equiv-bad
 
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
-# A run takes most of an hour and about 36 GB, so it runs four jobs at a time and one run at a time.
-SIGNOFF_JOBS ?= 4
+# With the routed database at about 200 MB, the sign-off command runs up to five timing sessions side by side.
+SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -109,10 +112,16 @@ own-checks: views
 	$(MAKE) clock-tree || failed=1; \
 	test $$failed -eq 0
 
-# every check runs, and a failure of either part fails the target
-signoff: views image
+# the base: its own checks and its whole sign-off run; every check runs, and a failure of either part fails it
+signoff-base: views pictures
 	$(MAKE) -k own-checks; own=$$?; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-.PHONY: signoff own-checks targets targets-bad cell-plan cell-plan-bad
+# both revisions from a clean checkout: the base, then the late changes on its routed database, one run at a time
+signoff:
+	$(MAKE) -k signoff-base; base=$$?; \
+	$(MAKE) -k eco-signoff; eco=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0
+
+.PHONY: signoff signoff-base own-checks targets targets-bad cell-plan cell-plan-bad
