@@ -98,31 +98,8 @@ sim:
 
 .PHONY: synth equiv equiv-rtl equiv-layout sim
 
-# functional ECO: the changed RTL is synthesized like the base, and both RTL versions are written as elaborated
-ECO_DIR ?= build/eco
-# settings of the router's repair that the layout script of the ECO sources
-export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
-
 # repair of the routed layout on extracted wires, sourced by the route stage
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(RTL_FILES))
-REF_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
 
-$(SYNTH_DIR)/synth_choices.txt: $(SYNTH_DIR)/$(TOP).v ;
-
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/src/patched $(SYNTH_DIR)/synth_choices.txt tools/synth.tcl
-	@mkdir -p $(ECO_DIR)/synth
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/synth/files.f
-	timeout $(STAGE_TIMEOUT) $(SYNTH) tools/synth.tcl $(ECO_DIR)/synth $(ECO_DIR)/synth/files.f $(THREADS) \
-	  $(SYNTH_DIR)/synth_choices.txt > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(ECO_DIR)/synth/synth.log; exit 1; }
-
-$(ECO_DIR)/synth/synth_registers.tsv: $(ECO_DIR)/synth/$(TOP).v ;
-
-$(ECO_DIR)/base_ref.json: $(SYNTH_DIR)/synth.stamp
-	@mkdir -p $(ECO_DIR)
-	$(SYNTH) ref --top $(TOP) $(REF_LIBS) --remove-port scan_out -o $(ECO_DIR)/base_ref.v --json $@ $(RTL_FILES) \
-	  > $(ECO_DIR)/base_ref.log 2>&1 || { tail -n 20 $(ECO_DIR)/base_ref.log; exit 1; }
-
-$(ECO_DIR)/new_ref.json: $(ECO_DIR)/src/patched
-	$(SYNTH) ref --top $(TOP) $(REF_LIBS) --remove-port scan_out -o $(ECO_DIR)/new_ref.v --json $@ $(ECO_RTL_FILES) \
-	  > $(ECO_DIR)/new_ref.log 2>&1 || { tail -n 20 $(ECO_DIR)/new_ref.log; exit 1; }
+# the functional ECO's synthesis and references, kept apart so that the base's stamps do not change with them
+include tools/eco.mk
