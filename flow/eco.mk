@@ -1,20 +1,97 @@
-# functional ECO on the routed base: the RTL and bench of the revision are the frozen ones with eco/*.patch
-# applied in order, and its layout is the base's final database changed by a script
+# functional ECO on the routed base, one stage per late change
+# Stage 1 (the write-back cancel) changes the base's final database, and stage 2 (the scrub flags) changes
+# stage 1's. Each stage's RTL and bench are the frozen ones with the patches in eco/ up to its own applied in
+# order, and each stage's database is kept and proved equal to the netlist synthesized from that RTL.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_VIEW_DIR := $(ECO_FLOW_DIR)/views
+ECO_STAGE_DIR_1 := $(ECO_DIR)/stage1
+ECO_STAGE_DIR_2 := $(ECO_DIR)
 ECO_CELL_LIBS = $(foreach lib,$(SS_LIBS),--lib $(lib))
 TB_SOURCES := $(sort $(wildcard tb/*.sv tb/models/*.sv))
 
-$(ECO_DIR)/src.stamp: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(RTL_FILES) $(TB_SOURCES))
+# Each stage is patched at the signals whose definition its RTL change rewrites. A signal for which the patch
+# proves no base net of its old function, or no driver of its new one, leaves the registers that read it to be
+# patched at their own inputs, and the patch report lists it.
+ECO_CUTS_1 := u_hazard.stall_head u_hazard.fill_blocked
+ECO_CUTS_2 := u_ring.read_value
 
-$(ECO_DIR)/src/patched: $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb $(ECO_DIR)/src/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+# the layout each stage starts from, and the references before and after it
+ECO_START_1 := $(FLOW_DIR)
+ECO_START_2 := $(ECO_STAGE_DIR_1)/flow
+ECO_OLD_REF_1 := $(ECO_DIR)/base_ref.json
+ECO_OLD_REF_2 := $(ECO_STAGE_DIR_1)/new_ref.json
+ECO_START_REGISTERS_1 := --base-registers $(SYNTH_DIR)/synth_registers.tsv
+ECO_START_REGISTERS_2 := $(ECO_START_REGISTERS_1) --base-registers $(ECO_STAGE_DIR_1)/synth/synth_registers.tsv
+# prefixes of the names of new cells and nets
+ECO_PREFIX_1 := eco
+ECO_PREFIX_2 := eco2
+
+# $(call eco_stage,N): sources, points, logic patch, layout and equivalence of stage N
+define eco_stage
+ECO_STAGE_PATCHES_$(1) := $$(wordlist 1,$(1),$(ECO_PATCHES))
+
+$(ECO_STAGE_DIR_$(1))/src.stamp: FORCE
+	$$(call stamp,$$@,$$(ECO_STAGE_PATCHES_$(1)) $(RTL_FILES) $(TB_SOURCES))
+
+$(ECO_STAGE_DIR_$(1))/src/patched: $(ECO_STAGE_DIR_$(1))/src.stamp
+	rm -rf $(ECO_STAGE_DIR_$(1))/src
+	mkdir -p $(ECO_STAGE_DIR_$(1))/src
+	cp -r rtl tb $(ECO_STAGE_DIR_$(1))/src/
+	for patch in $$(ECO_STAGE_PATCHES_$(1)); do \
+	  patch -d $(ECO_STAGE_DIR_$(1))/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
+	touch $$@
+
+$(call eco_tool_rules,$(ECO_STAGE_DIR_$(1)))
+
+# the signal list, rewritten only when it changes
+$(ECO_STAGE_DIR_$(1))/cuts.txt: FORCE
+	@mkdir -p $(ECO_STAGE_DIR_$(1))
+	@printf '%s\n' $(ECO_CUTS_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_STAGE_DIR_$(1))/points.tsv: $(ECO_OLD_REF_$(1)) $(ECO_STAGE_DIR_$(1))/new_ref.json \
+  $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v scripts/eco_points.py $(ECO_STAGE_DIR_$(1))/cuts.txt
+	python3 scripts/eco_points.py --base $(ECO_OLD_REF_$(1)) --new $(ECO_STAGE_DIR_$(1))/new_ref.json \
+	  --registers $(SYNTH_DIR)/synth_registers.tsv --registers $(ECO_STAGE_DIR_$(1))/synth/synth_registers.tsv \
+	  $(foreach cut,$(ECO_CUTS_$(1)),--cut $(cut)) --out $$@
+
+$(ECO_STAGE_DIR_$(1))/patch.tcl: $(ECO_STAGE_DIR_$(1))/points.tsv $(ECO_START_$(1))/final.odb scripts/eco_patch.py \
+  scripts/eco_reference.py
+	python3 scripts/eco_patch.py --base $(ECO_START_$(1))/final.v $(ECO_START_REGISTERS_$(1)) \
+	  --new $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v --new-registers $(ECO_STAGE_DIR_$(1))/synth/synth_registers.tsv \
+	  --points $$< --old-ref $(ECO_OLD_REF_$(1)) --new-ref $(ECO_STAGE_DIR_$(1))/new_ref.json \
+	  $$(ECO_CELL_LIBS) --prefix $(ECO_PREFIX_$(1)) --tcl $$@ --report $(ECO_STAGE_DIR_$(1))/patch.txt > $(ECO_STAGE_DIR_$(1))/patch.log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(ECO_STAGE_DIR_$(1))/patch.log; exit 1; }
+
+# the changed layout, then the same final stage as the base
+$(ECO_STAGE_DIR_$(1))/flow/fill.odb: $(ECO_STAGE_DIR_$(1))/patch.tcl $(ECO_START_$(1))/final.odb flow/eco.tcl \
+  $(FLOW_COMMON) $(ECO_REPAIR_SETTINGS)
+	export ECO_BASE_DIR=$(ECO_START_$(1)) ECO_PATCH=$(ECO_STAGE_DIR_$(1))/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)); \
+	  $$(call pnr_run_in,$(ECO_STAGE_DIR_$(1))/flow,flow/eco.tcl,$(ECO_STAGE_DIR_$(1))/flow/logs/eco.log,$$@)
+
+$(ECO_STAGE_DIR_$(1))/flow/final.odb: $(ECO_STAGE_DIR_$(1))/flow/fill.odb flow/final.tcl
+	$$(call pnr_run_in,$(ECO_STAGE_DIR_$(1))/flow,flow/final.tcl,$(ECO_STAGE_DIR_$(1))/flow/logs/final.log,$$@)
+
+$(ECO_STAGE_DIR_$(1))/flow/final.v $(ECO_STAGE_DIR_$(1))/flow/final.def: $(ECO_STAGE_DIR_$(1))/flow/final.odb ;
+$(ECO_STAGE_DIR_$(1))/flow/scan_chains.tsv: $(ECO_STAGE_DIR_$(1))/flow/fill.odb ;
+
+# the stage's layout netlist against the netlist of its own RTL, register by register
+$(ECO_STAGE_DIR_$(1))/equiv/proved: $(ECO_STAGE_DIR_$(1))/flow/final.v $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v
+	rm -rf $(ECO_STAGE_DIR_$(1))/equiv
+	mkdir -p $(ECO_STAGE_DIR_$(1))/equiv/layout/in
+	python3 scripts/strip_port.py scan_out $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v > $(ECO_STAGE_DIR_$(1))/equiv/layout/in/golden.v
+	python3 scripts/strip_port.py scan_out $(ECO_STAGE_DIR_$(1))/flow/final.v > $(ECO_STAGE_DIR_$(1))/equiv/layout/in/net.v
+	$$(call equiv_run,$(ECO_STAGE_DIR_$(1))/equiv/layout,tools/equiv_layout.job)
+	touch $$@
+
+eco-stage$(1): $(ECO_STAGE_DIR_$(1))/flow/final.odb
+eco-equiv$(1): $(ECO_STAGE_DIR_$(1))/equiv/proved
+.PHONY: eco-stage$(1) eco-equiv$(1)
+endef
+$(eval $(call eco_stage,1))
+$(eval $(call eco_stage,2))
+
+ECO_FLOW_DIR := $(ECO_STAGE_DIR_2)/flow
+ECO_VIEW_DIR := $(ECO_FLOW_DIR)/views
 
 # the revision's design description for sign-off: the same files, taken from the patched copy
 $(ECO_DIR)/design.json: design.json $(ECO_DIR)/src/patched
@@ -24,26 +101,6 @@ $(ECO_DIR)/design.json: design.json $(ECO_DIR)/src/patched
 	  d["bench"]["inc"] = [move(f) for f in d["bench"]["inc"]]; d["model"] = move(d["model"]); \
 	  json.dump(d, open("$@", "w"), indent=2)'
 
-# points whose logic the change touches, and the patch of the routed database
-$(ECO_DIR)/points.tsv: $(ECO_DIR)/base_ref.json $(ECO_DIR)/new_ref.json $(SYNTH_DIR)/$(TOP).v \
-  $(ECO_DIR)/synth/$(TOP).v scripts/eco_points.py
-	python3 scripts/eco_points.py --base $(ECO_DIR)/base_ref.json --new $(ECO_DIR)/new_ref.json \
-	  --registers $(SYNTH_DIR)/synth_registers.tsv --registers $(ECO_DIR)/synth/synth_registers.tsv --out $@
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.tsv $(FLOW_DIR)/final.odb scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(FLOW_DIR)/final.v --base-registers $(SYNTH_DIR)/synth_registers.tsv \
-	  --new $(ECO_DIR)/synth/$(TOP).v --new-registers $(ECO_DIR)/synth/synth_registers.tsv \
-	  --points $< $(ECO_CELL_LIBS) --tcl $@ --report $(ECO_DIR)/patch.txt
-
-# the changed layout, then the same final stage, GDS and views as the base
-$(ECO_FLOW_DIR)/fill.odb: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_REPAIR_SETTINGS)
-	export ECO_BASE_DIR=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl; \
-	  $(call pnr_run_in,$(ECO_FLOW_DIR),flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log,$@)
-
-$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/fill.odb flow/final.tcl
-	$(call pnr_run_in,$(ECO_FLOW_DIR),flow/final.tcl,$(ECO_FLOW_DIR)/logs/final.log,$@)
-
-$(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/scan_chains.tsv: $(ECO_FLOW_DIR)/final.odb ;
 $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).spef: $(ECO_FLOW_DIR)/final.odb ;
 
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb scripts/merge_gds.py
@@ -62,15 +119,43 @@ $(ECO_VIEW_DIR)/$(TOP).sdc: $(ECO_VIEW_DIR)/$(TOP)_SS.lib ;
 eco: $(ECO_FLOW_DIR)/final.gds $(ECO_VIEW_DIR)/$(TOP).sdc $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib) \
   $(ECO_DIR)/design.json
 
-# own checks of the revision: the shift through every chain, four-state reset and the clock trees
+# own checks of the revision
+# The late-change targets that sign-off does not measure: base instances moved, and every new flip-flop on an
+# existing leaf of its clock's tree and in an existing scan chain. Then the shift through every chain, four-state
+# reset and the clock trees of the revision's netlist, and each stage's equivalence.
+ECO_MOVE_LIMIT := 500
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
 $(ECO_FLOW_DIR)/reports/clock_tree_%.rpt: $(ECO_FLOW_DIR)/final.odb flow/clock_tree.tcl
 	export CLOCK_CORNER=$* CLOCK_REPORT=$@; \
 	  $(call pnr_run_in,$(ECO_FLOW_DIR),flow/clock_tree.tcl,$(ECO_FLOW_DIR)/logs/clock_tree_$*.log,$@)
 
+eco-targets: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/scan_chains.tsv
+	python3 scripts/eco_check.py --start $(FLOW_DIR)/final.def --start-chains $(FLOW_DIR)/scan_chains.tsv \
+	  --final $(ECO_FLOW_DIR)/final.def --final-chains $(ECO_FLOW_DIR)/scan_chains.tsv --max-moved $(ECO_MOVE_LIMIT)
+
+# the same check on layouts that break each target must fail, each for its own reason
+ECO_BAD_CASES := tests/cases/eco_targets_bad
+eco_check_bad = ! python3 scripts/eco_check.py --start $(ECO_BAD_CASES)/start.def --start-chains $(ECO_BAD_CASES)/start_chains.tsv \
+  --final $(ECO_BAD_CASES)/$(1) --final-chains $(ECO_BAD_CASES)/$(2) --max-moved 2 > $(ECO_CHECK_DIR)/$(basename $(1)).log \
+  && grep -q '$(3)' $(ECO_CHECK_DIR)/$(basename $(1)).log
+
+eco-targets-bad:
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(call eco_check_bad,moved.def,start_chains.tsv,base instances moved$(comma) more than 2)
+	$(call eco_check_bad,new_clock.def,new_chains.tsv,clocks no flip-flop of the start)
+	$(call eco_check_bad,new_chain.def,new_chain_chains.tsv,which the start does not have)
+
 eco-checks: eco
 	@failed=0; \
-	$(MAKE) reset-x-netlist NETLIST=$(ECO_FLOW_DIR)/final.v || failed=1; \
-	$(MAKE) scan-shift NETLIST=$(ECO_FLOW_DIR)/final.v CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv || failed=1; \
+	$(MAKE) eco-targets || failed=1; \
+	$(MAKE) eco-targets-bad || failed=1; \
+	$(MAKE) eco-equiv1 eco-equiv2 || failed=1; \
+	$(MAKE) reset-x-netlist NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_SIM_DIR=$(ECO_CHECK_DIR) || failed=1; \
+	$(MAKE) scan-shift NETLIST=$(ECO_FLOW_DIR)/final.v CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv \
+	  CHECK_SIM_DIR=$(ECO_CHECK_DIR) || failed=1; \
+	$(MAKE) scan-shift-bad NETLIST=$(ECO_FLOW_DIR)/final.v CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv \
+	  CHECK_SIM_DIR=$(ECO_CHECK_DIR) || failed=1; \
 	$(MAKE) $(foreach corner,$(CLOCK_CORNERS),$(ECO_FLOW_DIR)/reports/clock_tree_$(corner).rpt) || failed=1; \
 	python3 scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(ECO_FLOW_DIR)/reports/clock_tree_$(corner).rpt) \
 	  || failed=1; \
@@ -85,4 +170,4 @@ eco-signoff: eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-.PHONY: eco eco-checks eco-signoff
+.PHONY: eco eco-checks eco-signoff eco-targets eco-targets-bad

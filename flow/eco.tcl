@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set base_dir $::env(ECO_BASE_DIR)
 set patch $::env(ECO_PATCH)
+# names of new cells and nets start with the stage's own prefix, so that a later stage adds no name twice
+set name_prefix $::env(ECO_PREFIX)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
@@ -23,6 +25,7 @@ foreach inst [$block getInsts] {
   dict set start_place [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set touched_nets [dict create]
+set all_touched [dict create]
 set new_insts {}
 set new_registers {}
 
@@ -43,13 +46,39 @@ proc eco_net {name} {
   return $net
 }
 
+# logic reads an input port behind the buffer that the base holds at every such port
 proc eco_port_net {name} {
   global block
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "eco: no port net $name"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match input* [$inst getName]] && [$inst isDoNotTouch]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# a tie cell for each constant that a signal becomes
+set constant_nets [dict create]
+proc eco_constant {value} {
+  global block db constant_nets new_insts name_prefix
+  set index [dict size $constant_nets]
+  set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name_prefix}_tie_$index]
+  set out [odb::dbNet_create $block ${name_prefix}_tie_net_$index]
+  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $out
+  lappend new_insts $inst
+  dict set constant_nets $index $out
+  return $out
 }
 
 proc eco_pin_net {inst_name pin} {
@@ -66,11 +95,11 @@ proc eco_pin_net {inst_name pin} {
 }
 
 proc eco_new_register_net {inst_name pin} {
-  global block
+  global block name_prefix
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_q_[string map {[ _ ] _ . _ $ _} $inst_name]"]
+    set net [odb::dbNet_create $block "${name_prefix}_q_[string map {[ _ ] _ . _ $ _} $inst_name]"]
     $iterm connect $net
   }
   return $net
@@ -78,14 +107,14 @@ proc eco_new_register_net {inst_name pin} {
 
 set inverted_nets [dict create]
 proc eco_inverted {net} {
-  global block db inverted_nets new_insts
+  global block db inverted_nets new_insts name_prefix
   set name [$net getName]
   if {[dict exists $inverted_nets $name]} {
     return [dict get $inverted_nets $name]
   }
   set index [dict size $inverted_nets]
-  set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_inverter_$index]
-  set out [odb::dbNet_create $block eco_inverted_net_$index]
+  set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name_prefix}_inverter_$index]
+  set out [odb::dbNet_create $block ${name_prefix}_inverted_net_$index]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
   lappend new_insts $inst
@@ -99,6 +128,9 @@ proc eco_add_cell {name master} {
   set master_object [$db findMaster $master]
   if {$master_object eq "NULL"} {
     error "eco: no master $master"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: the layout has an instance $name already"
   }
   lappend new_insts [odb::dbInst_create $block $master_object $name]
 }
@@ -189,11 +221,15 @@ puts "eco: [llength $new_insts] cells and [llength $new_registers] registers add
 # Gates whose outputs nothing reads any more go, until none is left. Cells without outputs (taps) and the
 # port buffers, which the base holds, stay.
 set swept 0
+set new_by_name [dict create]
+foreach inst $new_insts {
+  dict set new_by_name [$inst getName] $inst
+}
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential] || [string match ICG* [$master getName]]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [string match ICG* [$master getName]]
         || [$inst isDoNotTouch]} {
       continue
     }
@@ -223,6 +259,7 @@ while 1 {
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
+    dict unset new_by_name [$inst getName]
     odb::dbInst_destroy $inst
     incr swept
   }
@@ -234,6 +271,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $swept dead gates removed"
+set new_insts [dict values $new_by_name]
 
 # new cells start at the centre of what they connect to
 proc neighbours_centre {inst {fanout_limit 64}} {
@@ -342,7 +380,9 @@ foreach entry $new_registers {
   foreach leaf [tree_leaves $root] {
     foreach iterm [$leaf getITerms] {
       set flop [$iterm getInst]
-      if {![$iterm isInputSignal] || $flop eq $inst || ![string match SDFH* [[$flop getMaster] getName]]} {
+      # only flops of the start layout, whose places in the chain table are known
+      if {![$iterm isInputSignal] || ![dict exists $start_place [$flop getName]]
+          || ![string match SDFH* [[$flop getMaster] getName]]} {
         continue
       }
       set d [distance $flop $inst]
@@ -460,31 +500,36 @@ repair_patch $eco_setup_margin $hold_margin
 repair_failing $eco_setup_margin $hold_margin
 check_placement -verbose
 
-# nets of new, resized or moved cells lose their wires, and the router takes them again
+# Nets of cells that are new, resized or moved since the last route lose their wires, and the router takes
+# them again. Each round takes up exactly the nets that it touched, since the incremental global route guides
+# only the nets changed within its own round.
+proc placement_state {} {
+  global block
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
 proc route_changes {round} {
-  global block start_place touched_nets report_dir
+  global block start_place round_start touched_nets all_touched report_dir
   set moved 0
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_place $name]} {
-      foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
+    if {[dict exists $start_place $name]} {
+      lassign [dict get $start_place $name] master x y
+      lassign [$inst getLocation] now_x now_y
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
       }
-      continue
+      if {$x != $now_x || $y != $now_y} {
+        incr moved
+      }
     }
-    lassign [dict get $start_place $name] master x y
-    lassign [$inst getLocation] now_x now_y
-    set changed 0
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-      set changed 1
-    }
-    if {$x != $now_x || $y != $now_y} {
-      incr moved
-      set changed 1
-    }
-    if {$changed} {
+    if {![dict exists $round_start $name] || [dict get $round_start $name] ne
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
       }
@@ -500,12 +545,32 @@ proc route_changes {round} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    dict set all_touched $name 1
     incr rerouted
   }
-  puts "eco: $moved base cells moved, $resized resized, $rerouted nets to route again"
+  puts "eco: round $round, $moved base cells moved and $resized resized in all, $rerouted nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_route_drc_$round.rpt -verbose 1
+  set touched_nets [dict create]
+  set round_start [placement_state]
   return [list $moved $resized $rerouted]
+}
+
+# every signal net with more than one pin has wires
+proc check_wires {} {
+  global block
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "eco: [llength $bare] nets have no wires, first [lrange $bare 0 9]"
+  }
 }
 
 proc report_routed {round} {
@@ -525,6 +590,7 @@ proc report_routed {round} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
+set round_start $start_place
 lassign [route_changes 1] moved resized rerouted
 report_routed 1
 
@@ -539,12 +605,10 @@ for {set round 2} {$round <= 3} {incr round} {
   report_routed $round
 }
 
+check_wires
+
 # fill and supplies
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 save_stage fill 1
@@ -571,8 +635,9 @@ foreach row [lrange $rows 1 end] {
     continue
   }
   dict lappend chains $chain [list $clock $flop]
+  # a flop inserted later behind the same neighbour sits nearer to it
   if {[dict exists $after $plain]} {
-    foreach name [dict get $after $plain] {
+    foreach name [lreverse [dict get $after $plain]] {
       dict lappend chains $chain [list $clock $name]
     }
   }
@@ -592,7 +657,7 @@ close $table
 set report [open $report_dir/eco_changes.rpt w]
 set added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $start_place [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+  if {![dict exists $start_place [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     incr added
   }
 }
@@ -602,7 +667,7 @@ puts $report "base cells resized: $resized"
 puts $report "dead gates removed: $swept"
 puts $report "registers added: [llength $new_registers]"
 puts $report "registers removed: [llength $removed_registers]"
-puts $report "nets routed again: [dict size $touched_nets]"
+puts $report "nets routed again: [dict size $all_touched]"
 puts $report "worst setup slack: [format %.2f [sta::worst_slack -max]] ps"
 puts $report "worst hold slack: [format %.2f [sta::worst_slack -min]] ps"
 close $report

@@ -1,5 +1,12 @@
 """Writes the logic patch that turns the routed base database into the changed netlist.
 
+The change is made first at named signals whose definition the RTL change rewrites (points of kind signal from
+scripts/eco_points.py). For each such signal bit, the base nets that compute its old function are found by
+simulation and proved by SAT against the elaborated frozen RTL; a net of the changed netlist that computes its
+new function, proved likewise against the changed RTL, is built from base nets; and every load of each old net
+moves to that driver. The base nets that read the old nets then compute their new functions, so the registers
+behind them need no patch of their own. A signal without such a base net leaves its registers to the patch below.
+
 The base is the netlist written from the routed database. For every point that the RTL change touches, the gates
 of the changed netlist behind it are compared with the base: a net that both build alike, or that a proof over a
 cut of shared nets shows equal (or complementary) to a base net, is taken from the database, a base gate of the
@@ -16,6 +23,9 @@ import subprocess
 import sys
 import tempfile
 from collections import defaultdict
+
+import eco_points
+import eco_reference
 
 BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -300,7 +310,8 @@ def read_registers(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist written from the routed database")
-    parser.add_argument("--base-registers", required=True, help="register record of the base synthesis")
+    parser.add_argument("--base-registers", action="append", required=True,
+                        help="register record of the base synthesis, and of earlier changes that added registers")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--new-registers", required=True)
     parser.add_argument("--points", required=True, help="points that the RTL change touches (scripts/eco_points.py)")
@@ -309,6 +320,9 @@ def main():
     parser.add_argument("--map", help="writes which base net or patch net stands for each net of the changed netlist")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--old-ref", help="elaborated JSON reference of the RTL before the change")
+    parser.add_argument("--new-ref", help="elaborated JSON reference of the RTL after the change")
+    parser.add_argument("--patterns", type=int, default=48, help="SAT-made simulation patterns per changed signal")
     arguments = parser.parse_args()
 
     base_netlist = Netlist(arguments.base)
@@ -318,7 +332,9 @@ def main():
         return 1
     masters = {instance["master"] for netlist in (base_netlist, new_netlist) for instance in netlist.instances.values()}
     library = Library(arguments.lib, masters)
-    base_registers = read_registers(arguments.base_registers)
+    base_registers = {}
+    for path in arguments.base_registers:
+        base_registers.update(read_registers(path))
     new_registers = read_registers(arguments.new_registers)
     base = Model(base_netlist, library, base_registers)
     new = Model(new_netlist, library, new_registers)
@@ -338,15 +354,11 @@ def main():
     for net in database_pins.values():
         database_reach[net] += 1
 
-    def is_trusted(net):
-        return True
+    # base nets that read an old signal net change with it, so none of them stands for its old function
+    excluded = set()
 
-    by_value = {}
-    for net, value in base_values.items():
-        name, _ = base.driver[net]
-        if name != "" and name not in in_database:
-            continue
-        by_value.setdefault(value, net)
+    def is_trusted(net):
+        return net not in excluded
 
     # registers and macro pins of both netlists by name
     base_by_register = {register: name for name, register in base_registers.items()}
@@ -371,60 +383,372 @@ def main():
     source_names = set(base_registers.values()) | set(new_registers.values())
     touched = set()
     unmapped = []
+    signals = []
+    through = defaultdict(set)
+
+    def point_keys(fields):
+        if fields[1] == "register":
+            names = [fields[2]] + [alias for alias in fields[3].split("|") if alias] if fields[0] != "through" else [fields[2]]
+            matches = [name for name in names if name in source_names]
+            if not matches:
+                # synthesis kept no flip-flop for this bit (constant, unread or joined with another)
+                unmapped.append(fields[2])
+            return {(name, "D") for name in matches}
+        if fields[1] == "box":
+            name, pin, index = fields[2], fields[3], int(fields[4])
+            return {(name, pin), (name, f"{pin}[{index}]")}
+        raise ValueError(f"output {fields[2]} changes, which a patch of register inputs can't mend")
+
     with open(arguments.points) as listing:
         for line in listing:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if fields[1] == "register":
-                names = [fields[2]] + [alias for alias in fields[3].split("|") if alias]
-                matches = [name for name in names if name in source_names]
-                if not matches:
-                    # synthesis kept no flip-flop for this bit (constant, unread or joined with another)
-                    unmapped.append(fields[2])
-                touched.update((name, "D") for name in matches)
-            elif fields[1] == "box":
-                name, pin, index = fields[2], fields[3], int(fields[4])
-                touched.add((name, pin))
-                touched.add((name, f"{pin}[{index}]"))
-            elif fields[1] == "output":
-                raise ValueError(f"output {fields[2]} changes, which a patch of register inputs can't mend")
+            if fields[1] == "signal":
+                signals.append(fields[2])
+            elif fields[0] == "through":
+                for label in fields[-1].split("|"):
+                    through[label] |= point_keys(fields)
+            else:
+                touched |= point_keys(fields)
+    if signals and not (arguments.old_ref and arguments.new_ref):
+        raise ValueError("changed signals need --old-ref and --new-ref")
 
-    changed = []
-    for key, (new_name, new_net) in sorted(new_points.items()):
-        if key not in base_points:
-            changed.append((key, "new"))
-            continue
-        if key not in touched:
-            continue
-        base_name, base_net = base_points[key]
-        if new_values.get(new_net) != base_values.get(base_net):
-            changed.append((key, "changed"))
     removed = sorted({key[0] for key in base_points if key not in new_points})
+    compiled = {}
+    truth_tables = {}
 
+    def truth_table(master, pin, count):
+        key = (master, pin)
+        if key not in truth_tables:
+            code = compile(expression(library, master, pin), master, "eval")
+            truth_tables[key] = code
+        return truth_tables[key]
+
+    # SAT-made patterns
+    # Random values seldom tell a wide stall term from its changed form, since nearly every sample stalls, so
+    # each changed signal gets samples in which its old and new functions differ and samples of both old values.
+    # Samples stay where neither reference bit may be x.
+    references = {}
+    patterns = []
+    unchanged_signals = []
+    proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0}
+
+    def signal_clauses(label, numbers):
+        def variable(key):
+            if key not in numbers:
+                numbers[key] = len(numbers) + 1
+            return numbers[key]
+        clauses = []
+        literals = []
+        for side in ("old", "new"):
+            reference = references[side]
+            bit = reference.signal_bit(label)
+            node, flag = reference.node(bit), reference.flag(bit)
+            built, literal = reference.graph.clauses(
+                [node], lambda key, side=side: variable((side,) + key if key[0] == "node" else key))
+            flag_clauses, flag_literal = reference.graph.clauses(
+                [flag], lambda key, side=side: variable((side, "flag") + key if key[0] == "node" else key))
+            clauses += built + flag_clauses + [[-flag_literal(flag)]]
+            literals.append(literal(node))
+        return clauses, literals, variable
+
+    if signals:
+        for path in arguments.base_registers + [arguments.new_registers]:
+            eco_points.read_record(path)
+        register_pins = {}
+        for path in arguments.base_registers + [arguments.new_registers]:
+            register_pins.update(eco_reference.read_register_pins(path))
+        references["old"] = eco_reference.Reference(arguments.old_ref, register_pins)
+        references["new"] = eco_reference.Reference(arguments.new_ref, register_pins)
+        generator = random.Random(7)
+        for label in list(signals):
+            if references["old"].signal_bit(label) is None or references["new"].signal_bit(label) is None:
+                raise ValueError(f"no signal {label} in both references")
+            numbers = {}
+            clauses, (first, second), variable = signal_clauses(label, numbers)
+            leaves = [key for key in numbers if key[0] == "leaf"]
+            differ = [[first, second], [-first, -second]]
+            if eco_reference.solve(clauses + differ, len(numbers)) is None:
+                # written differently, computing the same
+                unchanged_signals.append(label)
+                signals.remove(label)
+                continue
+            goals = [differ, [[-first]], [[first]]]
+            for index in range(arguments.patterns):
+                goal = goals[index % 3]
+                for share in (0.3, 0.1, 0.0):
+                    fixed = [[variable(key) if generator.random() < 0.5 else -variable(key)]
+                             for key in leaves if generator.random() < share]
+                    model = eco_reference.solve(clauses + goal + fixed, len(numbers))
+                    if model is not None:
+                        patterns.append({key[1]: numbers[key] in model for key in leaves})
+                        break
+    random_stimulus, random_mask = make_stimuli(1, 32)
+    random_bits = random_mask.bit_length()
+    guided = {}
+    for index, pattern in enumerate(patterns):
+        for key, value in pattern.items():
+            if value:
+                guided[key] = guided.get(key, 0) | (1 << index)
+    mask = random_mask | (((1 << len(patterns)) - 1) << random_bits)
+    pattern_noise = random.Random(11)
+    pattern_fill = {}
+
+    def stimulus(key):
+        # leaves outside every signal's cone take random values in the guided samples too
+        if key not in pattern_fill:
+            noise = pattern_noise.getrandbits(max(len(patterns), 1)) & ((1 << len(patterns)) - 1)
+            seen = 0
+            for index, pattern in enumerate(patterns):
+                if key in pattern:
+                    seen |= 1 << index
+            pattern_fill[key] = (noise & ~seen) | guided.get(key, 0)
+        return random_stimulus(key) | (pattern_fill[key] << random_bits)
 
     # simulation of both netlists from the same leaf values, for candidates of equal nets
-    stimulus, mask = make_stimuli(1, 32)
-    compiled = {}
     base_signature = {}
     new_signature = {}
     for net in base.driver:
         base.evaluate(net, base_signature, stimulus, mask, compiled)
-    # A point that the RTL change does not touch may still differ where the RTL leaves a value open (an index
-    # past the end of an array), since the two syntheses may choose differently there. Such a point is
-    # patched as well.
+
+    def netlist_clauses(model, net, variable, side, gate_limit=60000, cut=None):
+        """Clauses of a netlist cone down to its shared leaves (or to nets for which cut gives a literal);
+        None where it is too large."""
+        clauses = []
+        seen = set()
+        stack = [net]
+
+        def literal(candidate):
+            if cut is not None and candidate != net:
+                found = cut(candidate)
+                if found is not None:
+                    return found
+            key = model.leaf_key(candidate)
+            if key is not None:
+                return variable(("leaf", key))
+            return variable((side, candidate))
+        while stack:
+            top = stack.pop()
+            if top in seen or model.leaf_key(top) is not None:
+                continue
+            if cut is not None and top != net and cut(top) is not None:
+                continue
+            seen.add(top)
+            if len(seen) > gate_limit:
+                return None
+            master, pin, inputs = model.gate(top)
+            output = literal(top)
+            input_literals = [literal(input_net) for _, input_net in inputs]
+            code = truth_table(master, pin, len(inputs))
+            names = [input_pin for input_pin, _ in inputs]
+            for row in range(1 << len(names)):
+                values = {name: (row >> index) & 1 for index, name in enumerate(names)}
+                result = eval(code, {"MASK": 1}, {"v": values}) & 1
+                clause = [-item if (row >> index) & 1 else item for index, item in enumerate(input_literals)]
+                clause.append(output if result else -output)
+                clauses.append(clause)
+            stack.extend(input_net for _, input_net in inputs)
+        return clauses, literal(net)
+
+    proof_timeout = 20
+
+    def proved_against(reference, node, flag, model, net, inverted, side, pairs=None, timeout=proof_timeout):
+        """Whether a netlist net computes a reference node (or its complement), by SAT over the shared leaves
+        and the pairs of reference nodes and nets already proved equal. None where the solver gave no answer."""
+        numbers = {}
+
+        def variable(key):
+            if key not in numbers:
+                numbers[key] = len(numbers) + 1
+            return numbers[key]
+        pairs = pairs or {}
+        net_pairs = {pair_net: (index, pair_inverted) for index, (pair_net, pair_inverted) in pairs.items()}
+
+        def reference_cut(index):
+            return variable(("pair", index)) if index in pairs else None
+
+        def netlist_cut(candidate):
+            if candidate in net_pairs:
+                index, pair_inverted = net_pairs[candidate]
+                return -variable(("pair", index)) if pair_inverted else variable(("pair", index))
+            return None
+        reference_clauses, reference_literal = reference.graph.clauses(
+            [node], lambda key: variable(("ref",) + key if key[0] == "node" else key), reference_cut)
+        flag_clauses, flag_literal = reference.graph.clauses(
+            [flag], lambda key: variable(("flag",) + key if key[0] == "node" else key))
+        reference_clauses += flag_clauses + [[-flag_literal(flag)]]
+        built = netlist_clauses(model, net, variable, side, cut=netlist_cut)
+        if built is None:
+            proofs["too_large"] += 1
+            return False
+        clauses, literal = built
+        first = reference_literal(node)
+        second = -literal if inverted else literal
+        proofs["tried"] += 1
+        try:
+            model_found = eco_reference.solve(reference_clauses + clauses + [[first, second], [-first, -second]],
+                                              len(numbers), timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+        if model_found is None:
+            proofs["proved"] += 1
+            proofs["by_sat"] += 1
+            return True
+        return False
+
+    def proved_by_sweep(reference, node, flag, model, net, inverted, side, signatures, valid):
+        """The proof above, first directly and, where that gives no answer, through the reference nodes of the
+        cone that equal nets of the netlist's cone, proved one by one from the leaves."""
+        direct = proved_against(reference, node, flag, model, net, inverted, side, timeout=10)
+        if direct is not None:
+            return direct
+        cone = []
+        seen = set()
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top in seen or model.leaf_key(top) is not None:
+                continue
+            seen.add(top)
+            cone.append(top)
+            stack.extend(input_net for _, input_net in model.gate(top)[2])
+        by_value = {}
+        for candidate in cone:
+            value = signatures[candidate] & valid
+            by_value.setdefault(value, (candidate, False))
+            by_value.setdefault((mask ^ signatures[candidate]) & valid, (candidate, True))
+        graph = reference.graph
+        values = graph.evaluate([node], stimulus, mask, every=True)
+        pairs = {}
+        for index in graph.cone([node]):
+            if graph.nodes[index][0] not in ("and", "xor") or index == node:
+                continue
+            match = by_value.get(values[index] & valid)
+            if match is None or match[0] == net:
+                continue
+            if proved_against(reference, index, flag, model, match[0], match[1], side, pairs, timeout=5):
+                pairs[index] = match
+        return proved_against(reference, node, flag, model, net, inverted, side, pairs)
+
+    # changed signals: the base nets of their old functions and the changed netlist's nets of their new ones
+    fixes = []
+    failed_signals = []
+    outcomes = defaultdict(list)
+    signal_candidate_limit = 48
+    for net in new.driver:
+        new.evaluate(net, new_signature, stimulus, mask, compiled)
+
+    def matches(signatures, value, valid, model, limit):
+        """Nets whose values agree with a reference value (or its complement) on the valid samples."""
+        found = []
+        for net, candidate in signatures.items():
+            if model.leaf_key(net) is not None and model is base:
+                continue
+            masked = candidate & valid
+            if masked == value & valid or masked == (mask ^ value) & valid:
+                found.append((net, masked != value & valid))
+                if len(found) >= limit:
+                    break
+        return found
+
+    for label in signals:
+        sides = {}
+        for side in ("old", "new"):
+            reference = references[side]
+            bit = reference.signal_bit(label)
+            node, flag = reference.node(bit), reference.flag(bit)
+            values = reference.graph.evaluate([node, flag], stimulus, mask)
+            sides[side] = (node, flag, values[node], mask ^ values[flag])
+        old_node, old_flag, old_value, old_valid = sides["old"]
+        new_node, new_flag, new_value, new_valid = sides["new"]
+        roots = []
+        matched = set()
+        candidates_old = [(net, inverted) for net, inverted in matches(base_signature, old_value, old_valid, base,
+                                                                       100000)
+                          if base.driver[net][0] in in_database]
+        print(f"signal {label}: {len(candidates_old)} base nets of equal values")
+        for net, inverted in candidates_old[:signal_candidate_limit]:
+            outcome = proved_by_sweep(references["old"], old_node, old_flag, base, net, inverted, "base",
+                                      base_signature, old_valid)
+            outcomes[label].append((net, "proved" if outcome else "differs" if outcome is False else "no answer"))
+            if outcome:
+                matched.add(net)
+                roots.append((net, inverted))
+        # a buffer or inverter of a matched net follows its input
+        roots = [(net, inverted) for net, inverted in roots
+                 if not (len(base.gate(net)[2]) == 1 and base.gate(net)[2][0][1] in matched)]
+        driver = None
+        if new_value & new_valid in (0, new_valid):
+            constant = 1 if new_value & new_valid else 0
+            numbers = {}
+            clauses, (_, second), _ = signal_clauses(label, numbers)
+            if eco_reference.solve(clauses + [[-second] if constant else [second]], len(numbers)) is None:
+                driver = (("constant", constant), False)
+        else:
+            for net, inverted in matches(new_signature, new_value, new_valid, new, signal_candidate_limit):
+                if proved_by_sweep(references["new"], new_node, new_flag, new, net, inverted, "new",
+                                   new_signature, new_valid):
+                    driver = (net, inverted)
+                    break
+        print(f"  old nets {len(roots)}, new driver {driver}")
+        if not roots or driver is None or any(net in base_netlist.outputs for net, _ in roots):
+            failed_signals.append((label, len(roots), driver is not None))
+            touched |= through.get(label, set())
+            continue
+        fixes.append((label, roots, driver, new_value))
+
+    # the fan-out of every old net, which the move changes
+    stack = [net for _, roots, _, _ in fixes for net, _ in roots]
+    while stack:
+        net = stack.pop()
+        if net in excluded:
+            continue
+        excluded.add(net)
+        for name, _ in base.loads.get(net, []):
+            if BOUNDARY.match(base_netlist.instances[name]["master"]):
+                continue
+            stack.extend(output for pin, output in base_netlist.instances[name]["pins"].items()
+                         if library.is_output(base_netlist.instances[name]["master"], pin))
+
+    # the base with the old nets carrying the new functions
+    patched_signature = {}
+    for _, roots, _, new_value in fixes:
+        for net, inverted in roots:
+            patched_signature[net] = new_value ^ (mask if inverted else 0)
+
+    def patched(net):
+        return base.evaluate(net, patched_signature, stimulus, mask, compiled)
+
+    # points whose patched function still differs from the changed netlist's, and those that the RTL
+    # change touches apart from the signals
+    changed = []
+    fixed_by_signals = 0
     unlisted = 0
-    listed = {key for key, _ in changed}
     for key, (new_name, new_net) in sorted(new_points.items()):
-        if key in listed or key not in base_points or new_net not in new.driver:
+        if key not in base_points:
+            changed.append((key, "new"))
             continue
         base_net = base_points[key][1]
-        if base_net not in base.driver:
+        if new_net not in new.driver or base_net not in base.driver:
+            if key in touched:
+                changed.append((key, "changed"))
             continue
-        if (new.evaluate(new_net, new_signature, stimulus, mask, compiled)
-                != base.evaluate(base_net, base_signature, stimulus, mask, compiled)):
+        differs = new.evaluate(new_net, new_signature, stimulus, mask, compiled) != patched(base_net)
+        # A touched point keeps its own patch: simulation alone cannot show that the moved signals mend it, since
+        # a rare difference of the signal may seldom reach the point.
+        if key in touched:
+            if new_values.get(new_net) != base_values.get(base_net) or base_net in excluded or differs:
+                changed.append((key, "changed"))
+        elif differs:
+            # A point that the RTL change does not touch may still differ where the RTL leaves a value open
+            # (an index past the end of an array), since the two syntheses may choose differently there.
             changed.append((key, "changed"))
-            unlisted += 1
+            if key not in touched:
+                unlisted += 1
+
+    for label, _, _, _ in fixes:
+        fixed_by_signals += len(through.get(label, set()))
 
     # outputs of the netlist must keep their values, which simulation shows here and the equivalence check proves
     output_misses = []
@@ -433,9 +757,15 @@ def main():
             continue
         if port not in new.driver or port not in base.driver:
             output_misses.append(port)
-        elif (new.evaluate(port, new_signature, stimulus, mask, compiled)
-              != base.evaluate(port, base_signature, stimulus, mask, compiled)):
+        elif new.evaluate(port, new_signature, stimulus, mask, compiled) != patched(port):
             output_misses.append(port)
+
+    by_value = {}
+    for net, value in base_values.items():
+        name, _ = base.driver[net]
+        if (name != "" and name not in in_database) or not is_trusted(net):
+            continue
+        by_value.setdefault(value, net)
 
     candidates = defaultdict(list)
     for net, value in base_signature.items():
@@ -464,19 +794,10 @@ def main():
     reuse_targets = set()
     repurposed = set()
     leaves = {}
-    proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0}
     # cuts of up to 16 nets are compared exhaustively, larger ones up to 96 nets by a SAT solver
     truth_limit = 16
     sat_limit = 96
     cone_limit = 400
-    truth_tables = {}
-
-    def truth_table(master, pin, count):
-        key = (master, pin)
-        if key not in truth_tables:
-            code = compile(expression(library, master, pin), master, "eval")
-            truth_tables[key] = code
-        return truth_tables[key]
 
     def sat_equal(net, base_net, inverted, new_gates, base_gates, new_cut, base_cut):
         """A miter of the two cones over their shared cut nets, which a SAT solver must find unsatisfiable."""
@@ -702,7 +1023,7 @@ def main():
             expected = driver_pin if driver_name == "" else database_pins.get((driver_name, driver_pin))
             if expected is None or database_pins.get((base_name, input_pin)) != expected:
                 return False
-        if base_net in reuse_targets:
+        if base_net in reuse_targets or not is_trusted(base_net):
             return False
         repurposed.add(base_net)
         for (input_pin, input_net), (_, base_input) in zip(inputs, base_inputs):
@@ -713,6 +1034,10 @@ def main():
                 continue
             rewires.append((base_name, input_pin, input_net))
         return True
+
+    for _, _, (driver_net, _), _ in fixes:
+        if driver_net[0] != "constant":
+            resolve(driver_net)
 
     for key, kind in changed:
         new_name, new_net = new_points[key]
@@ -729,6 +1054,7 @@ def main():
     needed = set()
     stack = [new_points[key][1] for key, _ in changed if new_points[key][1] in patch_nets and key not in kept_points]
     stack.extend(net for _, _, net in rewires if net in patch_nets)
+    stack.extend(driver_net for _, _, (driver_net, _), _ in fixes if driver_net[0] != "constant" and driver_net in patch_nets)
     while stack:
         net = stack.pop()
         if net in needed or net not in patch_nets:
@@ -776,6 +1102,8 @@ def main():
 
     def tcl_reference(item):
         kind = item[0]
+        if kind == "constant":
+            return f"[eco_constant {item[1]}]"
         if kind == "patch":
             return f"[eco_net {{{item[1]}}}]"
         if kind == "port":
@@ -812,6 +1140,21 @@ def main():
     lines.append("")
     lines.append("# changed inputs of registers, clock gates and macros")
     lines.append("")
+    lines.append("# loads of the old nets of changed signals, moved to their new drivers")
+    moved_loads = 0
+    for label, roots, (driver_net, driver_inverted), _ in fixes:
+        lines.append(f"# {label}")
+        for net, inverted in roots:
+            if driver_net[0] == "constant":
+                item = ("constant", driver_net[1] ^ (1 if inverted else 0))
+            else:
+                item = reference(driver_net)
+                if inverted != driver_inverted:
+                    item = ("inverted",) + item
+            for load_name, load_pin in base.loads.get(net, []):
+                lines.append(f"eco_reconnect {{{load_name}}} {load_pin} {tcl_reference(item)}")
+                moved_loads += 1
+    lines.append("")
     lines.append("# inputs of base gates that the change rewires")
     for base_name, input_pin, input_net in rewires:
         lines.append(f"eco_reconnect {{{base_name}}} {input_pin} {tcl_reference(reference(input_net))}")
@@ -841,6 +1184,10 @@ def main():
     unmatched_signature = sum(1 for net in patch_nets if new_signature.get(net) not in candidates)
     with open(arguments.report, "w") as out:
         out.write(f"patch nets without any base net of equal values: {unmatched_signature} of {len(patch_nets)}\n")
+        out.write(f"changed signals: {len(signals)}, moved at their base nets: {len(fixes)}, "
+                  f"old nets: {sum(len(roots) for _, roots, _, _ in fixes)}, loads moved: {moved_loads}, "
+                  f"SAT-made patterns: {len(patterns)}\n")
+        out.write(f"points that read the moved signals and need no patch of their own: {fixed_by_signals}\n")
         out.write(f"changed inputs: {sum(1 for _, kind in changed if kind == 'changed')}\n")
         out.write(f"new registers: {len(new_flops)}\n")
         out.write(f"removed registers: {len(removed)}\n")
@@ -857,6 +1204,15 @@ def main():
             out.write(f"{kind}\t{key_name}\t{pin}\n")
         for name in removed:
             out.write(f"removed\t{name}\n")
+        for label, roots, (driver_net, driver_inverted), _ in fixes:
+            out.write(f"signal\t{label}\t{','.join(('~' if inverted else '') + net for net, inverted in roots)}"
+                      f"\t{'~' if driver_inverted else ''}{driver_net}\n")
+        for label in unchanged_signals:
+            out.write(f"signal written anew with the same function\t{label}\n")
+        for label, root_count, driver_found in failed_signals:
+            out.write(f"signal without a base net\t{label}\told nets {root_count}\tnew driver "
+                      f"{'found' if driver_found else 'not found'}\t"
+                      f"{' '.join(net + ':' + outcome.replace(' ', '_') for net, outcome in outcomes[label])}\n")
         for port in output_misses:
             out.write(f"output\t{port}\n")
     print("".join(open(arguments.report).readlines()[:6]), end="")

@@ -4,6 +4,10 @@ Both designs are read as elaborated and not optimised (the JSON of the synthesis
 by its structure, from the register bits, ports and black-box outputs that the two designs share by name, so a
 point whose number differs has logic that the change rewrote. Logic that is written differently but computes the
 same counts as changed, which only makes the patch larger.
+
+Named signals given with --cut are leaves of both designs. Each such bit whose own logic differs is listed as a
+changed signal, and a point that is unchanged only because the cut stands for its changed signals is listed as
+reached through them, so that a patch that finds no base net for a signal can take those points instead.
 """
 
 import argparse
@@ -47,10 +51,11 @@ def read_ranges(path):
 
 
 class Design:
-    def __init__(self, module, ranges):
+    def __init__(self, module, ranges, cuts=()):
         self.module = module
         self.driver = {}
         self.aliases = {}
+        self.cut_bits = {}
         for name, net in module["netnames"].items():
             if name.startswith("$"):
                 continue
@@ -82,11 +87,24 @@ class Design:
                     if isinstance(bit, int):
                         self.driver[bit] = ("cell", name, pin, index)
         self.numbers = {}
+        self.support = {}
+        labels = {}
+        for bit, names in self.aliases.items():
+            for _, label in names:
+                labels[label] = bit
+        for name in cuts:
+            found = [label for label in labels if label == name or re.fullmatch(re.escape(name) + r"\[\d+\]", label)]
+            for label in found:
+                if isinstance(labels[label], int):
+                    self.cut_bits[labels[label]] = label
+        self.cut_names = set(cuts)
 
     def is_box(self, cell):
         return not cell["type"].startswith("$")
 
     def leaf(self, bit):
+        if bit in self.cut_bits:
+            return ("signal", self.cut_bits[bit])
         kind = self.driver.get(bit)
         if kind is None:
             return ("undriven", self.names.get(bit, str(bit)))
@@ -103,9 +121,19 @@ class Design:
             return ("box", name, pin, index)
         return None
 
-    def number(self, bit, table):
+    def number(self, bit, table, through_cut=False):
+        """The structural number of a bit; through_cut numbers a cut signal by its own driver."""
         if not isinstance(bit, int):
             return table.setdefault(("constant", bit), len(table))
+        if through_cut and bit in self.cut_bits:
+            saved = self.cut_bits.pop(bit)
+            numbers, support = self.numbers, self.support
+            self.numbers, self.support = {}, {}
+            try:
+                return self.number(bit, table)
+            finally:
+                self.numbers, self.support = numbers, support
+                self.cut_bits[bit] = saved
         if bit in self.numbers:
             return self.numbers[bit]
         stack = [bit]
@@ -117,6 +145,7 @@ class Design:
             leaf = self.leaf(top)
             if leaf is not None:
                 self.numbers[top] = table.setdefault(("leaf",) + leaf, len(table))
+                self.support[top] = frozenset([leaf[1]]) if leaf[0] == "signal" else frozenset()
                 stack.pop()
                 continue
             _, name, pin, index = self.driver[top]
@@ -133,8 +162,16 @@ class Design:
                           for input_pin, bits in inputs),
                     pin, index)
             self.numbers[top] = table.setdefault(node, len(table))
+            self.support[top] = frozenset().union(*[self.support.get(input_bit, frozenset())
+                                                    for _, bits in inputs for input_bit in bits])
             stack.pop()
         return self.numbers[bit]
+
+    def signals_of(self, bit):
+        """The cut signals that a bit's logic reads."""
+        if not isinstance(bit, int):
+            return frozenset()
+        return self.support.get(bit, frozenset())
 
     def points(self, table):
         """Register next states, black-box inputs and output ports, each with its number."""
@@ -158,7 +195,28 @@ class Design:
                 for index, bit in enumerate(port["bits"]):
                     label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
                     found[("output", label)] = self.number(bit, table)
+        for bit, label in list(self.cut_bits.items()):
+            found[("signal", label)] = self.number(bit, table, through_cut=True)
         return found
+
+    def point_signals(self):
+        """The cut signals read by each register, black-box input and output."""
+        reads = {}
+        for name, cell in self.module["cells"].items():
+            if cell["type"] in ("$dff", "$dffe", "$adff", "$sdff", "$sdffe", "$aldff", "$dlatch"):
+                for index, bit in enumerate(cell["connections"]["Q"]):
+                    used = set()
+                    for pin in cell["connections"]:
+                        if pin not in ("Q", "CLK"):
+                            bits = cell["connections"][pin]
+                            used |= self.signals_of(bits[index] if len(bits) > 1 else bits[0])
+                    reads[("register", self.names.get(bit))] = used
+            elif self.is_box(cell):
+                for pin, direction in cell["port_directions"].items():
+                    if direction == "input":
+                        for index, bit in enumerate(cell["connections"][pin]):
+                            reads[("box", name, pin, index)] = set(self.signals_of(bit))
+        return reads
 
 
 def main():
@@ -166,14 +224,19 @@ def main():
     parser.add_argument("--base", required=True, help="JSON reference of the frozen RTL")
     parser.add_argument("--new", required=True, help="JSON reference of the changed RTL")
     parser.add_argument("--registers", action="append", default=[], help="register records of synthesis")
+    parser.add_argument("--cut", action="append", default=[], help="named signal taken as a leaf of both designs")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     for path in arguments.registers:
         read_record(path)
     table = {}
-    base = Design(load(arguments.base), read_ranges(arguments.base[:-len(".json")] + ".v"))
-    new = Design(load(arguments.new), read_ranges(arguments.new[:-len(".json")] + ".v"))
+    base = Design(load(arguments.base), read_ranges(arguments.base[:-len(".json")] + ".v"), arguments.cut)
+    new = Design(load(arguments.new), read_ranges(arguments.new[:-len(".json")] + ".v"), arguments.cut)
+    for name in arguments.cut:
+        if not any(label == name or label.startswith(name + "[") for label in base.cut_bits.values()):
+            print(f"FAIL no signal {name} in the reference of the frozen RTL")
+            return 1
     base_points = base.points(table)
     new_points = new.points(table)
 
@@ -186,11 +249,17 @@ def main():
         return ""
 
     lines = []
+    changed_signals = {key[1] for key in new_points if key[0] == "signal" and key in base_points
+                       and new_points[key] != base_points[key]}
+    reads = new.point_signals()
     for key in sorted(new_points, key=str):
         if key not in base_points:
-            lines.append(("new",) + key + (aliases(new, key),))
+            if key[0] != "signal":
+                lines.append(("new",) + key + (aliases(new, key),))
         elif new_points[key] != base_points[key]:
             lines.append(("changed",) + key + (aliases(new, key),))
+        elif key[0] != "signal" and reads.get(key, set()) & changed_signals:
+            lines.append(("through",) + key + ("|".join(sorted(reads[key] & changed_signals)),))
     for key in sorted(base_points, key=str):
         if key not in new_points:
             lines.append(("removed",) + key + (aliases(base, key),))
