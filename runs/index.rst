@@ -2,91 +2,113 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Layout
-figures are the flow's own extracted timing unless the row says sign-off.
-Times are in ps; the clock period is 1000 ps.
+Each run that decided something has a record beside this table. Setup and
+hold are the worst slack in ps (the clock period is 1000 ps); the column
+says whose timing it is: the flow's own extracted timing, or the sign-off
+command's (all modes and corners unless the row says otherwise). Cells are
+standard cells as placed, without macros and fill; cell area is theirs in
+um2; die area is in um2. A dash means that the run's record does not give
+the figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - run (record)
      - commit
      - stage reached
-     - WNS
-     - TNS
-     - hold WNS
-     - overflow
-     - DRC
-     - area (um2)
-   * - synth-words-per-cycle (8 and 4)
+     - setup (ps)
+     - hold (ps)
+     - timing by
+     - cells
+     - cell area (um2)
+     - die area (um2)
+   * - synthesis at 8 and 4 words a cycle (synth-words-per-cycle)
      - 40be890
      - synthesis
-     - -223 (8), -340 (4), ideal clocks before repair
+     - -223 (8), -340 (4)
      - -
+     - synthesis, ideal clocks
+     - 99,576 (8), 94,556 (4)
+     - 35,524 (8), 35,112 (4), macros included
      - -
-     - -
-     - -
-     - 35,524 cells (8), 35,112 (4)
-   * - flow-first-pass
+   * - first layout (flow-first-pass)
      - bab2a6d
-     - fill (detailed route)
+     - fill
      - +13.5
-     - 0
-     - +7.7 (FF)
-     - 0
-     - 0 (router)
-     - 40,399 cells, 75,256 die
-   * - signoff-first (sign-off, stopped at its 90-minute bound)
-     - bc1b8a1, final stage c61b909
-     - sign-off on the routed layout
-     - +15.3 (sign-off, all modes and corners)
-     - 0
-     - passed (sign-off)
-     - 0
-     - 281 markers of M6.W.2 (deck)
-     - 40,399 cells
-   * - grid-fix (flow, then sign-off slack on func only)
-     - 7d102f4
-     - fill (detailed route)
-     - +22.8 (flow), +31.7 (sign-off, func SS)
-     - 0
-     - +8.7 (flow), +7.8 (sign-off, func FF)
-     - 0
-     - 0 (router), deck passed on 154 windows
-     - 40,254 cells
-   * - power-grid (denser M8 and M9; trial IR analyses)
+     - +7.7
+     - flow
+     - -
+     - -
+     - 75,256
+   * - first sign-off run, stopped at its bound (signoff-first)
+     - bc1b8a1
+     - sign-off
+     - +15.3
+     - passed
+     - sign-off
+     - -
+     - -
+     - -
+   * - power grid (power-grid)
      - b6a99da
-     - fill (detailed route)
-     - +8.6 (flow)
-     - 0
-     - +2.3 (flow)
-     - 0
-     - 0 (router)
-     - 19,940 cell area
-   * - signoff-whole (sign-off, whole run with record)
+     - fill
+     - +8.6
+     - +2.3
+     - flow
+     - 122,755
+     - 19,940
+     - 76,098
+   * - whole sign-off run (signoff-whole)
      - b6a99da
-     - sign-off on the routed layout
-     - +14.4 (sign-off, all modes and corners)
-     - 0
-     - +5.4 (sign-off, FF)
-     - 0
-     - deck passed
-     - 19,940 cell area
-   * - port-buffer fix (flow only)
-     - detail.tcl after b6a99da, this record's commit
-     - fill (detailed route)
-     - +3.2 (flow)
-     - 0
-     - +9.7 (flow)
-     - 0
-     - 0 (router)
-     - not measured
-   * - eco-first-pass (ECO layout; sign-off checks run alone)
+     - sign-off
+     - +14.4
+     - +5.4
+     - sign-off
+     - 122,755
+     - 19,940
+     - 76,098
+   * - port buffers held (signoff-whole, last section)
+     - 9957b01
+     - fill
+     - +3.2
+     - +9.7
+     - flow
+     - 123,600
+     - 20,017
+     - 76,098
+   * - ECO first pass (eco-first-pass)
      - aeb3bef
-     - ECO fill, final
-     - -24.9 (flow), -17.7 (sign-off, func SS)
-     - -22.2 (sign-off, func SS)
-     - +10.9 (flow), +8.1 (sign-off, FF)
-     - not measured
-     - not measured
-     - 15,428 cells added, 5,094 removed
+     - ECO, final
+     - -17.7 (func SS)
+     - +8.1
+     - sign-off, checks alone
+     - 133,934
+     - -
+     - 76,098
+   * - ECO in two stages, base of 07ba79e (eco-small)
+     - 05f4716
+     - ECO stage 2, final
+     - -19.9
+     - +10.7
+     - flow
+     - -
+     - -
+     - 76,098
+   * - trial flow-c1 (closure-base)
+     - f20eb4a without the gate copies
+     - fill
+     - +30.3 (func SS), +31.3 (flow)
+     - +21.1 (func FF), +22.2 (flow)
+     - sign-off, checks alone; flow
+     - 132,014
+     - 20,682
+     - 76,098
+   * - trial flow-c2 (closure-base)
+     - f20eb4a
+     - fill
+     - +44.4 (func SS), +37.6 (flow)
+     - +19.8 (func FF), +20.9 (flow)
+     - sign-off, checks alone; flow
+     - 132,440
+     - 20,896
+     - 76,098
