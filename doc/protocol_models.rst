@@ -787,8 +787,10 @@ What the models leave out
 
 Both models leave out the error correction itself, uncorrectable tag
 entries and the error responses of their sets, poison, byte masks (a write
-gives the whole line a new version), the register ring and its reset, and
-the late change in which a demand write cancels a pending scrub write-back.
+gives the whole line a new version), and the register ring and its reset.
+The late change in which a demand write or a fill cancels a pending scrub
+write-back is modelled only in the pipeline model's variant for the
+revision (section on the revision's model below).
 
 The message model has no cycle timing, beats or arbiter, one set, and no
 second bank. Its scrub reads always find an error, and it has no scrub tag
@@ -830,3 +832,429 @@ The as-built configurations also leave out:
   first, while the model takes the first in the order of the symmetry
   reduction
 * liveness with two ids
+
+
+Revision with the scrub write-back cancel
+=========================================
+
+In the late-change revision a demand write or a fill that meets a pending
+scrub write-back no longer waits for it but cancels it, since its own
+read-correct-write or fill stores a repaired line (*Gavle-L2
+specification*, sections Hazards and stalls and Late changes). The change
+is applied to the pipeline model as built by the patch
+``model/murphi/pipeline-scrub-cancel.patch``, which ``make model`` applies
+to a copy of ``model/murphi/pipeline.m``. The message model and the
+specification's scheme (``AS_BUILT`` false) are not changed.
+
+The patch removes the S1 stall of a demand write on the line of a scrub
+tracker and the wait of a fill on the tracker's location, together with the
+urgency that this wait gave the write-back. In their place a cancel is
+raised in the cycle in which a demand write passes S1 on the tracker's line,
+or a fill asks for the data slot of the tracker's location. The tracker
+reacts by its state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - tracker
+     - cancel
+   * - scrub read in S2, line not yet known
+     - only a fill can match, and S2 then finds the location reserved and
+       releases the tracker, as in the base revision
+   * - check in S3 or S4, line known
+     - the tracker drops its line (state ``S_CANCELLED``) and goes idle at
+       the verdict without a write-back, whatever the check finds
+   * - write-back pending
+     - the tracker goes idle at once
+   * - write-back granted
+     - nothing is cancelled, and the write-back writes the data macros two
+       cycles after its grant, ahead of the S3 read of a demand write and of
+       a fill write
+
+An error found by a cancelled check is still counted, as in the
+specification.
+
+Checks of the revision
+----------------------
+
+Every check of the pipeline model stays. The patch adds three checks and six
+scenarios that a passing run must reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - kind
+     - check
+     - meaning
+   * - data
+     - ``scrub write-back lands over newer data``
+     - when a write-back writes the data macros, the location holds the
+       current version of the line that the write-back carries, so no newer
+       write or fill is overwritten
+   * - data
+     - ``no correction is lost``
+     - a location in which a check found an error keeps an owner that will
+       rewrite it (the pending or granted write-back, a write hit in S2 to
+       S6, or a fill tracker or buffer of the location) until one does, and
+       the error is recorded whether or not the check was cancelled
+   * - order
+     - ``cancel meets a write-back already issued``
+     - a demand write never cancels a write-back in the cycle in which the
+       write-back is granted
+   * - scenario
+     - ``a write cancels a scrub tracker still checking its line``, ``a
+       write cancels a pending scrub write-back``, ``a fill cancels a pending
+       scrub write-back``, ``a fill asks for the location of a write-back
+       granted in the same cycle``, ``a write passes S1 on the line of an
+       issued scrub write-back``, ``a fill asks for the location of an issued
+       scrub write-back``
+     - rumur ``cover`` statements, so a run in which one is never reached
+       fails
+
+Ownership, order of responses and deadlock are checked as in the base model
+(``one writer per line``, ``response overtakes an earlier request to its
+line``, rumur's stuttering check, and the liveness property in the runs that
+enable it).
+
+Switches, each switched off by one run that must fail:
+``CANCEL_IN_CHECK`` (a write cancels a tracker whose check is running),
+``CANCEL_PENDING_BY_WRITE`` (a write cancels a pending write-back),
+``CANCEL_BY_FILL`` (a fill cancels), ``FILL_CANCEL_WAY_COMPARE`` (the fill
+is compared by set and way, not by set alone), ``CANCEL_BY_WRITE_ONLY`` (a
+demand read does not cancel) and ``GRANT_YIELDS_TO_CANCEL`` (a write-back is
+not granted while a demand write passes S1). ``CANCEL_RECALLS_ISSUED``,
+switched on by hand, lets a later cancel also drop a write-back that was
+granted. ``CROSSBAR_WRITES`` switched off limits the crossbar to reads.
+
+Sizes
+-----
+
+Each configuration keeps 2 sets of 2 ways, 2 lines a set, 2 fill buffers,
+one victim buffer entry and a scrubber that makes a single access
+(``SCRUB_ONCE``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 9 8 19 20
+
+   * - configuration
+     - fill trackers
+     - crossbar ids
+     - aging limit
+     - writes
+     - checks
+     - scenarios not required
+   * - ``pipeline_cancel``
+     - 2
+     - 1
+     - 2
+     - yes
+     - all but liveness
+     - a fill drops a pending write-back
+   * - ``pipeline_cancel_fill``
+     - 2
+     - 2
+     - 3
+     - no
+     - all, liveness included
+     - the three of writes
+   * - ``pipeline_cancel_one_tracker``
+     - 1
+     - 1
+     - 2
+     - yes
+     - all, liveness included
+     - a fill drops a pending write-back, a fill in the grant cycle
+
+``pipeline_cancel`` has the size of ``pipeline_as_built_scrub``. At this
+size a demand write meets a scrub tracker in every phase (check, pending
+write-back, granted write-back), and a fill asks for the location of a
+write-back in the cycle of its grant or after it.
+
+A fill that drops a pending write-back needs a larger size. The miss that
+takes the way passes S1 only after the scrub read has left S2, so its fill
+asks for the location in the write-back's second cycle at the earliest, and
+at an aging limit of 2 the write-back is urgent by then. With one id no
+other request holds the write-back off that long, even at an aging limit of
+3. ``pipeline_cancel_fill_one_id`` fails on this scenario, and
+``pipeline_cancel`` with an aging limit of 3 did not reach it in all of its
+12,371,464 states (run by hand). ``pipeline_cancel_fill`` therefore has 2
+ids and an aging limit of 3, and its crossbar issues reads only, because
+with writes and 2 ids the run did not finish in 415 seconds (over 16.6
+million states at an aging limit of 2, 8 threads, on a machine shared with
+other jobs).
+
+``pipeline_cancel_one_tracker`` adds the liveness check for the write
+scenarios. With one fill tracker no other fill holds the arbiter off the
+write-back, so a fill does not reach it in the cycle of its grant.
+
+Results of the revision
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 24 10 6
+
+   * - run
+     - rule switched off
+     - result
+     - states
+     - seconds
+   * - ``pipeline_cancel``
+     - none
+     - passed
+     - 11,803,820
+     - 227
+   * - ``pipeline_cancel_fill``
+     - none
+     - passed
+     - 1,200,007
+     - 91
+   * - ``pipeline_cancel_one_tracker``
+     - none
+     - passed
+     - 3,355,720
+     - 162
+   * - ``pipeline_cancel_not_in_check``
+     - a write cancels a tracker whose check is running
+     - one writer per line
+     - 8,974
+     - 0
+   * - ``pipeline_cancel_write_keeps_write_back``
+     - a write cancels a pending write-back
+     - one writer per line
+     - 12,433
+     - 1
+   * - ``pipeline_cancel_by_read``
+     - a demand read does not cancel
+     - no correction is lost
+     - 10,501
+     - 0
+   * - ``pipeline_cancel_fill_any_way``
+     - a fill is compared by set and way
+     - no correction is lost
+     - 122,181
+     - 7
+   * - ``pipeline_cancel_grant_same_cycle``
+     - no grant while a demand write passes S1
+     - cancel meets a write-back already issued
+     - 12,433
+     - 1
+   * - ``pipeline_cancel_fill_ignored``
+     - a fill cancels
+     - scrub write-back lands over newer data
+     - 747,097
+     - 51
+   * - ``pipeline_cancel_fill_one_id``
+     - none (one id)
+     - scenario "a fill cancels a pending scrub write-back" not reached
+     - 47,426
+     - 3
+
+All figures are from one ``make model`` on the project machine, shared with
+other jobs at the time, which ran all 35 runs of both models in 2,365
+seconds. In the same run ``pipeline_as_built_scrub`` took 11,835,178 states
+in 201 seconds, against 11,803,820 states in 227 seconds for
+``pipeline_cancel`` at the same size.
+
+A check ``cover "..." not hit`` is reported by rumur as an error, so every
+passing run above has reached each scenario that it is required to reach.
+The runs that must fail stop at their first counterexample on one thread.
+``pipeline_cancel_fill_one_id`` must fail on the unreached scenario, which
+shows that the scenario checks can fail.
+
+Runs by hand
+------------
+
+With ``CANCEL_RECALLS_ISSUED`` switched on, a demand write passing S1 on the
+line of a granted write-back, or a fill asking for its location, also drops
+it before it writes the data macros. The model passed at the size of
+``pipeline_cancel`` (11,839,700 states in 269 seconds, four threads) and of
+``pipeline_cancel_fill`` (1,206,344 states in 61 seconds, two threads).
+Dropping a granted write-back is therefore harmless in the model, because
+the canceller rewrites the location afterwards. The revision does not drop
+it, and its correctness does not rest on either choice.
+
+A fill asked for the location of a scrub tracker only while the scrub read
+was in S2, never during the check in S3 and S4. This was checked with a
+temporary assertion and a scenario check on the S2 case, in the
+``pipeline_cancel_fill`` configuration (1,200,007 states, no failure, the S2
+case reached 2,818 times) and in the ``pipeline_cancel`` configuration
+(11,803,820 states in 210 seconds, no failure, the S2 case reached 88,566
+times). The check starts only on a location that no fill reserves, and a
+miss that takes the way later receives its first fill beat after the
+verdict. In the RTL the check ends one stage later, in S5, and a fill asks
+for its slot one cycle after the memory port takes its first beat, so the
+same order is expected there. That has not been checked on the RTL.
+
+Counterexamples of the revision
+-------------------------------
+
+Cycles count as in the traces above: a request is in S1 in the cycle after
+the crossbar port takes it, and the first request is in S1 in cycle 1. A
+scrub read passes S1 in cycle e, is in S2 in e+1, reads the data macros in
+S3 in e+2 and gives its verdict in S4 in e+3, so its write-back is pending
+from e+4. In the RTL the verdict comes from S5, in e+4, and the write-back
+is pending from e+5 (``l2_rcw`` raises ``scrub_done`` from S5). A fill beat
+taken at the memory port in cycle f reaches the fill logic in f+1. The bench
+runs below are therefore given as sweeps around the model's cycles, and each
+names what must be seen at the ports.
+
+In the bench, sets 0 and 1 of the model stand for two sets of one bank and
+tags 0 and 1 for two tags, so that line A of set s in bank 0 is for example
+``xbar_req_addr`` = 2^16 + 2^10 * s (*Gavle-L2 interface*, section
+Addresses). The scrub read of a location comes in the sweep order of the
+*Gavle-L2 specification*, section Scrubber, and the correctable error is one
+flipped stored bit of a data word, put in through the macro model after the
+line is written.
+
+In every trace read A (set 1, tag 1) misses in cycle 2 and takes way 0. Its
+fill beats are taken in cycles 4 and 5, the first is granted at once and
+the fill writes way 0 in cycle 7. In the traces of writes and reads the
+scrub read of (set 1, way 0) is in S1 from cycle 5, held there by the
+fill's grant, and passes in cycle 6 (e = 6). It finds line A valid in S2, reads it in cycle 8
+and finds a correctable error in cycle 9.
+
+Write during the check (``pipeline_cancel_not_in_check``)::
+
+  cycle 6   write A is taken at the port as the scrub read leaves S1
+  cycle 7   write A waits in S1 on set 1 in S2
+  cycle 8   write A passes S1 while the check of its line is in S3;
+            without the cancel the tracker keeps line A
+            -> invariant "one writer per line" failed
+            (unless the write-back is granted in cycle 10, write A in S4
+            holds it off in cycle 11, and it writes the old line A after
+            write A's S6 write of cycle 13)
+
+With the cancel, the check ends in cycle 9 without a write-back and write A
+repairs the line in its own read-correct-write. Bench test: line A resident
+in bank 0, one correctable upset in a data word of A, and a write of A with
+a partial byte mask taken at the port 0 to 3 cycles after the scrub read of
+A's location passes S1, one trial per offset. The write is acknowledged
+within one cycle of an uncontended write hit, and a later read of A returns
+the merged write and counts no correction, since the write repaired the
+line. No scrub write-back of that location reaches the data macros after
+the write's S6 write.
+
+Write against a pending write-back (``pipeline_cancel_write_keeps_write_back``)::
+
+  cycle 9   write A is taken at the port
+  cycle 10  the write-back is pending and not yet urgent; S1 holds write A,
+            which passes; without the cancel the write-back stays pending
+            -> invariant "one writer per line" failed
+            (granted after write A's S4 in cycle 13, it writes the old line
+            A after write A's S6 write of cycle 15; at the aging limit of 2
+            it turns urgent in cycle 11 and, granted then, writes in cycle
+            13, but under the RTL's limit of 16 a stream of requests holds
+            it off longer)
+
+``pipeline_cancel_grant_same_cycle`` has the same trace, with the write-back
+granted in cycle 10 as write A passes and cancels it
+(``cancel meets a write-back already issued``). The write-back would write
+the data macros in cycle 12, the slot of write A's S3 read. Bench test: as
+above, with the write taken so that it is in S1 in the first cycle of the
+pending write-back (e+5 in the RTL) while S1 is otherwise idle, and again
+with other requests to the bank from e+5 on so that the write-back waits
+when the write passes. Expected as above, and the assertion of
+``l2_hazard`` that no write-back is granted in the cycle of a write's cancel
+must hold.
+
+Write after the grant (reached by ``pipeline_cancel``, no failing run, the
+trace taken with a temporary assertion)::
+
+  cycle 10  the write-back is granted (S1 is empty) for the slot of cycle 12;
+            write A is taken at the port
+  cycle 11  write A passes S1; the tracker is idle, so nothing is cancelled
+  cycle 12  the write-back writes way 0
+  cycle 13  write A reads way 0 in S3
+
+Bench test: the same line and upset, with the write taken in the cycle of
+the grant and up to three cycles later. The write's own read finds the line
+already repaired and counts no correction, and a later read of A returns
+the write.
+
+Read during the check (``pipeline_cancel_by_read``)::
+
+  cycle 6   read A is taken at the port
+  cycle 8   read A passes S1 while the check is in S3; if a read cancels,
+            the tracker drops its line
+  cycle 9   the check finds the error and ends without a write-back; read A
+            rewrites nothing
+            -> invariant "no correction is lost" failed
+
+Bench test: the same line and upset, with reads of A taken 1 to 8 cycles
+after the scrub read passes S1. Every read returns A. The scrub write-back
+of A's location is written, so a read of A after it counts no correction,
+and the scrub flag of the bank is set.
+
+Fill of another way of the set (``pipeline_cancel_fill_any_way``)::
+
+  cycle 6   read C (set 1, tag 0) passes S1; in S2 it misses and takes
+            way 1, and in S3 (cycle 8) it takes a tracker
+  cycle 9   the scrub read of (set 1, way 0), held in S1 behind C,
+            passes S1 (e = 9)
+  cycle 10  C's first fill beat is taken and asks for (set 1, way 1) while
+            the scrub read is in S2; compared by set alone, it cancels
+  cycle 12  the check finds the error and ends without a write-back
+            -> invariant "no correction is lost" failed
+
+Bench test: an upset in (set s, way 0) and a miss to set s that takes way 1,
+with its first fill beat at the memory port 1 cycle before to 6 cycles after
+the scrub read of (set s, way 0) passes S1, one trial per offset. The scrub
+write-back of way 0 is written in every trial, so a read of that line
+afterwards counts no correction.
+
+Fill against a pending write-back (``pipeline_cancel_fill_ignored``, two
+ids, reads only, aging limit 3). The scrub read is asked for in cycle 0 and
+passes S1 in cycle 6 (e = 6) behind read X (set 0, tag 1), which misses and
+takes a tracker in cycle 4::
+
+  cycle 7   A's fill writes way 0; read M (set 1, tag 0) waits in S1
+  cycle 8   M passes S1 while the check is in S3
+  cycle 9   the check finds the error; M misses and chooses way 0, whose
+            victim A is clean; X's first fill beat is granted
+  cycle 10  the write-back is pending, but X's grant holds the arbiter; M
+            takes a tracker in S3
+  cycle 11  read R (set 0, tag 1) passes S1 and the write-back, not yet
+            urgent, yields; M's first fill beat asks for (set 1, way 0);
+            without the cancel the write-back stays pending
+  cycle 12  the write-back is urgent, but M's grant holds the arbiter
+  cycle 13  the write-back is granted
+  cycle 14  M's fill writes way 0
+  cycle 15  the write-back writes line A over M
+            -> scrub write-back lands over newer data
+
+With the cancel the tracker goes idle in cycle 11. Bench test: the trials
+of the revision's hazard run (a resident set with an upset in way 0, a miss
+to the set whose victim is way 0 taken 0 to 2 cycles after the scrub read,
+fills returned at once and demand requests to other sets keeping S1 of the
+bank busy). A read of the missed line returns its memory data, and a read of
+A returns A from memory.
+
+Fill against a granted write-back (reached by ``pipeline_cancel``, no
+failing run). Read M (set 1, tag 0) passes S1 in e+2, while the check is in
+S3, misses and takes way 0. Two traces were taken with temporary
+assertions. In the first (e = 6) the write-back is granted in e+4, its
+first cycle, since S1 is empty, and M's first fill beat asks for way 0 in
+e+5. In the second (e = 10) a write miss in set 0 is granted its fill in
+e+3, which holds the write-back off in e+4, and M's first beat asks for way
+0 in e+5, the cycle in which the write-back is granted. In both the
+write-back writes way 0 two cycles after its grant and M's fill at least
+one cycle later. Bench test: the fill trials above with S1 of the bank left
+idle after the check, so that the write-back is granted at once, and M's
+first beat 0 to 3 cycles after the grant. A read of M returns M.
+
+What the revision's model leaves out
+------------------------------------
+
+Besides what the pipeline model as built leaves out:
+
+* the verdict in S5, so the check window in the model is one cycle shorter
+  than in the RTL (S3 and S4)
+* the aging limit of 16, in place of which the runs use 2 or 3
+* writes in the run with two ids, and two ids in the runs with writes
+* the scrub flags, the counters and the register ring
+* liveness at the size of ``pipeline_cancel``
+* the message model, which has no cancel

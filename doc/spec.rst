@@ -952,9 +952,9 @@ an error. The other follows the bank pipeline cycle by cycle, S1 to S6 with
 the fill and scrub trackers, the arbiter and the S3 tag write, and has only
 the stalls and bypasses stated here. Both check ownership, data, order and
 freedom from deadlock at the smallest size at which requests collide. Each
-counterexample becomes a testbench case. The models have not been run for
-this version of the specification, so their findings, the choices their
-writer made and what they leave out are not yet recorded here.
+counterexample becomes a testbench case. Their runs, findings, the
+choices made in them and what they leave out are recorded in the
+*Gavle-L2 protocol models* document.
 
 
 Verification

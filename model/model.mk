@@ -13,7 +13,10 @@ model_pass := \
   pipeline_one_id:pipeline:AS_BUILT=false,IDS=1,CHECK_LIVENESS=true \
   pipeline_as_built:pipeline:SCRUBBER=false \
   pipeline_as_built_one_id:pipeline:IDS=1,SCRUBBER=false,CHECK_LIVENESS=true \
-  pipeline_as_built_scrub:pipeline:IDS=1,SCRUB_ONCE=true
+  pipeline_as_built_scrub:pipeline:IDS=1,SCRUB_ONCE=true \
+  pipeline_cancel:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true \
+  pipeline_cancel_fill:pipeline_scrub_cancel:SCRUB_ONCE=true,AGE_LIMIT=3,CROSSBAR_WRITES=false,CHECK_LIVENESS=true \
+  pipeline_cancel_one_tracker:pipeline_scrub_cancel:IDS=1,TRACKERS=1,SCRUB_ONCE=true,CHECK_LIVENESS=true
 
 # runs with one rule switched off, each of which must fail with the message named below
 model_fail := \
@@ -33,7 +36,14 @@ model_fail := \
   pipeline_as_built_no_fill_hold:pipeline:IDS=1,SCRUBBER=false,FILL_HOLD=false \
   pipeline_as_built_no_buffer_way:pipeline:IDS=1,SCRUBBER=false,BUFFER_RESERVES_WAY=false \
   pipeline_as_built_early_reuse:pipeline:IDS=1,SCRUBBER=false,REUSE_AFTER_SECOND_BEAT=false \
-  pipeline_as_built_victim_read_after_s1:pipeline:TAGS=3,IDS=1,SCRUBBER=false,VICTIM_READ_BEFORE_S1=false
+  pipeline_as_built_victim_read_after_s1:pipeline:TAGS=3,IDS=1,SCRUBBER=false,VICTIM_READ_BEFORE_S1=false \
+  pipeline_cancel_not_in_check:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_IN_CHECK=false \
+  pipeline_cancel_write_keeps_write_back:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_PENDING_BY_WRITE=false \
+  pipeline_cancel_by_read:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_BY_WRITE_ONLY=false \
+  pipeline_cancel_fill_any_way:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,FILL_CANCEL_WAY_COMPARE=false \
+  pipeline_cancel_grant_same_cycle:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,GRANT_YIELDS_TO_CANCEL=false \
+  pipeline_cancel_fill_ignored:pipeline_scrub_cancel:SCRUB_ONCE=true,AGE_LIMIT=3,CROSSBAR_WRITES=false,CANCEL_BY_FILL=false \
+  pipeline_cancel_fill_one_id:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,AGE_LIMIT=3,CROSSBAR_WRITES=false
 
 model_expect_messages_no_victim_stall := invariant "one writer per line" failed
 model_expect_messages_victim_after_fill_request := victim data is the last write of its line
@@ -52,6 +62,16 @@ model_expect_pipeline_as_built_no_fill_hold := hit on a way that a fill reserves
 model_expect_pipeline_as_built_no_buffer_way := invariant "one writer per line" failed
 model_expect_pipeline_as_built_early_reuse := command reuses a tracker number whose fill is still arriving
 model_expect_pipeline_as_built_victim_read_after_s1 := two data macro accesses in one cycle
+model_expect_pipeline_cancel_not_in_check := invariant "one writer per line" failed
+model_expect_pipeline_cancel_write_keeps_write_back := invariant "one writer per line" failed
+model_expect_pipeline_cancel_by_read := invariant "no correction is lost" failed
+model_expect_pipeline_cancel_fill_any_way := invariant "no correction is lost" failed
+model_expect_pipeline_cancel_grant_same_cycle := cancel meets a write-back already issued
+model_expect_pipeline_cancel_fill_ignored := scrub write-back lands over newer data
+
+# not a rule switched off: with one id no fill drops a pending write-back, so that scenario
+# check must fail
+model_expect_pipeline_cancel_fill_one_id := cover "a fill cancels a pending scrub write-back" not hit
 
 # with the fill's own tag update the fill races are found first, so these two runs list 100
 # counterexamples, and the victim-line failure must be among them only when its stall is off
@@ -62,8 +82,18 @@ model_flags_pipeline_no_victim_stall := --max-errors 100
 # without the fill hold, a write hit on the held line breaks the writer count first
 model_flags_pipeline_as_built_no_fill_hold := --max-errors 100
 
+# the late change in which a demand write or a fill cancels a pending scrub write-back is a
+# patch on the pipeline model, applied to a copy
+$(MODEL_DIR)/pipeline_scrub_cancel.m: $(MODEL_SOURCE)/pipeline.m model/murphi/pipeline-scrub-cancel.patch
+	@mkdir -p $(MODEL_DIR)
+	patch --quiet --output=- $< model/murphi/pipeline-scrub-cancel.patch > $@.new
+	mv $@.new $@
+
+model_generated := pipeline_scrub_cancel
+
 model_name = $(word 1,$(subst :, ,$(1)))
 model_file = $(word 2,$(subst :, ,$(1)))
+model_source = $(if $(filter $(call model_file,$(1)),$(model_generated)),$(MODEL_DIR),$(MODEL_SOURCE))/$(call model_file,$(1)).m
 model_edits = $(subst $(model_comma), ,$(word 3,$(subst :, ,$(1))))
 model_comma := ,
 model_threads = $(if $(filter $(1),$(model_pass)),$(MODEL_THREADS),1)
@@ -71,7 +101,7 @@ model_check = $(if $(filter $(1),$(model_pass)),$(call model_check_pass,$(1)),$(
 
 # $(call model_run,RUN,PREVIOUS): one run, after PREVIOUS so that no two runs share the machine
 define model_run
-$(MODEL_DIR)/$(call model_name,$(1)).result: $(MODEL_SOURCE)/$(call model_file,$(1)).m model/model.mk | $(2)
+$(MODEL_DIR)/$(call model_name,$(1)).result: $(call model_source,$(1)) model/model.mk | $(2)
 	@mkdir -p $(MODEL_DIR)
 	cp $$< $(MODEL_DIR)/$(call model_name,$(1)).m
 	$(foreach edit,$(call model_edits,$(1)),sed -i 's/^  $(word 1,$(subst =, ,$(edit))): [a-z0-9]*;/  $(word 1,$(subst =, ,$(edit))): $(word 2,$(subst =, ,$(edit)));/' $(MODEL_DIR)/$(call model_name,$(1)).m && grep -q '^  $(word 1,$(subst =, ,$(edit))): $(word 2,$(subst =, ,$(edit)));' $(MODEL_DIR)/$(call model_name,$(1)).m && ) true
