@@ -843,10 +843,10 @@ Pins
      - layers
    * - west
      - ``xbar_*`` (612), ``clk`` at the middle, ``rst_n``
-     - M4 and M6
+     - M4
    * - east
      - ``mem_*`` (607)
-     - M4 and M6
+     - M4
    * - south
      - ``ring_in*``, ``ring_out*``, ``ring_clk``, ``ring_rst_n``,
        ``scan_*``

@@ -25,7 +25,7 @@ applicable.
    * - ir
      - passed: VDD 1.75%, VSS 2.01% against 3%
    * - power
-     - passed, 155.2 mW at SS on the workload run
+     - passed, 155.2 mW at TT (sign-off's power corner) on the workload run
    * - drc, lvs, routing, grid, placement, macros
      - passed
    * - clocks, sdc, constrained, exceptions
