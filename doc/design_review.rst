@@ -268,3 +268,181 @@ and ``ecc_tag`` fail; the design uses eight.
      - A stream is defined as consecutive slice line addresses
        ``{tag, set, bank}``.
      - ``workload``
+
+
+Late changes
+============
+
+The two late changes (a demand write or fill cancels a pending scrub
+write-back, and the sticky scrub flags of STATUS with their clear) were
+reviewed against the requirements and against the revision's specification
+and interface manual, which are the base documents with the patches in
+``eco/`` applied. Rows L1 to L15 give the cases worked through the RTL
+patches. No case showed a fault in the RTL, so the RTL patches are
+unchanged. L7 to L9 are outcomes that the requirements leave open and that
+the revision now states, and L15 was a fault of the revision's documents.
+
+Each case was checked by reading and by the revision's testbench. Where the
+table says that a case was met, a copy of the revision's RTL that printed
+the event was run with the same bench, and the count is from that run.
+Where it says that a copy with a rule broken fails, that copy was run with
+the bench and failed as stated, while the revision passes. The runs are
+recorded in *Revision testbench and mutants* in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - A demand write passes S1 on the line of a scrub tracker whose check
+       is still in S3 to S5. The check ends with a write-back of the line
+       it read before the write, which would land after the write's merged
+       line.
+     - high
+     - None needed. The cancel clears the tracker's line, and when the
+       check ends the tracker becomes idle without a write-back.
+     - ``scrub``: its 240 writes stepped across the scrub reads meet a
+       check in flight seven times. A copy without the write term of
+       ``scrub_cancel`` fails ``scrub`` with stale data.
+   * - L2
+     - A demand write meets a tracker that waits for its write-back. If the
+       write-back were granted in the cycle in which the write passes S1,
+       it would take the write's S3 data slot or land after its merged
+       line.
+     - high
+     - None needed. A write-back that is not urgent is granted only when S1
+       takes no slot, and an urgent one blocks S1 of its bank. The one
+       access a cycle and the cancel have assertions.
+     - ``scrub`` meets the case once. A copy whose arbiter grants the
+       write-back whatever S1 does fails ``scrub`` and ``hazard`` on the
+       one-access assertion.
+   * - L3
+     - A write or fill arrives after the write-back has been granted. The
+       write-back must land before the write's S3 read and before the fill
+       write.
+     - high
+     - None needed. The write-back writes two cycles after its grant, the
+       write's S3 read comes at least three cycles after it and the fill
+       write at least four.
+     - ``scrub``: writes pass S1 one, two, three and four cycles after a
+       grant. ``hazard``: two fills ask four cycles after a grant. Data is
+       checked on every later read.
+   * - L4
+     - A fill asks for the data slot of a location whose scrub tracker
+       waits for its write-back or is still checking. The write-back holds
+       the evicted line and would overwrite the fill.
+     - high
+     - None needed. The fill's request cancels the tracker in either state.
+       A write-back granted in the same cycle writes one cycle before the
+       fill.
+     - ``hazard`` meets eight waiting trackers and one check in flight,
+       ``scrub`` one check in flight. A copy without the fill term of
+       ``scrub_cancel`` fails ``hazard`` with the evicted line's data in
+       the missed line.
+   * - L5
+     - A fill whose second beat is late has its grant withdrawn and asks
+       again later. Between the two requests a new scrub check of the
+       location could start a write-back of the old line.
+     - high
+     - None needed. The fill buffer keeps the way reserved until its write,
+       and the scrubber checks no data in a reserved way, so no write-back
+       starts.
+     - reading only. ``scrub`` has late second beats, but none at a
+       location with a write-back pending.
+   * - L6
+     - A fill cancels a tracker in the cycle in which the tracker takes its
+       line at the end of S2, so that the capture could make the line valid
+       again.
+     - medium
+     - None needed. The cancel is assigned after the capture and wins, and
+       a location with a fill pending is reserved, so its check reads no
+       data.
+     - reading only
+   * - L7
+     - A write cancels the write-back and is then answered with an error
+       and dropped, because its line's tag entry became uncorrectable after
+       the scrub read. The line then keeps its correctable error.
+     - low
+     - None. It takes a new tag upset within the few cycles between the
+       scrub read's S2 and the write's S3, no data is lost, and the next
+       read or scrub pass corrects the word.
+     - not exercised
+   * - L8
+     - The requirements let a write proceed instead of stalling behind a
+       pending write-back. A write-back that has waited 16 cycles takes the
+       next data slot of its bank ahead of S1, so a write to its line waits
+       until that write-back is granted, a few cycles at most.
+     - low
+     - None in the RTL. The wait is the bank's slot order and holds every
+       request to the bank alike. The interface manual of the revision
+       states it.
+     - ``scrub`` checks that no write to a line under scrub is held more
+       than one cycle beyond the fastest, but none of its writes meets an
+       urgent write-back
+   * - L9
+     - A scrub check whose write-back a write or fill cancels sets the flag
+       although nothing is written back. The interface manual said so only
+       for a cancel after the line was loaded.
+     - low
+     - None in the RTL. The flag reports a line that the scrubber found
+       corrected, and the cancelling access stores it repaired. The
+       interface manual now states the rule for a cancel before the load
+       too.
+     - reading only
+   * - L10
+     - A flag set and ERR_CLEAR[1] take effect in one ``clk`` cycle. If the
+       clear won, a repaired line would go unreported.
+     - medium
+     - None needed. The set is kept, as for the counters.
+     - ``reset_core``: 26 core resets, each moving a scrub write-back one
+       cycle against an ERR_CLEAR of both bits, with CORR_DATA_B1 as the
+       reference. The trial at interval 136 meets the clear in its cycle.
+       A copy in which the clear wins fails that trial.
+   * - L11
+     - Flags after a core reset alone, and a clear written before it.
+     - medium
+     - None needed. A core reset clears both flags, and the first transfer
+       after it only sets the reference of the clear toggles.
+     - ``reset_core`` (STATUS[0] set before the reset, 0 after it)
+   * - L12
+     - Flags after a ring reset alone that follows an ERR_CLEAR[1]. The
+       ring's toggle starts again from 0 while the core's stays at 1, so a
+       core side that compared the toggles alone would clear the flags.
+     - medium
+     - None needed. The first transfer after either reset only sets the
+       reference.
+     - ``reset_ring``. A copy whose flag clear omits that rule fails it.
+   * - L13
+     - A STATUS read and an ERR_CLEAR[1] in the first ring frame after a
+       ring reset. The status copy is not yet valid, and the clear may be
+       written before the first transfer has completed.
+     - low
+     - None needed. The read gives 0 or the flags, and the clear waits in
+       the ring until the transfers agree again.
+     - ``reset_ring`` (the read gives 0 or the flag, and the flag reads 0
+       after the clear). A copy that ignores an ERR_CLEAR[1] written before
+       the transfers agree fails it. A copy that drops a pending clear at a
+       load before agreement passes, because the first frame is committed
+       after the first load, so that rule is not covered.
+   * - L14
+     - The flag clear also enables the clock gate of the corrected-data
+       counter, which is then clocked without an event.
+     - low
+     - None needed. The counter adds zero in such a cycle.
+     - ``scrub`` and ``ring`` (counters read after every ERR_CLEAR[1])
+   * - L15
+     - The revision's specification and interface manual were the base
+       documents, which give the base rules (a write or fill waits on a
+       scrub tracker, STATUS reads 0, ERR_CLEAR[1] is ignored) with remarks
+       for the revision beside them.
+     - medium
+     - The patches in ``eco/`` now carry hunks of the specification, the
+       interface manual and the microarchitecture manual that state the
+       revision's outcomes in place of the base rules, and the revision's
+       build copies ``doc/`` with ``rtl/`` and ``tb/``.
+     - ``make build/eco/src/patched`` from an empty build folder

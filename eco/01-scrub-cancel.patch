@@ -1,8 +1,258 @@
-diff --git a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
-index 5488abc..ac688e5 100644
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -603,10 +603,9 @@
+ whose own tag entry is uncorrectable, count their tag entries and no data
+ word.
+ 
+-In the late-change revision a demand write or a fill can cancel the
+-write-back of a scrub check. The check keeps the words it counted. A write
+-that cancels the write-back reads the line as stored, so it counts the same
+-corrected words once more.
++A demand write or a fill can cancel the write-back of a scrub check. The
++check keeps the words it counted. A write that cancels the write-back reads
++the line as stored, so it counts the same corrected words once more.
+ 
+ The tag entries of a set count, all four, valid or not, at every lookup of
+ the set by a demand request or a scrub read. A read hit and a write hit on
+@@ -654,16 +653,17 @@
+ ---------
+ 
+ While SCRUB_CTRL[0] is 1, each bank makes one scrub read every
+-SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location
+-``{set, way}`` and the tag row of its set, and the locations are taken in
+-the order ``4*set + way``. The data words of a location are checked only
+-when its way is valid and has no fill pending. A line with a corrected word
+-is written back re-encoded, and its uncorrectable words are written back
+-poisoned. A corrected tag row is written back with its uncorrectable entries
+-unchanged. With no demand traffic, a full pass of both banks takes at most
+-``256 * (SCRUB_INTERVAL + 16)`` cycles of ``clk``, with an interval of 0
+-taken as 1. Scrubbing changes no data
+-that a read returns.
++SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location ``{set,
++way}`` and the tag row of its set, and the locations are taken in the order
++``4*set + way``. The data words of a location are checked only when its way
++is valid and has no fill pending. A line with a corrected word is written
++back re-encoded, and its uncorrectable words are written back poisoned. A
++demand write to the line, or a fill to its location, that comes before the
++write-back has been granted its data slot cancels it, as given under
++Requests that meet. A corrected tag row is written back with its
++uncorrectable entries unchanged. With no demand traffic, a full pass of both
++banks takes at most ``256 * (SCRUB_INTERVAL + 16)`` cycles of ``clk``, with
++an interval of 0 taken as 1. Scrubbing changes no data that a read returns.
+ 
+ 
+ Reset
+@@ -750,14 +750,18 @@
+      - Waits until that miss's fill is written. It then misses and reads the
+        victim line from memory, which already holds the written-back data.
+    * - a demand request to a line with a scrub write-back pending
+-     - A read is served at once. A write waits until the write-back is done
+-       or the line is found clean. In the late-change revision the write
+-       proceeds and cancels the write-back, so it never waits for the
+-       write-back. The data seen later is the same in every case.
++     - A read is served at once. A write proceeds and cancels the
++       write-back, because its own read, correction and write store the
++       repaired line with the written bytes. A write-back that has already
++       been granted its data slot, or that has waited 16 cycles and so
++       takes the next data slot of its bank, is written first, and the write
++       then reads the repaired line. The data seen later is the same in
++       every case.
+    * - a fill to a location with a scrub write-back pending
+-     - The fill's data write waits until the write-back is done. In the
+-       late-change revision the fill is written at once and cancels the
+-       write-back. Not visible at the ports.
++     - The fill is written without waiting and cancels the write-back. A
++       write-back that has already been granted its data slot is written
++       first, so the fill's line is the one that stays. Not visible at the
++       ports.
+    * - a fill for a tracker that a core reset cleared
+      - Cannot arrive while the memory fabric's end is reset with the core.
+        ``mem_fill_ready`` is low during the reset and the sweep. A fill that
+diff -ruN a/doc/microarchitecture.rst b/doc/microarchitecture.rst
+--- a/doc/microarchitecture.rst
++++ b/doc/microarchitecture.rst
+@@ -28,7 +28,7 @@
+        read for the S1 of each bank
+    * - ``l2_hazard``
+      - twelve fill trackers, two scrub trackers, the S1 stall term and the
+-       fill wait term
++       scrub cancel
+    * - ``l2_bank``
+      - one bank: ``l2_tag``, ``l2_rcw``, the bank arbiter and the nine macro
+        wrappers ``u_tag``, ``u_data0`` to ``u_data3``, ``u_check0`` to
+@@ -189,11 +189,10 @@
+        above the S1 candidate
+ 
+ The order is merged write, fill write, victim read, S1 candidate, scrub
+-write-back. A scrub write-back is urgent when it has waited 16 cycles or
+-(base revision only) when a fill write waits on its location. A scrub read
+-that has waited 16 cycles takes the S1 of its bank ahead of the head
+-request. A scrub read and a scrub write-back of one bank never meet, since a
+-bank has one scrub tracker.
++write-back. A scrub write-back is urgent when it has waited 16 cycles. A
++scrub read that has waited 16 cycles takes the S1 of its bank ahead of the
++head request. A scrub read and a scrub write-back of one bank never meet,
++since a bank has one scrub tracker.
+ 
+ 
+ Two correction passes
+@@ -340,16 +339,12 @@
+        buffers of the bank
+      - demand
+      - every way of the set is reserved
+-   * - a demand write whose line equals the known line of a pending scrub
+-       tracker
+-     - demand write
+-     - the write-back would undo the write (the late change lets the write
+-       proceed and cancel the write-back)
+    * - no response credit
+      - demand
+      - every response has a queue entry before its request passes S1
+ 
+-Reads pass pending scrub trackers, since they correct what they read.
++Reads pass pending scrub trackers, since they correct what they read. Writes
++pass them too and cancel their write-backs, as given under Scrubbing.
+ 
+ 
+ Fill trackers
+@@ -424,10 +419,9 @@
+ first beat only when a response credit is held for read-miss answers and a
+ fill buffer is free.
+ 
+-A fill write waits while a scrub tracker of its bank is pending at the same
+-``{set, way}`` (``fill_blocked``), and makes that scrub write-back urgent.
+-In the late-change revision ``fill_blocked`` is 0, and the same compare
+-cancels the scrub tracker (``scrub_cancel``).
++A fill write never waits on a scrub tracker (``fill_blocked`` is 0). A
++pending fill at the ``{set, way}`` of its bank's scrub tracker cancels that
++tracker's write-back (``scrub_cancel``).
+ 
+ 
+ Scrubbing
+@@ -443,12 +437,12 @@
+ corrected line, with its uncorrectable words poisoned, into the write-back
+ buffer, and the tracker waits for a data slot.
+ 
+-In the late-change revision ``scrub_cancel`` is raised by a demand write
+-that passes S1 (``head_accept``) on the tracker's line and by a pending fill
+-at the tracker's location. A tracker waiting for its slot becomes idle. A
+-tracker still reading clears ``scrub_tag_valid`` and becomes idle, instead
+-of waiting, when S5 ends its check. The write-back buffer may still be
+-loaded by that check, but nothing grants it.
++``scrub_cancel`` is raised by a demand write that passes S1
++(``head_accept``) on the tracker's line and by a pending fill at the
++tracker's location. A tracker waiting for its slot becomes idle. A tracker
++still reading clears ``scrub_tag_valid`` and becomes idle, instead of
++waiting, when S5 ends its check. The write-back buffer may still be loaded
++by that check, but nothing grants it.
+ 
+ 
+ Response queue and credits
+diff -ruN a/doc/spec.rst b/doc/spec.rst
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -300,15 +300,15 @@
+ owner two cycles ahead, and a merged-line write when its request passes S1,
+ for its S6. The bank arbiter grants, highest first: a merged-line write, a
+ fill write, a victim read again by its tracker, a scrub write-back that has
+-waited 16 cycles or that a fill waits on, the S1 candidate (a demand
+-request or a scrub read, for its S3), a scrub write-back. At steering a
+-scrub read takes S1 of a bank that the head request does not name, and of
+-any bank once it has waited 16 cycles. Fills, victim reads again and scrub
+-write-backs reach the arbiter straight from their trackers and never pass
+-S1, so a request stalled in S1 never blocks what it waits for. A miss is
+-never replayed. A read miss is answered from the fill beats, and a write
+-miss merges its data into the fill line before the line is encoded. A write
+-miss is acknowledged from S5, before its fill arrives.
++waited 16 cycles, the S1 candidate (a demand request or a scrub read, for
++its S3), a scrub write-back. At steering a scrub read takes S1 of a bank
++that the head request does not name, and of any bank once it has waited 16
++cycles. Fills, victim reads again and scrub write-backs reach the arbiter
++straight from their trackers and never pass S1, so a request stalled in S1
++never blocks what it waits for. A miss is never replayed. A read miss is
++answered from the fill beats, and a write miss merges its data into the fill
++line before the line is encoded. A write miss is acknowledged from S5,
++before its fill arrives.
+ 
+ A miss writes its new tag (valid, dirty for a write, clean for a read) into
+ its victim way in S3. A dirty victim is read in the miss's own S3 slot, the
+@@ -362,8 +362,6 @@
+   hits as well as misses,
+ * all four ways of its set are reserved by active trackers or fill buffers,
+   counting a demand request in S2 as reserving one,
+-* it is a demand write and its line equals the line of a scrub tracker
+-  (base revision only),
+ * it is a demand write and its bank's write-data entry is still to be read
+   by an older write,
+ * no response credit is free.
+@@ -393,24 +391,23 @@
+ A scrub tracker is taken when a scrub read leaves S1 and receives its line
+ address when S2 has corrected the tag. It stays pending until the line is
+ found clean or its write-back is done. The same-set stall on S2 covers the
+-one cycle in which the line is not yet known. A fill write is compared by
+-location with the scrub trackers and waits behind a match. A demand read
+-passes a scrub tracker, because it corrects what it reads.
+-
+-In the late-change revision neither a demand write nor a fill waits on a
+-scrub tracker. A demand write that passes S1 on the line of a scrub tracker,
+-and a fill that asks for the data slot of the tracker's location, cancel the
+-tracker's write-back, because the write's read-correct-write or the fill
+-stores a repaired line. A tracker that waits for its write-back becomes idle
+-at once. A tracker whose check is still in S3 to S5 drops its line and
+-becomes idle when the check ends, without a write-back, so that the check in
+-flight cannot start one. A write-back granted before the cancel writes the
+-data macros two cycles after its grant, which is before the S3 read of the
+-demand write and before the fill write (three cycles after the fill's
+-grant). A write-back is never granted in the cycle in which a demand write
+-of its bank passes S1, because an urgent write-back blocks S1 and any other
+-needs S1 idle. The scrubber then goes on with its next location, and the
+-findings of the cancelled check stay counted.
++one cycle in which the line is not yet known. A demand read passes a scrub
++tracker, because it corrects what it reads.
++
++Neither a demand write nor a fill waits on a scrub tracker. A demand write
++that passes S1 on the line of a scrub tracker, and a fill that asks for the
++data slot of the tracker's location, cancel the tracker's write-back,
++because the write's read-correct-write or the fill stores a repaired line. A
++tracker that waits for its write-back becomes idle at once. A tracker whose
++check is still in S3 to S5 drops its line and becomes idle when the check
++ends, without a write-back, so that the check in flight cannot start one. A
++write-back granted before the cancel writes the data macros two cycles after
++its grant, which is before the S3 read of the demand write and before the
++fill write (three cycles after the fill's grant). A write-back is never
++granted in the cycle in which a demand write of its bank passes S1, because
++an urgent write-back blocks S1 and any other needs S1 idle. The scrubber
++then goes on with its next location, and the findings of the cancelled check
++stay counted.
+ 
+ A scrub read that has waited 16 cycles at steering enters S1 ahead of a port
+ request, in the same way as at the bank arbiter, so a demand stream to one
+@@ -423,12 +420,14 @@
+ Each bank has its own scrub pointer over the 256 locations ``{set, way}``,
+ taken in increasing order, and issues one scrub read every SCRUB_INTERVAL
+ cycles while scrubbing is enabled. A scrub read is not issued while the
+-bank's scrub tracker is pending. Every scrub read corrects the tag row of its
+-set. A tag row with a corrected entry is written back in S3. The data words
+-of the location are read and decoded only when its way is valid and not
+-reserved, so never-written locations raise no false errors. A line with a
+-corrected word is written back re-encoded, and its uncorrectable words are
+-written back poisoned. A clean line releases the tracker without a write.
++bank's scrub tracker is pending. Every scrub read corrects the tag row of
++its set. A tag row with a corrected entry is written back in S3. The data
++words of the location are read and decoded only when its way is valid and
++not reserved, so never-written locations raise no false errors. A line with
++a corrected word is written back re-encoded, and its uncorrectable words are
++written back poisoned, unless a demand write or a fill cancels the
++write-back as given in section Hazards and stalls. A clean line releases the
++tracker without a write.
+ 
+ The defaults (enabled, 64 cycles) give one pass of a bank in 16,384 cycles.
+ The registers and the pass bound that the testbench uses are given in the
+diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
 --- a/rtl/gavle_l2.sv
 +++ b/rtl/gavle_l2.sv
-@@ -319,6 +319,7 @@ module gavle_l2
+@@ -319,6 +319,7 @@
      .head_bank            (head_bank),
      .head_tag             (head_tag),
      .head_set             (head_set),
@@ -10,11 +260,10 @@ index 5488abc..ac688e5 100644
      .demand_credit        (demand_credit),
      .scrub_set            (scrub_set),
      .s2_valid             (s2_valid),
-diff --git a/rtl/l2_hazard.sv b/rtl/l2_hazard.sv
-index a59ad2b..60e2227 100644
+diff -ruN a/rtl/l2_hazard.sv b/rtl/l2_hazard.sv
 --- a/rtl/l2_hazard.sv
 +++ b/rtl/l2_hazard.sv
-@@ -9,6 +9,7 @@ module l2_hazard
+@@ -9,6 +9,7 @@
    input  logic                                          head_bank,
    input  logic [TAG_BITS-1:0]                           head_tag,
    input  logic [SET_BITS-1:0]                           head_set,
@@ -22,7 +271,7 @@ index a59ad2b..60e2227 100644
    input  logic                                          demand_credit,
    input  logic [BANKS-1:0][SET_BITS-1:0]                scrub_set,
  
-@@ -239,6 +240,7 @@ module l2_hazard
+@@ -239,6 +240,7 @@
    logic [BANKS-1:0][TAG_BITS-1:0]   scrub_tag;
    logic [BANKS-1:0]                 scrub_tag_valid;
    logic [BANKS-1:0][4:0]            scrub_wait;
@@ -30,7 +279,7 @@ index a59ad2b..60e2227 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -251,13 +253,16 @@ module l2_hazard
+@@ -251,13 +253,16 @@
            scrub_state[b] <= SCRUB_READ;
            scrub_tag_valid[b] <= 1'b0;
          end else if (scrub_done[b]) begin
@@ -49,7 +298,7 @@ index a59ad2b..60e2227 100644
          if (scrub_state[b] != SCRUB_WRITEBACK) begin
            scrub_wait[b] <= '0;
          end else if (scrub_wait[b] != 5'd31) begin
-@@ -283,7 +288,7 @@ module l2_hazard
+@@ -283,7 +288,7 @@
      for (int b = 0; b < BANKS; b++) begin
        scrub_idle[b] = (scrub_state[b] == SCRUB_IDLE);
        scrub_wb_request[b] = (scrub_state[b] == SCRUB_WRITEBACK);
@@ -58,7 +307,7 @@ index a59ad2b..60e2227 100644
      end
    end
  
-@@ -336,24 +341,33 @@ module l2_hazard
+@@ -336,24 +341,33 @@
    endfunction
  
    // s1 stall
@@ -98,7 +347,7 @@ index a59ad2b..60e2227 100644
      end
    end
  
-@@ -365,6 +379,8 @@ module l2_hazard
+@@ -365,6 +379,8 @@
        scrub_start[b] |-> scrub_state[b] == SCRUB_IDLE);
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
        scrub_wb_grant[b] |-> scrub_state[b] == SCRUB_WRITEBACK);
@@ -107,11 +356,10 @@ index a59ad2b..60e2227 100644
    end
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
      mem_sent |-> state[mem_sent_tracker] == TRACKER_REQUEST || state[mem_sent_tracker] == TRACKER_VICTIM_WAIT);
-diff --git a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
-index 4cbe098..84ea3b2 100644
+diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -196,6 +196,8 @@ module gavle_l2_tb;
+@@ -196,6 +196,8 @@
    bit         id_taken [64];
    int         id_stream [64];
    int         id_latency [64];
@@ -120,7 +368,7 @@ index 4cbe098..84ea3b2 100644
    longint     id_accept_cycle [64];
    int         id_next;
    int         last_id;
-@@ -357,6 +359,7 @@ module gavle_l2_tb;
+@@ -357,6 +359,7 @@
      request_gap_left = 0;
      for (int id = 0; id < 64; id++) begin
        id_taken[id] = 1'b0;
@@ -128,7 +376,7 @@ index 4cbe098..84ea3b2 100644
      end
      rsp_open = 1'b0;
      fill_queue.delete();
-@@ -522,6 +525,10 @@ module gavle_l2_tb;
+@@ -522,6 +525,10 @@
      end
      if (model.pending[id].beats == 0) begin
        id_latency[id] = int'(cycle - model.pending[id].accept_cycle);
@@ -139,7 +387,7 @@ index 4cbe098..84ea3b2 100644
      end
      if (trace) begin
        $display("trace %0d response id %0d last %b error %b", cycle, id, xbar_rsp_last, xbar_rsp_error);
-@@ -2269,6 +2276,76 @@ module gavle_l2_tb;
+@@ -2269,6 +2276,76 @@
    endtask
  
    // hazards
@@ -216,7 +464,7 @@ index 4cbe098..84ea3b2 100644
    task automatic test_hazard();
      line_t a;
      line_t b;
-@@ -2291,6 +2368,8 @@ module gavle_l2_tb;
+@@ -2291,6 +2368,8 @@
      int     offsets [$];
      line_t  written [$];
  
@@ -225,7 +473,7 @@ index 4cbe098..84ea3b2 100644
      // R2: a read miss, then a write to the same line at once
      a = fresh_line(5, 0);
      read(a);
-@@ -2622,11 +2701,34 @@ module gavle_l2_tb;
+@@ -2622,11 +2701,34 @@
        fail($sformatf("LAST_ERROR %h while the scrubber corrects word 0 of bank 0", value));
      end
      // probe k writes the line that the scrubber reads 12+k locations later, one cycle earlier each time

@@ -1,8 +1,151 @@
-diff --git a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
-index ac688e5..19bb0e1 100644
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -537,7 +537,7 @@
+    * - 0x02
+      - ERR_CLEAR
+      - [0] write 1 to clear every counter and LAST_ERROR, [1] write 1 to
+-       clear STATUS[1:0] (late-change revision)
++       clear STATUS[1:0]
+      - 0x00000000
+      - W, reads 0
+    * - 0x04
+@@ -578,13 +578,11 @@
+      - RO
+    * - 0x0B
+      - STATUS
+-     - reserved, reads 0. Late-change revision: [0] scrub flag of bank 0,
+-       [1] scrub flag of bank 1
++     - [0] scrub flag of bank 0, [1] scrub flag of bank 1, both sticky
+      - 0x00000000
+      - RO
+ 
+-Address 0x03 and addresses 0x0C to 0xFF are unknown addresses. In the base
+-revision ERR_CLEAR[1] is ignored and STATUS reads 0.
++Address 0x03 and addresses 0x0C to 0xFF are unknown addresses.
+ 
+ Counters and error record
+ -------------------------
+@@ -630,16 +628,17 @@
+ Scrub flags
+ -----------
+ 
+-This section applies to the late-change revision. STATUS[0] and STATUS[1]
+-are sticky flags of banks 0 and 1. A flag is set when the scrubber writes
+-back a line of its bank that had at least one corrected data word, whether
+-or not the line also had uncorrectable words. Nothing else sets a flag: a
+-scrub check that finds the line clean, a write-back of a line whose only
+-findings are uncorrectable words, a tag row written back by the scrubber,
+-and every demand access, fill and victim read leave both flags as they are.
+-The flag is set when the line is loaded for its write-back, so a write-back
+-that a demand write or a fill then cancels has set it too, although the
+-cancelling access stores the repaired line.
++STATUS[0] and STATUS[1] are sticky flags of banks 0 and 1. A flag is set
++when the scrubber writes back a line of its bank that had at least one
++corrected data word, whether or not the line also had uncorrectable words.
++Nothing else sets a flag: a scrub check that finds the line clean, a
++write-back of a line whose only findings are uncorrectable words, a tag row
++written back by the scrubber, and every demand access, fill and victim read
++leave both flags as they are. The flag is set when the line is loaded for
++its write-back, in the ``clk`` cycle in which the check's corrected words
++are added to CORR_DATA_B0 or CORR_DATA_B1. A check whose write-back a demand
++write or a fill cancels, before or after that cycle, has set it too,
++although the cancelling access stores the repaired line.
+ 
+ Writing 1 to ERR_CLEAR[1] clears both flags and leaves the counters and
+ LAST_ERROR. Writing 1 to ERR_CLEAR[0] leaves both flags. One write with both
+@@ -791,8 +790,7 @@
+    * - ERR_CLEAR and a counted event
+      - The order is free, as given under Counters and error record.
+    * - ERR_CLEAR[1] and a scrub write-back of a corrected line
+-     - The order is free, as given under Scrub flags (late-change
+-       revision).
++     - The order is free, as given under Scrub flags.
+    * - two ring frames to one register
+      - Performed in ring order. A read after a write returns the written
+        value.
+diff -ruN a/doc/spec.rst b/doc/spec.rst
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -463,25 +463,22 @@
+ Two transfers cross between the domains, each as a request and acknowledge
+ handshake on a held bus, repeated continuously:
+ 
+-* ring to core: SCRUB_CTRL, SCRUB_INTERVAL and an ERR_CLEAR toggle,
+-* core to ring: the six counters and LAST_ERROR.
+-
+-The late-change revision adds a second toggle for ERR_CLEAR[1] to the
+-first transfer and the two scrub flags to the second, as given in section
+-Late changes.
++* ring to core: SCRUB_CTRL, SCRUB_INTERVAL and one toggle for each of
++  ERR_CLEAR[0] and ERR_CLEAR[1],
++* core to ring: the six counters, LAST_ERROR and the two scrub flags.
+ 
+ The held bus is stable while the request crosses the receiver's two-stage
+ synchronizer, and it is sampled only after that. After its reset each side
+ holds a running flag low until the other side has seen it low and sent it
+-back through a second synchronizer, so every reset reaches the other side
+-as a level, however short. While either flag is low both sides abandon
+-their open handshakes and the ring side reads its status copy as 0. The
+-next transfer then restores agreement, so the two domains agree again after
+-either reset alone. A reset of either domain must not
+-clear the counters through the ERR_CLEAR toggle. The core side takes the
+-toggle value of the first transfer after either reset as its reference
+-without clearing. A round of each transfer completes well within the copy
+-delay stated in the *Gavle-L2 interface*, section Counters and error record.
++back through a second synchronizer, so every reset reaches the other side as
++a level, however short. While either flag is low both sides abandon their
++open handshakes and the ring side reads its status copy as 0. The next
++transfer then restores agreement, so the two domains agree again after
++either reset alone. A reset of either domain must not clear the counters or
++the scrub flags through an ERR_CLEAR toggle. The core side takes the toggle
++values of the first transfer after either reset as its reference without
++clearing. A round of each transfer completes well within the copy delay
++stated in the *Gavle-L2 interface*, section Counters and error record.
+ 
+ 
+ Clocks, resets and test
+@@ -777,14 +774,20 @@
+        number reused, fill to a location with a scrub write-back pending
+    * - scrub
+      - correction and write-back by the scrubber, interval, starvation,
+-       latency of demand writes to lines under scrub
++       latency of demand writes to lines under scrub, scrub flags set and
++       cleared
+    * - evict
+-     - victim line during eviction, dirty and poisoned victims
++     - victim line during eviction, dirty and poisoned victims, a dirty
++       miss in the last tracker of its bank whose command is held while the
++       bank looks up a set with an invalid way
+    * - reset_core
+      - core reset alone in mid-traffic, access in the first cycle after,
+-       4-cycle core resets during status transfers
++       4-cycle core resets during status transfers, scrub flags after the
++       reset, a scrub flag set against ERR_CLEAR[1] in one cycle
+    * - reset_ring
+-     - ring reset alone in mid-traffic, access in the first cycle after
++     - ring reset alone in mid-traffic, access in the first cycle after,
++       scrub flags kept across a ring reset after an ERR_CLEAR[1], and
++       ERR_CLEAR[1] in the first frame after it
+    * - ring
+      - every register, hop counts, passing and replies
+    * - backpressure
+@@ -826,8 +829,9 @@
+ committed. In the cycle after a scrub check decides to write its line back,
+ ``l2_rcw`` holds ``s6_scrub_wb`` high while ``l2_scrub`` presents the
+ corrected words of the same line as ``corr_data_count``. A flag is set when
+-both hold, so a line whose findings are all uncorrectable sets nothing. In
+-the base revision every write-back that is loaded is also performed. Each
++both hold, so a line whose findings are all uncorrectable sets nothing.
++``l2_rcw`` loads the line whether or not a demand write or a fill has
++cancelled the tracker, so a cancelled write-back sets the flag as well. Each
+ flag is a flip-flop in ``l2_ring`` beside its bank's corrected-data counter
+ and shares that counter's clock gate, whose enable gains the flag clear. A
+ set in the clearing cycle is kept, as for the counters. The second toggle
+diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
 --- a/rtl/gavle_l2.sv
 +++ b/rtl/gavle_l2.sv
-@@ -200,6 +200,7 @@ module gavle_l2
+@@ -200,6 +200,7 @@
    logic [BANKS-1:0][DATA_BITS-1:0]        victim_data;
    logic [BANKS-1:0]                       scrub_done;
    logic [BANKS-1:0]                       scrub_writeback;
@@ -10,7 +153,7 @@ index ac688e5..19bb0e1 100644
  
    // findings
    logic [BANKS-1:0][2:0]                  tag_corrected_count;
-@@ -471,6 +472,7 @@ module gavle_l2
+@@ -471,6 +472,7 @@
      .victim_data              (victim_data[0]),
      .scrub_done               (scrub_done[0]),
      .scrub_writeback          (scrub_writeback[0]),
@@ -18,7 +161,7 @@ index ac688e5..19bb0e1 100644
      .tag_corrected_count      (tag_corrected_count[0]),
      .tag_uncorrectable_count  (tag_uncorrectable_count[0]),
      .tag_error_valid          (tag_error_valid[0]),
-@@ -560,6 +562,7 @@ module gavle_l2
+@@ -560,6 +562,7 @@
      .victim_data              (victim_data[1]),
      .scrub_done               (scrub_done[1]),
      .scrub_writeback          (scrub_writeback[1]),
@@ -26,7 +169,7 @@ index ac688e5..19bb0e1 100644
      .tag_corrected_count      (tag_corrected_count[1]),
      .tag_uncorrectable_count  (tag_uncorrectable_count[1]),
      .tag_error_valid          (tag_error_valid[1]),
-@@ -701,7 +704,8 @@ module gavle_l2
+@@ -701,7 +704,8 @@
      .error_tag           (error_tag),
      .error_set           (error_set),
      .error_way           (error_way),
@@ -36,11 +179,10 @@ index ac688e5..19bb0e1 100644
    );
  
  endmodule
-diff --git a/rtl/l2_bank.sv b/rtl/l2_bank.sv
-index b991033..ded6edb 100644
+diff -ruN a/rtl/l2_bank.sv b/rtl/l2_bank.sv
 --- a/rtl/l2_bank.sv
 +++ b/rtl/l2_bank.sv
-@@ -82,6 +82,7 @@ module l2_bank
+@@ -82,6 +82,7 @@
    output logic [DATA_BITS-1:0]              victim_data,
    output logic                              scrub_done,
    output logic                              scrub_writeback,
@@ -48,7 +190,7 @@ index b991033..ded6edb 100644
  
    output logic [2:0]                        tag_corrected_count,
    output logic [2:0]                        tag_uncorrectable_count,
-@@ -354,6 +355,7 @@ module l2_bank
+@@ -354,6 +355,7 @@
      .victim_data              (victim_data),
      .scrub_done               (scrub_done),
      .scrub_writeback          (scrub_writeback),
@@ -56,11 +198,10 @@ index b991033..ded6edb 100644
      .data_corrected_count     (data_corrected_count),
      .data_uncorrectable_count (data_uncorrectable_count),
      .data_error_valid         (data_error_valid),
-diff --git a/rtl/l2_rcw.sv b/rtl/l2_rcw.sv
-index 57f79d8..71949ec 100644
+diff -ruN a/rtl/l2_rcw.sv b/rtl/l2_rcw.sv
 --- a/rtl/l2_rcw.sv
 +++ b/rtl/l2_rcw.sv
-@@ -71,6 +71,7 @@ module l2_rcw
+@@ -71,6 +71,7 @@
  
    output logic                              scrub_done,
    output logic                              scrub_writeback,
@@ -68,7 +209,7 @@ index 57f79d8..71949ec 100644
  
    output logic [3:0]                        data_corrected_count,
    output logic [3:0]                        data_uncorrectable_count,
-@@ -422,6 +423,8 @@ module l2_rcw
+@@ -422,6 +423,8 @@
      end
    end
  
@@ -77,11 +218,10 @@ index 57f79d8..71949ec 100644
    always_ff @(posedge clk) begin
      if (s6_load) begin
        s6_set <= s5_set;
-diff --git a/rtl/l2_ring.sv b/rtl/l2_ring.sv
-index 8e5f618..44b4eac 100644
+diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
 --- a/rtl/l2_ring.sv
 +++ b/rtl/l2_ring.sv
-@@ -18,7 +18,8 @@ module l2_ring (
+@@ -18,7 +18,8 @@
    input  logic [1:0]       error_tag,
    input  logic [1:0][5:0]  error_set,
    input  logic [1:0][1:0]  error_way,
@@ -91,7 +231,7 @@ index 8e5f618..44b4eac 100644
  );
  
    // register map
-@@ -38,14 +39,14 @@ module l2_ring (
+@@ -38,14 +39,14 @@
    localparam logic [15:0] SCRUB_INTERVAL_DEFAULT = 16'd64;
  
    typedef struct packed {
@@ -108,7 +248,7 @@ index 8e5f618..44b4eac 100644
      logic [14:0]      last_error;
      logic [1:0][15:0] uncorrectable;
      logic [1:0][15:0] corrected_tag;
-@@ -68,6 +69,9 @@ module l2_ring (
+@@ -68,6 +69,9 @@
    logic          clear_toggle;
    logic          clear_pending;
    logic          clear_toggle_next;
@@ -118,7 +258,7 @@ index 8e5f618..44b4eac 100644
    logic          status_request_ring;
    logic          status_acknowledge;
    logic          status_capture;
-@@ -106,6 +110,9 @@ module l2_ring (
+@@ -106,6 +110,9 @@
    logic          toggle_seen;
    logic          toggle_applied;
    logic          error_clear;
@@ -128,7 +268,7 @@ index 8e5f618..44b4eac 100644
    logic          core_config_clock;
    logic          status_request;
    logic          status_loading;
-@@ -118,6 +125,7 @@ module l2_ring (
+@@ -118,6 +125,7 @@
    logic [1:0][15:0] corrected_tag;
    logic [1:0][15:0] uncorrectable;
    logic [14:0]   last_error;
@@ -136,7 +276,7 @@ index 8e5f618..44b4eac 100644
    logic [14:0]   error_report;
    logic          error_bank;
  
-@@ -226,7 +234,7 @@ module l2_ring (
+@@ -226,7 +234,7 @@
        ADDRESS_UNCORR_B0: read_value = {16'd0, status_shown.uncorrectable[0]};
        ADDRESS_UNCORR_B1: read_value = {16'd0, status_shown.uncorrectable[1]};
        ADDRESS_LAST_ERROR: read_value = {17'd0, status_shown.last_error};
@@ -145,7 +285,7 @@ index 8e5f618..44b4eac 100644
        default: read_value = 32'd0;
      endcase
    end
-@@ -332,6 +340,25 @@ module l2_ring (
+@@ -332,6 +340,25 @@
      end
    end
  
@@ -171,7 +311,7 @@ index 8e5f618..44b4eac 100644
    // configuration transfer, ring side
    //
    // Acknowledge synchronizers reset to 1, so that no transfer starts on a
-@@ -380,6 +407,7 @@ module l2_ring (
+@@ -380,6 +407,7 @@
      config_hold.scrub_enable <= scrub_enable_ring;
      config_hold.scrub_interval <= scrub_interval_ring;
      config_hold.clear_toggle <= clear_toggle_next;
@@ -179,7 +319,7 @@ index 8e5f618..44b4eac 100644
    end
  
    // status transfer, ring side
-@@ -449,10 +477,12 @@ module l2_ring (
+@@ -449,10 +477,12 @@
        scrub_enable <= SCRUB_ENABLE_DEFAULT;
        scrub_interval <= SCRUB_INTERVAL_DEFAULT;
        toggle_seen <= 1'b0;
@@ -192,7 +332,7 @@ index 8e5f618..44b4eac 100644
      end
    end
  
-@@ -469,13 +499,16 @@ module l2_ring (
+@@ -469,13 +499,16 @@
      if (!rst_n) begin
        config_valid_applied <= 1'b0;
        toggle_applied <= 1'b0;
@@ -209,7 +349,7 @@ index 8e5f618..44b4eac 100644
  
    // error counters
    function automatic logic [15:0] saturating_add(logic [15:0] count, logic [3:0] increment);
-@@ -488,13 +521,15 @@ module l2_ring (
+@@ -488,13 +521,15 @@
      logic        data_clock;
      logic        tag_clock;
      logic        uncorrectable_clock;
@@ -226,7 +366,7 @@ index 8e5f618..44b4eac 100644
        .scan_en   (scan_en),
        .gated_clk (data_clock)
      );
-@@ -538,9 +573,24 @@ module l2_ring (
+@@ -538,9 +573,24 @@
        end
      end
  
@@ -251,7 +391,7 @@ index 8e5f618..44b4eac 100644
    end
  
    // last error, an uncorrectable report ahead of a corrected one, then bank 0
-@@ -571,6 +621,7 @@ module l2_ring (
+@@ -571,6 +621,7 @@
    assign status_now.corrected_tag = corrected_tag;
    assign status_now.uncorrectable = uncorrectable;
    assign status_now.last_error = last_error;
@@ -259,11 +399,10 @@ index 8e5f618..44b4eac 100644
  
    l2_sync #(
      .RESET_VALUE (1'b1)
-diff --git a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
-index 84ea3b2..b3b946d 100644
+diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -1155,10 +1155,10 @@ module gavle_l2_tb;
+@@ -1155,10 +1155,10 @@
  
    initial begin
      bit [31:0] value;
@@ -276,7 +415,7 @@ index 84ea3b2..b3b946d 100644
      forever begin
        wait (status_call_go);
        settle();
-@@ -1187,6 +1187,39 @@ module gavle_l2_tb;
+@@ -1187,6 +1187,39 @@
      wait_ns(2 * COPY_DELAY_NS + 40);
    endtask
  
@@ -316,7 +455,7 @@ index 84ea3b2..b3b946d 100644
    task automatic scrub_config(bit enable, int interval);
      ring_write(REG_SCRUB_INTERVAL, interval);
      ring_write(REG_SCRUB_CTRL, {31'd0, enable});
-@@ -2658,6 +2691,7 @@ module gavle_l2_tb;
+@@ -2658,6 +2691,7 @@
      int        probe_ids [$];
      int        found;
      int        count_before;
@@ -324,7 +463,7 @@ index 84ea3b2..b3b946d 100644
  
      // allocation way of an empty set, seen twice
      scrub_config(1'b0, 64);
-@@ -2730,6 +2764,7 @@ module gavle_l2_tb;
+@@ -2730,6 +2764,7 @@
        end
      end
      scrub_config(1'b0, 16);
@@ -332,7 +471,7 @@ index 84ea3b2..b3b946d 100644
      foreach (lines[location]) begin
        read(lines[location]);
      end
-@@ -2953,6 +2988,67 @@ module gavle_l2_tb;
+@@ -2953,6 +2988,67 @@
      end
      wait_idle();
      check_status("reads of lines that the scrubber rewrote after late fill beats");
@@ -400,7 +539,136 @@ index 84ea3b2..b3b946d 100644
    endtask
  
    // eviction and poison
-@@ -3220,6 +3316,13 @@ module gavle_l2_tb;
+@@ -2969,6 +3065,55 @@
+ 
+     scrub_config(1'b0, 64);
+ 
++    // a dirty miss takes the last tracker of bank 1, and its command waits behind a held one, while a
++    // lookup of the bank finds an invalid victim way once another tracker is free: the waiting tracker
++    // keeps its victim, which leaves with its command and reads back from memory
++    begin
++      line_t held [5];
++      line_t dirty_lines [4];
++      line_t blocker;
++      line_t miss_full;
++      line_t miss_empty;
++      for (int index = 0; index < 4; index++) begin
++        dirty_lines[index] = fresh_line(56, 1);
++        write(dirty_lines[index], random_line(), '1);
++      end
++      wait_idle();
++      fill_hold = 1'b1;
++      count_before = command_count;
++      for (int index = 0; index < 5; index++) begin
++        held[index] = fresh_line(58 + index, 1);
++        read(held[index]);
++      end
++      wait_commands(count_before + 5, 300);
++      count_before = victim_command_count;
++      mem_ready_mode = 3;
++      blocker = fresh_line(63, 0);
++      read(blocker);
++      cycles(30);
++      miss_full = fresh_line(56, 1);
++      read(miss_full);
++      cycles(30);
++      release_fill(held[0]);
++      miss_empty = fresh_line(57, 1);
++      read(miss_empty);
++      cycles(30);
++      mem_ready_mode = 0;
++      fill_hold = 1'b0;
++      wait_idle();
++      if (victim_command_count != count_before + 1) begin
++        fail($sformatf("a dirty miss held in the last tracker of its bank sent %0d victims, expected 1",
++                       victim_command_count - count_before));
++      end
++      foreach (dirty_lines[index]) begin
++        read(dirty_lines[index]);
++      end
++      read(blocker);
++      read(miss_full);
++      read(miss_empty);
++      wait_idle();
++    end
++
+     // R7: dirty misses under a write-hit flood to the same bank
+     for (int index = 0; index < 32; index++) begin
+       flood[index] = fresh_line(20 + index, 1);
+@@ -3205,6 +3350,72 @@
+     check_status($sformatf("settled after the 4-cycle core reset at phase %0d", phase));
+   endtask
+ 
++  // STATUS set against ERR_CLEAR[1] in one cycle
++  // After a core reset each scrubber reads location 0 of its bank SCRUB_INTERVAL cycles after the tag
++  // sweep, so the interval moves the write-back of a corrected line in way 0 of set 0 of bank 1 one cycle
++  // a trial, while an ERR_CLEAR of both bits written at a fixed ring edge after the reset takes effect at a
++  // fixed cycle. Its word counts in CORR_DATA_B1 in the cycle in which it sets STATUS[1], and a count in the
++  // clearing cycle is kept, so after every trial STATUS[1] must be set exactly when CORR_DATA_B1 is not 0.
++  // The first interval and the ring edge are taken from simulation of this design, and the trials must
++  // see both outcomes.
++  localparam int FLAG_CLEAR_FIRST_INTERVAL = 120;
++  localparam int FLAG_CLEAR_TRIALS = 26;
++  localparam int FLAG_CLEAR_RING_EDGE = 8;
++
++  task automatic flag_clear_trials();
++    int kept;
++    int cleared;
++    kept = 0;
++    cleared = 0;
++    for (int trial = 0; trial < FLAG_CLEAR_TRIALS; trial++) begin
++      line_t     line;
++      int        frame;
++      bit [31:0] count;
++      bit [31:0] flags;
++      bit [31:0] record;
++      ring_write(REG_SCRUB_INTERVAL, FLAG_CLEAR_FIRST_INTERVAL + trial);
++      ring_write(REG_SCRUB_CTRL, 1);
++      @(posedge ring_clk);
++      core_reset(4, 1.3);
++      fork
++        begin
++          repeat (FLAG_CLEAR_RING_EDGE) @(posedge ring_clk);
++          ring_queue_frame(8'h40, REG_ERR_CLEAR, 32'h3, 0, frame);
++        end
++        begin
++          wait_core_ready();
++          line = fresh_line(0, 1);
++          read(line);
++          wait_idle();
++          flip_data(1, 0, 0, 3, 20 + trial % 40);
++        end
++      join
++      ring_wait(frame, count);
++      settle();
++      ring_read(REG_CORR_DATA_B1, count);
++      ring_read(REG_STATUS, flags);
++      ring_read(REG_LAST_ERROR, record);
++      if ((count != 0) != (flags == 32'h2) || flags[0] !== 1'b0 || count > 1
++          || record !== ((count != 0) ? last_error_value(1'b0, 1'b0, 1, 0, 0, 3) : 32'h0)) begin
++        fail($sformatf("ERR_CLEAR of both bits against a scrub write-back at interval %0d: CORR_DATA_B1 %0d, STATUS %h, LAST_ERROR %h",
++                       FLAG_CLEAR_FIRST_INTERVAL + trial, count, flags, record));
++      end
++      if (count != 0) begin
++        kept++;
++      end else begin
++        cleared++;
++      end
++      model.corr_data[1] = int'(count);
++      model.scrub_flags = flags[1:0];
++      model.last_error = record;
++    end
++    note($sformatf("STATUS set against ERR_CLEAR: %0d write-backs kept, %0d cleared", kept, cleared));
++    if (kept == 0 || cleared == 0) begin
++      fail("the scrub write-backs did not cross the ERR_CLEAR");
++    end
++    check_status("after the set against clear trials");
++  endtask
++
+   // core reset alone in mid-traffic
+   task automatic test_reset_core();
+     line_t a;
+@@ -3220,6 +3431,13 @@
      read(a);
      wait_idle();
      find_way(a, way);
@@ -414,7 +682,16 @@ index 84ea3b2..b3b946d 100644
      check_status("before the core reset");
  
      dirty = fresh_line(3, 1);
-@@ -3343,6 +3446,13 @@ module gavle_l2_tb;
+@@ -3328,6 +3546,8 @@
+     if (short_reset_window_reads == 0) begin
+       fail("no status read fell within the copy delay of a 4-cycle core reset");
+     end
++
++    flag_clear_trials();
+   endtask
+ 
+   // ring reset alone in mid-traffic
+@@ -3343,6 +3563,13 @@
      read(y);
      wait_idle();
      find_way(y, way);
@@ -428,7 +705,39 @@ index 84ea3b2..b3b946d 100644
      check_status("before the ring reset");
  
      // core traffic in bank 0 goes on while ring frames are cut by the ring reset
-@@ -3390,8 +3500,10 @@ module gavle_l2_tb;
+@@ -3379,6 +3606,31 @@
+       end
+     end
+     read_pool();
++
++    // STATUS across a ring reset after an ERR_CLEAR[1]: the ring's clear toggle returns to its reset
++    // value while the core's stays, and the first transfer after the reset must not clear the flag
++    ring_write(REG_ERR_CLEAR, 32'h2);
++    wait_ns(2 * COPY_DELAY_NS + 40);
++    flip_data(1, 4, way, 1, 51);
++    flips_settle();
++    scrub_config(1'b1, 1);
++    expect_scrub_flag(1, 32'h2, "STATUS[1] after ERR_CLEAR[1], before the second ring reset");
++    cycles(256 * (1 + 16) + 800);
++    scrub_config(1'b0, 16);
++    adopt_counters();
++    check_status("before the second ring reset");
++    ring_reset(6, 4.1, 1'b0);
++    ring_read(REG_STATUS, value);
++    if (value !== 32'h0 && value !== 32'h2) begin
++      fail($sformatf("STATUS in the first frame after the ring reset reads %h, expected 0 or 2", value));
++    end
++    check_status("STATUS[1] kept by a ring reset after an ERR_CLEAR[1]");
++
++    // ERR_CLEAR[1] in the first frame after a ring reset is performed
++    ring_reset(6, 1.9, 1'b0);
++    ring_write(REG_ERR_CLEAR, 32'h2);
++    wait_ns(2 * COPY_DELAY_NS + 40);
++    check_status("ERR_CLEAR[1] in the first frame after a ring reset");
+   endtask
+ 
+   localparam int SATURATION_READS = 8200;
+@@ -3390,8 +3642,10 @@
      int        frame;
      line_t     a;
      line_t     b;
@@ -439,7 +748,7 @@ index 84ea3b2..b3b946d 100644
  
      // reset values
      addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0a, 8'h0b,
-@@ -3518,6 +3630,36 @@ module gavle_l2_tb;
+@@ -3518,6 +3772,36 @@
      ring_read(REG_LAST_ERROR, value);
      model.last_error = value;
      check_status("saturated counters");
@@ -476,11 +785,10 @@ index 84ea3b2..b3b946d 100644
    endtask
  
    // long back-pressure on every channel
-diff --git a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
-index 46eda1d..01c3c94 100644
+diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
 --- a/tb/l2_ref_model.sv
 +++ b/tb/l2_ref_model.sv
-@@ -189,7 +189,7 @@ package l2_ref_model;
+@@ -189,7 +189,7 @@
    localparam bit [7:0] REG_STATUS = 8'h0b;
  
    function automatic bit is_status_register(bit [7:0] address);
@@ -489,7 +797,7 @@ index 46eda1d..01c3c94 100644
    endfunction
  
    function automatic bit [31:0] last_error_value(bit uncorrectable, bit tag, int bank, int set, int way, int word);
-@@ -260,11 +260,13 @@ package l2_ref_model;
+@@ -260,11 +260,13 @@
      int         corr_tag [2];
      int         uncorr [2];
      bit [31:0]  last_error;
@@ -503,7 +811,7 @@ index 46eda1d..01c3c94 100644
      endfunction
  
      function void ring_reset();
-@@ -281,6 +283,10 @@ package l2_ref_model;
+@@ -281,6 +283,10 @@
        last_error = '0;
      endfunction
  
@@ -514,7 +822,7 @@ index 46eda1d..01c3c94 100644
      // memory side
      function line_data_t memory_value(line_t line);
        if (memory_line.exists(line)) begin
-@@ -550,6 +556,7 @@ package l2_ref_model;
+@@ -550,6 +556,7 @@
        end
        pending_count = 0;
        clear_status();
@@ -522,7 +830,7 @@ index 46eda1d..01c3c94 100644
      endfunction
  
      // ring registers: value after an access, and whether the bench can predict it
-@@ -563,6 +570,9 @@ package l2_ref_model;
+@@ -563,6 +570,9 @@
              if (data[0]) begin
                clear_status();
              end
@@ -532,7 +840,7 @@ index 46eda1d..01c3c94 100644
            end
            default: ;
          endcase
-@@ -571,7 +581,6 @@ package l2_ref_model;
+@@ -571,7 +581,6 @@
          REG_SCRUB_CTRL: return {31'd0, scrub_enable};
          REG_SCRUB_INTERVAL: return {16'd0, scrub_interval};
          REG_ERR_CLEAR: return 32'd0;
@@ -540,7 +848,7 @@ index 46eda1d..01c3c94 100644
          default: begin
            if (is_status_register(address)) begin
              exact = 1'b0;
-@@ -591,6 +600,7 @@ package l2_ref_model;
+@@ -591,6 +600,7 @@
          REG_UNCORR_B0: return saturate(uncorr[0]);
          REG_UNCORR_B1: return saturate(uncorr[1]);
          REG_LAST_ERROR: return last_error;
@@ -548,7 +856,7 @@ index 46eda1d..01c3c94 100644
          default: return 32'd0;
        endcase
      endfunction
-@@ -605,6 +615,7 @@ package l2_ref_model;
+@@ -605,6 +615,7 @@
          REG_UNCORR_B0: uncorr[0] = int'(value);
          REG_UNCORR_B1: uncorr[1] = int'(value);
          REG_LAST_ERROR: last_error = value;

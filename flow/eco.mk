@@ -35,7 +35,7 @@ $(ECO_STAGE_DIR_$(1))/src.stamp: FORCE
 $(ECO_STAGE_DIR_$(1))/src/patched: $(ECO_STAGE_DIR_$(1))/src.stamp
 	rm -rf $(ECO_STAGE_DIR_$(1))/src
 	mkdir -p $(ECO_STAGE_DIR_$(1))/src
-	cp -r rtl tb $(ECO_STAGE_DIR_$(1))/src/
+	cp -r rtl tb doc $(ECO_STAGE_DIR_$(1))/src/
 	for patch in $$(ECO_STAGE_PATCHES_$(1)); do \
 	  patch -d $(ECO_STAGE_DIR_$(1))/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
 	touch $$@
