@@ -25,8 +25,18 @@ help:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# continuous integration
+# The function and layout parts run side by side on the 15 cores of the CI machine. Sign-off's function checks
+# take CI_FUNCTION_JOBS cores and the layout part the rest. It runs up to CI_LAYOUT_JOBS steps at once with
+# CI_THREADS threads a tool, and its early sign-off run times the six modes and corners at once (CI_EARLY_JOBS).
+# CI_THREADS stays the flow's pinned count, so that synthesis and layout come out as in every other build.
+CI_FUNCTION_JOBS ?= 9
+CI_LAYOUT_JOBS ?= 2
+CI_THREADS ?= 8
+CI_EARLY_JOBS ?= 6
+
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci
 
 # constraints, macros and supplies of the placed design, and the same check on a damaged copy
 flow-checks: export CHECK_STAGE = detail
@@ -49,17 +59,21 @@ equiv-bad: $(FLOW_DIR)/detail.v
 	python3 tests/cases/equiv_gate_bad.py $(FLOW_DIR)/detail.v > build/equiv-bad/detail_bad.v
 	! $(MAKE) equiv-layout EQUIV_NETLIST=build/equiv-bad/detail_bad.v EQUIV_DIR=build/equiv-bad
 
-# layout through global placement and scan stitching, equivalence of its netlist, early sign-off and the floorplan check
-ci-layout: flow-detail
-	$(MAKE) flow-checks flow-checks-bad
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/detail.v THREADS=4
-	$(MAKE) equiv-bad THREADS=4
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail.def --out build/signoff/early
-	$(MAKE) flow-check flow-check-bad
+# early sign-off run on the placed design
+ci-early: $(FLOW_DIR)/detail.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out build/signoff/early
 
-ci: ci-function ci-layout
+# layout through global placement and scan stitching, then its checks, each as soon as its input is there:
+# the early sign-off run, equivalence of the synthesized netlist with the RTL and of the placed netlist with the
+# synthesized one, the flow's checks and the floorplan and scan check, each bad case beside its check
+# The early run takes longest and is listed first, to start as soon as the placed design is written.
+ci-layout: ci-early equiv-rtl flow-checks flow-checks-bad equiv-layout equiv-bad flow-check flow-check-bad
 
-.PHONY: help bench ci ci-function ci-layout flow-checks flow-checks-bad equiv-bad
+# a failing part stops neither the other part nor the other checks, and fails the target at the end
+ci:
+	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 1)) THREADS=$(CI_THREADS) ci-function ci-layout
+
+.PHONY: help bench ci ci-function ci-layout ci-early flow-checks flow-checks-bad equiv-bad
 
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
 # With the routed database at about 200 MB, the sign-off command runs up to five timing sessions side by side.
