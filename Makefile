@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include tools/checks.mk
 -include tools/sim.mk
 -include model/model.mk
 
@@ -58,6 +59,7 @@ equiv-bad: $(FLOW_DIR)/detail.v
 	mkdir -p build/equiv-bad
 	python3 tests/cases/equiv_gate_bad.py $(FLOW_DIR)/detail.v > build/equiv-bad/detail_bad.v
 	! $(MAKE) equiv-layout EQUIV_NETLIST=build/equiv-bad/detail_bad.v EQUIV_DIR=build/equiv-bad
+	$(call equiv_refuted,build/equiv-bad/layout)
 
 # early sign-off run on the placed design
 ci-early: $(FLOW_DIR)/detail.def
