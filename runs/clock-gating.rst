@@ -10,28 +10,82 @@ netlists, by unit and by large register group, and what keeps the large
 ungated groups on the free-running clock.
 
 The figures come from ``make clock-gating``, which runs
-``scripts/clock_gating.py`` on the routed netlist of each revision: the base
-layout of 07ba79e (``build/flow/final.v``, the layout with the port-buffer
-fix) and the late-change revision's first pass (``build/eco/flow/final.v``,
+``scripts/clock_gating.py`` on the routed netlist of each revision. The base
+figures are of the base layout of 3c68df8 (``build/flow/final.v``), made by
+``make build/flow/reports/clock_gating.rst`` at de1c3d5. The revision's
+figures are of its first pass on the old base (``build/eco/flow/final.v``,
 layout of aeb3bef). The script traces each register's clock pin back through
 buffers and inverters to a clock gate or a clock port, and fails on a clock
 that it cannot trace. ``make clock-gating-bad`` runs it on a copy of the base
 netlist in which the first clock gate has lost its output connection, and on
-a missing file. Both runs fail, as they must::
+a missing file. The target's commands were run on the netlist of the base of
+3c68df8, and both runs fail, as they must::
 
   FAIL build/clock-gating-bad/final.v: clock net _029201_ has no driver
   FAIL build/clock-gating-bad/missing.v: missing netlist build/clock-gating-bad/missing.v
 
-Every clock gate in the netlist is an ``l2_clock_gate`` instance of the RTL
-(54 ``ICGx1`` cells, each with registers behind it). The synthesis script
-keeps clock-gate cells out of mapping, so synthesis inferred none. Of the
-27,138 registers of the base, 26,903 are on ``clk`` and 235 on
-``ring_clk``.
+The base netlist has 504 clock-gate cells (``ICGx1``), each with registers
+behind it. They are the 54 ``l2_clock_gate`` instances of the RTL and 450
+copies. Before the clock tree is built the layout flow copies every gate
+with more than 64 registers, one copy for each group of nearby registers,
+and puts each copy at the middle of its group (run record Closure of the
+base with room for the ECO). The tables below
+name each gate by its RTL instance, which stands for the cell and its
+copies.
+
+.. list-table:: Clock-gate cells per RTL gate, base layout of 3c68df8
+   :header-rows: 1
+
+   * - RTL gates
+     - gates
+     - cells each
+     - cells
+   * - ``u_bank*.u_rcw.g_line[0].u_line_gate``
+     - 2
+     - 32
+     - 64
+   * - ``u_fill.g_miss[*].u_gate``
+     - 12
+     - 16
+     - 192
+   * - ``u_bank*.u_rcw.g_write_entry[*].u_gate``, ``u_bank*.u_rcw.u_scrub_gate``
+     - 6
+     - 16
+     - 96
+   * - ``u_fill.g_victim[*].g_entry[*].u_gate``
+     - 4
+     - 9
+     - 36
+   * - ``u_fill.g_buffer[*].u_lower_gate`` and ``u_upper_gate``, ``u_bank*.u_rcw.u_merged_gate``
+     - 6
+     - 8
+     - 48
+   * - ``u_port.g_entry[*].u_lower_gate`` and ``u_upper_gate``, ``u_port.u_rdata_gate``, ``u_fill.u_wdata_gate``
+     - 14
+     - 4
+     - 56
+   * - ``u_ring.u_ring_status_gate``, ``u_ring.u_core_hold_gate``
+     - 2
+     - 2
+     - 4
+   * - the other gates of ``u_ring``
+     - 8
+     - 1
+     - 8
+   * - all
+     - 54
+     -
+     - 504
+
+The synthesis script keeps clock-gate cells out of mapping, so synthesis
+inferred none. Of the 27,138 registers of the base, 26,903 are on ``clk``
+and 235 on ``ring_clk``. The copies leave the registers and their shares
+unchanged, and the tables below equal those of the layout of 07ba79e.
 
 By unit
 =======
 
-.. list-table:: Registers behind a clock gate, base layout of 07ba79e
+.. list-table:: Registers behind a clock gate, base layout of 3c68df8
    :header-rows: 1
 
    * - unit
@@ -75,10 +129,14 @@ By unit
      - 21,922
      - 80.8%
 
-The revision has 11 more registers (27,149), all in ``u_ring`` (499, of
-which 362 are gated), so its shares are the same to the tenth of a percent
-except ``u_ring`` (72.5%) and the total (80.8%). ``u_steer`` holds no
-registers.
+``u_steer`` holds no registers.
+
+The revision's figures are still those of its first pass on the old base
+(layout of aeb3bef, 54 gate cells and no copies), and they will be replaced
+when the revision is rebuilt on the base of 3c68df8. That pass has 11 more
+registers (27,149), all in ``u_ring`` (499, of which 362 are gated), so its
+shares are the same to the tenth of a percent except ``u_ring`` (72.5%) and
+the total (80.8%).
 
 Large register groups
 =====================
@@ -86,7 +144,7 @@ Large register groups
 The groups that the specification names as large and rarely loaded are all
 gated:
 
-.. list-table:: Large groups that load rarely, base layout of 07ba79e
+.. list-table:: Large groups that load rarely, base layout of 3c68df8
    :header-rows: 1
 
    * - group
@@ -117,7 +175,7 @@ gated:
 The ungated registers of 256 bits or more are listed below with their load
 enable in the RTL.
 
-.. list-table:: Ungated groups of 256 registers or more
+.. list-table:: Ungated groups of 256 registers or more, base layout of 3c68df8
    :header-rows: 1
 
    * - group
@@ -129,10 +187,10 @@ enable in the RTL.
      - ``consumed`` and ``port_take`` (``l2_xbar_port``, skid payload)
      - No. The enable comes from ``xbar_req_valid`` at 400 ps input
        delay and from the S1 stall through ``head_accept`` (``l2_steer``),
-       and a gate's
-       enable is due earlier than its registers' data. The RTL keeps
-       registers that take the port pins on the free-running clock for that
-       reason.
+       and a gate's enable is due earlier than its registers' data. The RTL
+       keeps registers that take the port pins on the free-running clock
+       for that reason. Six of the 100 worst setup paths of the base end
+       on these registers even without a gate.
    * - ``u_port.head_data_lower``, ``head_data_upper``
      - 512
      - ``take_first``, ``take_upper`` (head payload)
@@ -144,17 +202,20 @@ enable in the RTL.
        contents), where ``alloc_valid`` is the tag lookup's miss outcome
      - Possible per tracker, on the enable of the fill trackers' write-data
        gates without ``alloc_write``. That enable comes from the tag
-       compare, and paths from ``s3_flipped`` to the gates
-       ``u_fill.g_miss[*].u_gate`` are already among the 100 worst setup
-       paths of both revisions (closure note, section Threshold-voltage mix),
-       so twelve more gates
-       on it were not proposed.
+       compare. On the layout of 07ba79e paths from ``s3_flipped`` to the
+       gates ``u_fill.g_miss[*].u_gate`` were among the 100 worst setup
+       paths, so twelve more gates on it were not proposed. On the base of 3c68df8 the copies of those gates
+       took them out of the worst 100, whose slack ends at +54.8 ps
+       (Gavle-L2 closure note, section Threshold-voltage mix). The timing
+       reason no longer holds for the base, but a gate here is an RTL
+       change and none was made.
    * - ``u_fill.beat_data``
      - 256
      - ``fill_take`` = ``mem_fill_valid & mem_fill_ready`` (fill beat
        register)
      - No. The register takes the port pins (500 ps input delay), and it
-       loads on every fill beat, up to one a cycle in a miss stream.
+       loads on every fill beat, up to one a cycle in a miss stream. Eleven
+       of the 100 worst setup paths of the base end here.
    * - ``u_fill.current_upper_data``
      - 256 (288 with ``current_upper_mask``)
      - ``first_beat``, from registered beat state (fill in progress)
@@ -174,5 +235,6 @@ What was not checked
 
 The script counts registers behind a gate. It does not check that an enable
 is ever low, and no power figure was computed, so the saving of each gate is
-not measured. The revision's netlist is the first pass of the late changes,
-which is not signed off.
+not measured. The script was not run on a revision built on the base of
+3c68df8, since none exists yet. The revision's netlist is the first pass of
+the late changes on the old base, which is not signed off.
