@@ -47,6 +47,8 @@ proc eco_net {name} {
 }
 
 # logic reads an input port behind the buffer that the base holds at every such port
+# The port's buffer may sit behind a hold buffer of the route stage, and the database that an earlier ECO stage
+# wrote keeps no do-not-touch mark, so the path is followed by name and through lone buffers.
 proc eco_port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -54,14 +56,38 @@ proc eco_port_net {name} {
     error "eco: no port net $name"
   }
   set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match input* [$inst getName]] && [$inst isDoNotTouch]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [$output getNet]
-        }
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads {}
+    set port_buffer NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        set port_buffer $inst
+      }
+    }
+    if {$port_buffer eq "NULL" && [llength $loads] == 1
+        && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set port_buffer [[lindex $loads 0] getInst]
+    }
+    if {$port_buffer eq "NULL"} {
+      break
+    }
+    set next NULL
+    foreach output [$port_buffer getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set next [$output getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+    if {[string match input* [$port_buffer getName]]} {
+      break
     }
   }
   return $net
@@ -172,7 +198,8 @@ proc eco_add_register {name master clock_inst clock_pin} {
     error "eco: no scan twin for $master"
   }
   set scan_master [$db findMaster "[dict get $scan_flop_map $kind]_ASAP7_75t_$vt"]
-  set inst [odb::dbInst_create $block $scan_master $name]
+  # brackets are kept escaped, as the database holds the names of the base's flops
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
   lappend new_insts $inst
   if {$clock_inst eq ""} {
     set root [[$block findBTerm $clock_pin] getNet]
@@ -371,6 +398,83 @@ proc distance {inst_a inst_b} {
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
+# The scan inputs and scan-out ports that a flop's output reaches, directly or through the buffers that
+# repairs put on the chain, and those buffers. A new flop takes over all of them.
+proc scan_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend sinks $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+          # a port buffer that the base holds stays, and the new flop drives it where it feeds a scan output
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              foreach bterm [[$output getNet] getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                  lappend sinks $iterm
+                }
+              }
+            }
+          }
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend sinks $bterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $sinks $buffers]
+}
+
+# buffers left without loads go, the last of a chain first
+proc remove_unloaded {buffers} {
+  foreach inst [lreverse $buffers] {
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      touch $net
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
 set chain_inserts {}
 foreach entry $new_registers {
   lassign $entry inst root
@@ -402,19 +506,16 @@ foreach entry $new_registers {
   touch [[$best_flop findITerm SE] getNet]
   set link [[$best_flop findITerm QN] getNet]
   set out [eco_new_register_net [$inst getName] QN]
-  foreach iterm [$link getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      $iterm disconnect
-      $iterm connect $out
-    }
-  }
-  foreach bterm [$link getBTerms] {
-    $bterm disconnect
-    $bterm connect $out
+  lassign [scan_sinks $link] sinks buffers
+  foreach sink $sinks {
+    touch [$sink getNet]
+    $sink disconnect
+    $sink connect $out
   }
   [$inst findITerm SI] connect $link
   touch $link
   touch $out
+  remove_unloaded $buffers
   lappend chain_inserts [list [$best_flop getName] [$inst getName]]
 }
 

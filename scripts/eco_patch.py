@@ -29,6 +29,8 @@ import eco_reference
 
 BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 FLOP = re.compile(r"^(DFF|SDF)")
+# the layout copies a clock gate once for each group of its registers and names the copy after the gate
+GATE_COPY = re.compile(r"^(.*)_leaf\d+$")
 PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*);$")
 
 
@@ -157,6 +159,13 @@ def expression(library, master, pin):
     if text == "1":
         return "MASK"
     return re.sub(r"\b([A-Za-z][A-Za-z0-9_]*)\b", r"v['\1']", text)
+
+
+def plain_node(graph, index):
+    """A node of a graph as its uncomplemented node and a sign."""
+    if graph.nodes[index][0] == "not":
+        return graph.nodes[index][1], -1
+    return index, 1
 
 
 class Model:
@@ -364,11 +373,23 @@ def main():
     base_by_register = {register: name for name, register in base_registers.items()}
     new_by_register = {register: name for name, register in new_registers.items()}
 
+    # Copies of a clock gate read the nets of its own inputs, and follow every change of the gate's pins.
+    gate_copies = defaultdict(list)
+    for name, instance in base_netlist.instances.items():
+        match = GATE_COPY.match(name)
+        if not match or not instance["master"].startswith("ICG"):
+            continue
+        original = base_netlist.instances.get(match.group(1))
+        if original is None or not original["master"].startswith("ICG"):
+            raise ValueError(f"clock gate {name} is named as a copy, but the base has no gate {match.group(1)}")
+        gate_copies[match.group(1)].append(name)
+    copy_names = {copy for copies in gate_copies.values() for copy in copies}
+
     def points(netlist, registers):
         found = {}
         for name, instance in netlist.instances.items():
             master = instance["master"]
-            if not BOUNDARY.match(master):
+            if not BOUNDARY.match(master) or (netlist is base_netlist and name in copy_names):
                 continue
             key_name = registers.get(name, name) if FLOP.match(master) else name
             for pin, net in instance["pins"].items():
@@ -385,6 +406,7 @@ def main():
     unmapped = []
     signals = []
     through = defaultdict(set)
+    point_lines = []
 
     def point_keys(fields):
         if fields[1] == "register":
@@ -410,7 +432,9 @@ def main():
                 for label in fields[-1].split("|"):
                     through[label] |= point_keys(fields)
             else:
-                touched |= point_keys(fields)
+                keys = point_keys(fields)
+                touched |= keys
+                point_lines.append((fields, keys))
     if signals and not (arguments.old_ref and arguments.new_ref):
         raise ValueError("changed signals need --old-ref and --new-ref")
 
@@ -432,7 +456,7 @@ def main():
     references = {}
     patterns = []
     unchanged_signals = []
-    proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0}
+    proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0, "relieved": 0}
 
     def signal_clauses(label, numbers):
         def variable(key):
@@ -512,6 +536,14 @@ def main():
     for net in base.driver:
         base.evaluate(net, base_signature, stimulus, mask, compiled)
 
+    for original, copies in gate_copies.items():
+        for copy in copies:
+            for pin in ("ENA", "SE"):
+                nets = [base_netlist.instances[name]["pins"].get(pin) for name in (original, copy)]
+                if None in nets or base.evaluate(nets[0], base_signature, stimulus, mask, compiled) != \
+                        base.evaluate(nets[1], base_signature, stimulus, mask, compiled):
+                    raise ValueError(f"clock gate copy {copy} does not read what {original} reads at {pin}")
+
     def netlist_clauses(model, net, variable, side, gate_limit=60000, cut=None):
         """Clauses of a netlist cone down to its shared leaves (or to nets for which cut gives a literal);
         None where it is too large."""
@@ -552,6 +584,9 @@ def main():
         return clauses, literal(net)
 
     proof_timeout = 20
+    # old nets whose loads moved: to a constant, or to a new driver (a free value in a proof)
+    root_constant = {}
+    root_free = set()
 
     def proved_against(reference, node, flag, model, net, inverted, side, pairs=None, timeout=proof_timeout):
         """Whether a netlist net computes a reference node (or its complement), by SAT over the shared leaves
@@ -572,9 +607,16 @@ def main():
             if candidate in net_pairs:
                 index, pair_inverted = net_pairs[candidate]
                 return -variable(("pair", index)) if pair_inverted else variable(("pair", index))
+            # a base net behind an old net whose loads moved reads what those loads now read
+            if model is base and candidate != net:
+                if candidate in root_constant:
+                    return -variable(("zero",)) if root_constant[candidate] else variable(("zero",))
+                if candidate in root_free:
+                    return variable(("free", candidate))
             return None
         reference_clauses, reference_literal = reference.graph.clauses(
             [node], lambda key: variable(("ref",) + key if key[0] == "node" else key), reference_cut)
+        reference_clauses.append([-variable(("zero",))])
         flag_clauses, flag_literal = reference.graph.clauses(
             [flag], lambda key: variable(("flag",) + key if key[0] == "node" else key))
         reference_clauses += flag_clauses + [[-flag_literal(flag)]]
@@ -595,7 +637,18 @@ def main():
             proofs["proved"] += 1
             proofs["by_sat"] += 1
             return True
-        return False
+        if not pairs:
+            return False
+        # Over pairs of proved nets the solver may give values that no input gives, so a difference counts only
+        # where the inputs of its answer, simulated, show it.
+        def leaf_value(key):
+            variable_number = numbers.get(("leaf", key))
+            return 1 if variable_number is not None and variable_number in model_found else 0
+        values = reference.graph.evaluate([node, flag], leaf_value, 1)
+        netlist_value = model.evaluate(net, {}, leaf_value, 1, compiled) ^ (1 if inverted else 0)
+        if values[flag] == 0 and values[node] != netlist_value:
+            return False
+        return None
 
     def proved_by_sweep(reference, node, flag, model, net, inverted, side, signatures, valid):
         """The proof above, first directly and, where that gives no answer, through the reference nodes of the
@@ -652,6 +705,277 @@ def main():
                     break
         return found
 
+    # A changed signal that no base net computes may still be the old signal with one of its own named terms held
+    # at a constant (a term dropped from an OR or an AND). Where that term reaches nothing but the signal and base
+    # nets compute it, their loads take the constant, and every net that read them computes its new function.
+    old_readers = None
+
+    def held_term(label, moved_labels):
+        nonlocal old_readers
+        reference = references["old"]
+        design = reference.design
+        module = reference.module
+        start = reference.signal_bit(label)
+        if not isinstance(start, int):
+            return None
+        if old_readers is None:
+            old_readers = defaultdict(list)
+            for name, cell in module["cells"].items():
+                for pin, direction in cell["port_directions"].items():
+                    if direction == "input":
+                        for bit in cell["connections"][pin]:
+                            if isinstance(bit, int):
+                                old_readers[bit].append(name)
+        output_bits = {bit for port in module["ports"].values() if port["direction"] == "output"
+                       for bit in port["bits"] if isinstance(bit, int)}
+        cone = set()
+        stack = [start]
+        while stack:
+            bit = stack.pop()
+            if not isinstance(bit, int) or bit in cone or design.leaf(bit) is not None:
+                continue
+            cone.add(bit)
+            _, name, _, _ = design.driver[bit]
+            cell = module["cells"][name]
+            stack.extend(input_bit for pin, direction in cell["port_directions"].items() if direction == "input"
+                         for input_bit in cell["connections"][pin])
+
+        def reaches_only_signal(bits):
+            seen = set()
+            stack = list(bits)
+            while stack:
+                bit = stack.pop()
+                if bit in seen or bit == start:
+                    continue
+                seen.add(bit)
+                if bit not in cone or bit in output_bits:
+                    return False
+                for name in old_readers.get(bit, []):
+                    cell = module["cells"][name]
+                    if not cell["type"].startswith("$") or cell["type"] in eco_reference.REGISTER_TYPES:
+                        return False
+                    stack.extend(output_bit for pin, direction in cell["port_directions"].items()
+                                 if direction == "output" for output_bit in cell["connections"][pin]
+                                 if isinstance(output_bit, int))
+            return True
+
+        # named terms of the old signal, by signal name
+        groups = defaultdict(set)
+        for bit in cone:
+            if bit == start:
+                continue
+            for hidden, name in design.aliases.get(bit, []):
+                if not hidden:
+                    groups[name.partition("[")[0]].add(bit)
+        # Both references are built into one graph, so that what the change leaves alike is one node on both sides
+        # and the proof below is short. The other changed signals whose loads move take their new functions on
+        # the old side too.
+        old_side = eco_reference.Reference(arguments.old_ref, register_pins)
+        new_side = eco_reference.Reference(arguments.new_ref, register_pins)
+        new_side.graph = old_side.graph
+        graph = old_side.graph
+        old_node, old_flag = old_side.node(start), old_side.flag(start)
+        new_bit = new_side.signal_bit(label)
+        new_node, new_flag = new_side.node(new_bit), new_side.flag(new_bit)
+        new_cone = set(graph.cone([new_node]))
+        substitutes = {}
+        for other in moved_labels:
+            old_other, new_other = old_side.signal_bit(other), new_side.signal_bit(other)
+            if old_other is None or new_other is None:
+                return None
+            old_other_node, new_other_node = old_side.node(old_other), new_side.node(new_other)
+            if old_other_node == new_other_node:
+                continue
+            # the graph folds a double complement, so a complement is held at its input
+            old_other_node, sign = plain_node(graph, old_other_node)
+            if old_other_node in new_cone or old_other_node < 2:
+                return None
+            substitutes[old_other_node] = (new_other_node, sign)
+        for group in sorted(groups, key=lambda item: (len(groups[item]), item)):
+            bits = sorted(groups[group])
+            if not reaches_only_signal(bits):
+                continue
+            term_nodes = dict(plain_node(graph, old_side.node(bit)) for bit in bits)
+            # the term is held on the old side alone
+            if set(term_nodes) & new_cone or set(term_nodes) & {0, 1} or set(term_nodes) & set(substitutes):
+                continue
+            for constant in (0, 1):
+                numbers = {}
+
+                def variable(key):
+                    if key not in numbers:
+                        numbers[key] = len(numbers) + 1
+                    return numbers[key]
+
+                def node_literal(index):
+                    node = graph.nodes[index]
+                    if node[0] == "not":
+                        return -node_literal(node[1])
+                    if node[0] == "in":
+                        return variable(("leaf", node[1]))
+                    return variable(("node", index))
+                held = variable(("held",))
+
+                def cut(index):
+                    if index in term_nodes:
+                        return held * term_nodes[index]
+                    if index in substitutes:
+                        node, sign = substitutes[index]
+                        return node_literal(node) * sign
+                    return None
+                value_clauses, value_literal = graph.clauses(
+                    [old_node, new_node] + sorted({node for node, _ in substitutes.values()}), variable, cut)
+                flag_clauses, flag_literal = graph.clauses(
+                    [old_flag, new_flag], lambda key: variable(("flag",) + key if key[0] == "node" else key))
+                first = value_literal(old_node)
+                second = value_literal(new_node)
+                clauses = value_clauses + flag_clauses + [[-flag_literal(old_flag)], [-flag_literal(new_flag)],
+                                                          [held if constant else -held],
+                                                          [first, second], [-first, -second]]
+                try:
+                    if eco_reference.solve(clauses, len(numbers), timeout=30) is not None:
+                        continue
+                except (subprocess.TimeoutExpired, RuntimeError):
+                    continue
+                print(f"  {label} is its old function with {group} held at {constant}")
+                # base nets of the term's old function, each proved
+                found = []
+                for bit in bits:
+                    node, flag = reference.node(bit), reference.flag(bit)
+                    values = reference.graph.evaluate([node, flag], stimulus, mask)
+                    value, valid = values[node], mask ^ values[flag]
+                    proved = []
+                    for net, inverted in [(net, inverted) for net, inverted in
+                                          matches(base_signature, value, valid, base, 100000)
+                                          if base.driver[net][0] in in_database][:signal_candidate_limit]:
+                        outcome = proved_by_sweep(reference, node, flag, base, net, inverted, "base",
+                                                  base_signature, valid)
+                        outcomes[label].append((net, "term proved" if outcome else "term differs"
+                                                if outcome is False else "term no answer"))
+                        if outcome:
+                            proved.append((net, inverted))
+                    proved = [(net, inverted) for net, inverted in proved
+                              if not (len(base.gate(net)[2]) == 1 and base.gate(net)[2][0][1] in
+                                      {item for item, _ in proved})]
+                    if not proved or any(net in base_netlist.outputs for net, _ in proved):
+                        found = None
+                        break
+                    found.append((bit, proved))
+                if not found:
+                    print(f"  no base net for every bit of {group}")
+                    continue
+                held_value = mask if constant else 0
+                held_terms.append((label, group, constant))
+                held_bits.extend((bit, constant) for bit, _ in found)
+                held_roots.update(net for _, roots in found for net, _ in roots)
+                return [(f"{label} at {design.names.get(bit, group)}", roots, (("constant", constant), False),
+                         held_value) for bit, roots in found]
+        return None
+
+    held_terms = []
+    held_roots = set()
+    held_bits = []
+    unmatched = []
+
+    def relieved_points():
+        old_side = eco_reference.Reference(arguments.old_ref, register_pins)
+        new_side = eco_reference.Reference(arguments.new_ref, register_pins)
+        new_side.graph = old_side.graph
+        graph = old_side.graph
+        cuts = {}
+        for label, _, _, _ in fixes:
+            if label in signals:
+                node, sign = plain_node(graph, old_side.node(old_side.signal_bit(label)))
+                cuts[node] = ("node", new_side.node(new_side.signal_bit(label)), sign)
+        for bit, constant in held_bits:
+            node, sign = plain_node(graph, old_side.node(bit))
+            cuts[node] = ("constant", constant, sign)
+        targets = sorted({value[1] for value in cuts.values() if value[0] == "node"})
+
+        def register_bits(side):
+            found = {}
+            for name, cell in side.module["cells"].items():
+                if cell["type"] in eco_reference.REGISTER_TYPES:
+                    for index, bit in enumerate(cell["connections"]["Q"]):
+                        pins = {pin: bits[index] if len(bits) > 1 else bits[0]
+                                for pin, bits in cell["connections"].items() if pin not in ("Q", "CLK")}
+                        found[side.design.names.get(bit)] = (cell["type"], pins)
+            return found
+        old_registers, new_registers = register_bits(old_side), register_bits(new_side)
+
+        def pairs_of(fields):
+            if fields[1] == "register":
+                old_entry, new_entry = old_registers.get(fields[2]), new_registers.get(fields[2])
+                if old_entry is None or new_entry is None or old_entry[0] != new_entry[0] \
+                        or set(old_entry[1]) != set(new_entry[1]):
+                    return None
+                return [(old_entry[1][pin], new_entry[1][pin]) for pin in sorted(old_entry[1])]
+            if fields[1] == "box":
+                name, pin, index = fields[2], fields[3], int(fields[4])
+                old_cell, new_cell = old_side.module["cells"].get(name), new_side.module["cells"].get(name)
+                if old_cell is None or new_cell is None:
+                    return None
+                return [(old_cell["connections"][pin][index], new_cell["connections"][pin][index])]
+            return None
+
+        def equal(old_bit, new_bit):
+            old_node, old_flag = old_side.node(old_bit), old_side.flag(old_bit)
+            new_node, new_flag = new_side.node(new_bit), new_side.flag(new_bit)
+            if set(graph.cone([new_node])) & set(cuts):
+                return False
+            numbers = {}
+
+            def variable(key):
+                if key not in numbers:
+                    numbers[key] = len(numbers) + 1
+                return numbers[key]
+
+            def node_literal(index):
+                node = graph.nodes[index]
+                if node[0] == "not":
+                    return -node_literal(node[1])
+                if node[0] == "in":
+                    return variable(("leaf", node[1]))
+                return variable(("node", index))
+            zero = variable(("zero",))
+
+            def cut(index):
+                if index not in cuts:
+                    return None
+                kind, value, sign = cuts[index]
+                if kind == "constant":
+                    return (-zero if value else zero) * sign
+                return node_literal(value) * sign
+            value_clauses, value_literal = graph.clauses([old_node, new_node] + targets, variable, cut)
+            flag_clauses, flag_literal = graph.clauses(
+                [old_flag, new_flag], lambda key: variable(("flag",) + key if key[0] == "node" else key))
+            first, second = value_literal(old_node), value_literal(new_node)
+            clauses = value_clauses + flag_clauses + [[-zero], [-flag_literal(old_flag)], [-flag_literal(new_flag)],
+                                                      [first, second], [-first, -second]]
+            try:
+                return eco_reference.solve(clauses, len(numbers), timeout=20) is None
+            except (subprocess.TimeoutExpired, RuntimeError):
+                return False
+
+        found = set()
+        for fields, _ in point_lines:
+            if fields[0] != "changed":
+                continue
+            pairs = pairs_of(fields)
+            if pairs is None:
+                continue
+            try:
+                if all(equal(old_bit, new_bit) for old_bit, new_bit in pairs
+                       if isinstance(old_bit, int) or isinstance(new_bit, int)):
+                    found.add((fields[0], fields[1]) + tuple(fields[2:]))
+            except ValueError:
+                continue
+        print(f"changed points relieved by the moved signals: {len(found)} of "
+              f"{sum(1 for fields, _ in point_lines if fields[0] == 'changed')}")
+        proofs["relieved"] = len(found)
+        return found
+
+
     for label in signals:
         sides = {}
         for side in ("old", "new"):
@@ -693,10 +1017,27 @@ def main():
                     break
         print(f"  old nets {len(roots)}, new driver {driver}")
         if not roots or driver is None or any(net in base_netlist.outputs for net, _ in roots):
-            failed_signals.append((label, len(roots), driver is not None))
-            touched |= through.get(label, set())
+            unmatched.append((label, len(roots), driver is not None))
             continue
         fixes.append((label, roots, driver, new_value))
+
+    # signals without a pair of nets: a held term, else the registers behind them
+    for label, root_count, driver_found in unmatched:
+        held = held_term(label, [fix[0] for fix in fixes if fix[0] in signals])
+        if held is not None:
+            fixes.extend(held)
+            continue
+        failed_signals.append((label, root_count, driver_found))
+
+    # A changed point whose new function is its old one once the moved signals have their new functions and
+    # the held terms their constants needs no patch of its own (its logic was only written differently).
+    relieved = relieved_points() if fixes else set()
+    touched = set()
+    for fields, keys in point_lines:
+        if (fields[0], fields[1]) + tuple(fields[2:]) not in relieved:
+            touched |= keys
+    for label, _, _ in failed_signals:
+        touched |= through.get(label, set())
 
     # the fan-out of every old net, which the move changes
     stack = [net for _, roots, _, _ in fixes for net, _ in roots]
@@ -710,6 +1051,19 @@ def main():
                 continue
             stack.extend(output for pin, output in base_netlist.instances[name]["pins"].items()
                          if library.is_output(base_netlist.instances[name]["master"], pin))
+    # An old net keeps its own function, since only its loads move, and the patch may read it where the changed
+    # netlist needs that function elsewhere. The nets that read it compute their new functions, which the patch
+    # may read too: their values below are those of the patched base, and a proof takes each old net as what
+    # its loads now read (a constant, or a free value where it is a new driver).
+    for _, roots, (driver_net, _), _ in fixes:
+        for net, inverted in roots:
+            if driver_net[0] == "constant":
+                root_constant[net] = driver_net[1] ^ (1 if inverted else 0)
+            else:
+                root_free.add(net)
+    held_roots.update(root_constant)
+    held_roots.update(root_free)
+    excluded -= held_roots
 
     # the base with the old nets carrying the new functions
     patched_signature = {}
@@ -719,6 +1073,10 @@ def main():
 
     def patched(net):
         return base.evaluate(net, patched_signature, stimulus, mask, compiled)
+
+    def current(net):
+        """A base net's values once the loads of the old nets have moved."""
+        return base_signature[net] if net in held_roots else patched(net)
 
     # points whose patched function still differs from the changed netlist's, and those that the RTL
     # change touches apart from the signals
@@ -747,7 +1105,7 @@ def main():
             if key not in touched:
                 unlisted += 1
 
-    for label, _, _, _ in fixes:
+    for label in {label for label, _, _, _ in fixes} | {label for label, _, _ in held_terms}:
         fixed_by_signals += len(through.get(label, set()))
 
     # outputs of the netlist must keep their values, which simulation shows here and the equivalence check proves
@@ -768,12 +1126,13 @@ def main():
         by_value.setdefault(value, net)
 
     candidates = defaultdict(list)
-    for net, value in base_signature.items():
+    for net in base_signature:
         name, _ = base.driver[net]
         if name != "" and name not in in_database:
             continue
-        if base.leaf_key(net) is not None or not is_trusted(net):
+        if base.leaf_key(net) is not None:
             continue
+        value = current(net)
         for key in (value, mask ^ value):
             if len(candidates[key]) < 8:
                 candidates[key].append(net)
@@ -833,6 +1192,9 @@ def main():
         second = literal(base, "base", base_net, lambda candidate: None)
         if inverted:
             second = -second
+        for key, number in numbers.items():
+            if key[:2] == ("cut", "const"):
+                clauses.append([number] if key[2] else [-number])
         clauses.append([first, second])
         clauses.append([-first, -second])
         with tempfile.NamedTemporaryFile("w", suffix=".cnf") as cnf:
@@ -884,6 +1246,10 @@ def main():
         wanted = {(kind, item) for kind, item, _ in new_cuts}
 
         def base_cut(candidate):
+            if candidate != base_net and candidate in root_constant:
+                return ("const", root_constant[candidate], False)
+            if candidate != base_net and candidate in root_free:
+                return ("free", candidate, False)
             if ("base", candidate) in wanted and candidate != base_net:
                 return ("base", candidate, False)
             key = base.leaf_key(candidate)
@@ -913,6 +1279,9 @@ def main():
             for start in range(1 << index, size, 2 << index):
                 pattern |= block << start
             patterns[variable] = pattern
+        for variable in variables:
+            if variable[0] == "const":
+                patterns[variable] = full if variable[1] else 0
 
         def new_leaf(candidate):
             cut = new_cut(candidate)
@@ -973,13 +1342,13 @@ def main():
                     if load_name not in in_database:
                         continue
                     for output in base_outputs.get(load_name, []):
-                        signature = base_signature.get(output)
-                        if signature in (value, mask ^ value) and output not in nearby and is_trusted(output):
+                        signature = current(output) if output in base_signature else None
+                        if signature in (value, mask ^ value) and output not in nearby:
                             nearby.append(output)
             for base_net in nearby[:6] + [item for item in candidates.get(value, [])[:3] if item not in nearby]:
                 if base_net in repurposed:
                     continue
-                inverted = base_signature[base_net] != value
+                inverted = current(base_net) != value
                 if prove(net, base_net, inverted):
                     reused[net] = ("complement" if inverted else "same", base_net)
                     reuse_targets.add(base_net)
@@ -1023,7 +1392,7 @@ def main():
             expected = driver_pin if driver_name == "" else database_pins.get((driver_name, driver_pin))
             if expected is None or database_pins.get((base_name, input_pin)) != expected:
                 return False
-        if base_net in reuse_targets or not is_trusted(base_net):
+        if base_net in reuse_targets or base_net in held_roots or not is_trusted(base_net):
             return False
         repurposed.add(base_net)
         for (input_pin, input_net), (_, base_input) in zip(inputs, base_inputs):
@@ -1039,11 +1408,191 @@ def main():
         if driver_net[0] != "constant":
             resolve(driver_net)
 
+    # Changed points built from the changed RTL itself: the point's function as elaborated, taken from its top
+    # down to the highest nodes that nets of the patched base compute (each proved), and the few gates between
+    # written as new cells. A point whose logic would take more gates than the limit is left to the copy of the
+    # changed netlist's gates below.
+    reference_lines = []
+    reference_points = {}
+    reference_cells = []
+    reference_nets = {}
+    reference_limit = 200
+    base_by_current = {}
+    if references and arguments.new_ref:
+        for net in base_signature:
+            name, _ = base.driver[net]
+            if name != "" and name not in in_database:
+                continue
+            value = current(net)
+            base_by_current.setdefault(value, []).append((net, False))
+            base_by_current.setdefault(mask ^ value, []).append((net, True))
+        new_reference = references["new"]
+        new_graph = new_reference.graph
+        new_register_cells = {}
+        for name, cell in new_reference.module["cells"].items():
+            if cell["type"] in eco_reference.REGISTER_TYPES:
+                for index, bit in enumerate(cell["connections"]["Q"]):
+                    new_register_cells[new_reference.design.names.get(bit)] = (cell, index)
+
+    def register_function(label):
+        """The next state of a register bit as a node, with enable and synchronous reset folded in."""
+        entry = new_register_cells.get(label)
+        if entry is None:
+            return None
+        cell, index = entry
+
+        def pin_bit(pin):
+            bits = cell["connections"][pin]
+            return bits[index] if len(bits) > 1 else bits[0]
+        kind = cell["type"]
+        if kind not in ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"):
+            return None
+        node = new_reference.node(pin_bit("D"))
+        flags = [new_reference.flag(pin_bit("D"))]
+        q_node = new_reference.node(cell["connections"]["Q"][index])
+        if kind in ("$sdffce",):
+            return None
+        # the enable may sit in a clock gate of the netlist instead, so the data path alone is a second choice
+        variants = [node]
+        if kind in ("$dffe", "$sdffe"):
+            enable = new_reference.node(pin_bit("EN"))
+            flags.append(new_reference.flag(pin_bit("EN")))
+            if not eco_reference.parameter(cell, "EN_POLARITY", 1):
+                enable = new_graph.inv(enable)
+            variants = [new_graph.mux(enable, q_node, node), node]
+        if kind in ("$sdff", "$sdffe"):
+            reset = new_reference.node(pin_bit("SRST"))
+            flags.append(new_reference.flag(pin_bit("SRST")))
+            if not eco_reference.parameter(cell, "SRST_POLARITY", 1):
+                reset = new_graph.inv(reset)
+            reset_value = (eco_reference.parameter(cell, "SRST_VALUE") >> index) & 1
+            variants = [new_graph.mux(reset, variant, 1 if reset_value else 0) for variant in variants]
+        return variants, new_graph.any_of(flags)
+
+    def base_reference_item(net, inverted):
+        name, pin = base.driver[net]
+        item = ("port", pin) if name == "" else ("pin", name, pin)
+        return ("inverted",) + item if inverted else item
+
+    def reference_patch(key):
+        """Tcl references of the point's new function built on base nets, or None."""
+        key_name, pin = key
+        point_node = None
+        if (key_name, pin) in base_points and pin == "D" and FLOP.match(
+                base_netlist.instances[base_points[key][0]]["master"]):
+            made = register_function(key_name)
+            if made is None:
+                return None
+            variants, point_flag = made
+        elif pin in ("ENA",):
+            cell = new_reference.module["cells"].get(key_name)
+            if cell is None or pin not in cell["connections"] or len(cell["connections"][pin]) != 1:
+                return None
+            variants = [new_reference.node(cell["connections"][pin][0])]
+            point_flag = new_reference.flag(cell["connections"][pin][0])
+        else:
+            return None
+        # the point's function must be what the changed netlist computes there
+        new_net = new_points[key][1]
+        new_value = new.evaluate(new_net, new_signature, stimulus, mask, compiled)
+        # The elaborated RTL reads an x as 0, and synthesis may have chosen otherwise there, so the point's
+        # function must equal the changed netlist's on every sample and the nodes taken from the base are proved
+        # equal on every input, an x of the RTL included.
+        for point_node in variants:
+            values = new_graph.evaluate([point_node], stimulus, mask)
+            valid = mask
+            if new_value == values[point_node]:
+                break
+        else:
+            return None
+        if not proved_against(new_reference, point_node, 0, new, new_net, False, "new", timeout=60):
+            return None
+        every = new_graph.evaluate([point_node], stimulus, mask, every=True)
+        by_valid = {}
+        for value, entries in base_by_current.items():
+            by_valid.setdefault(value & valid, []).extend(entries)
+        cuts = {}
+        inner = []
+        stack = [point_node]
+        seen = set()
+        while stack:
+            index = stack.pop()
+            if index in seen or index < 2:
+                continue
+            seen.add(index)
+            node = new_graph.nodes[index]
+            if node[0] == "not":
+                stack.append(node[1])
+                continue
+            if node[0] == "in":
+                leaf = node[1]
+                if leaf[0] == "register" and leaf[1] in base_by_register:
+                    cuts[index] = ("pin", base_by_register[leaf[1]], leaf[2])
+                elif leaf[0] == "port":
+                    cuts[index] = ("port", leaf[1])
+                elif leaf[0] == "instance" and leaf[1] in base_netlist.instances:
+                    cuts[index] = ("pin", leaf[1], leaf[2])
+                else:
+                    return None
+                continue
+            if index in reference_nets:
+                continue
+            value = every[index]
+            found = None
+            for net, inverted in by_valid.get(value & valid, [])[:4] if index != point_node else []:
+                if net in base_netlist.outputs:
+                    continue
+                if proved_against(new_reference, index, 0, base, net, inverted, "base", timeout=10):
+                    found = base_reference_item(net, inverted)
+                    break
+            if found is not None:
+                cuts[index] = found
+                continue
+            if node[0] not in ("and", "xor"):
+                return None
+            inner.append(index)
+            if len(inner) > reference_limit:
+                return None
+            stack.extend(node[1:])
+        # gates from the leaves up
+        made = []
+
+        def item_of(index):
+            if index == 0 or index == 1:
+                return ("constant", index)
+            node = new_graph.nodes[index]
+            if node[0] == "not":
+                inner_item = item_of(node[1])
+                if inner_item[0] == "constant":
+                    return ("constant", 1 - inner_item[1])
+                if inner_item[0] == "inverted":
+                    return inner_item[1:]
+                return ("inverted",) + inner_item
+            if index in cuts:
+                return cuts[index]
+            return ("patch", reference_nets[index])
+        for index in sorted(inner):
+            node = new_graph.nodes[index]
+            name = f"{arguments.prefix}_ref_cell_{len(reference_cells)}"
+            net_name = f"{arguments.prefix}_ref_net_{len(reference_cells)}"
+            master = "AND2x2_ASAP7_75t_R" if node[0] == "and" else "XOR2xp5_ASAP7_75t_R"
+            reference_cells.append(name)
+            reference_nets[index] = net_name
+            made.append((name, master, net_name, [(input_pin, item_of(child))
+                                                  for input_pin, child in zip(("A", "B"), node[1:])]))
+        reference_lines.extend(made)
+        return item_of(point_node)
+
     for key, kind in changed:
         new_name, new_net = new_points[key]
         if new_net not in new.driver:
             continue
-        if kind == "changed" and descend(new_net, base_points[key][1], 0):
+        if kind == "changed" and references and arguments.new_ref:
+            made = reference_patch(key)
+            if made is not None:
+                reference_points[key] = made
+                continue
+        if kind == "changed" and key[0] not in gate_copies and descend(new_net, base_points[key][1], 0):
             kept_points.add(key)
             continue
         resolve(new_net)
@@ -1137,6 +1686,14 @@ def main():
         instance = new_netlist.instances[name]
         for pin, net in instance["pins"].items():
             lines.append(f"eco_connect {tcl_reference(reference(net))} {patch_cells[name]} {pin}")
+    for name, master, _, _ in reference_lines:
+        lines.append(f"eco_add_cell {name} {master}")
+    for _, _, net_name, _ in reference_lines:
+        lines.append(f"eco_add_net {net_name}")
+    for name, _, net_name, inputs in reference_lines:
+        lines.append(f"eco_connect [eco_net {{{net_name}}}] {name} Y")
+        for input_pin, item in inputs:
+            lines.append(f"eco_connect {tcl_reference(item)} {name} {input_pin}")
     lines.append("")
     lines.append("# changed inputs of registers, clock gates and macros")
     lines.append("")
@@ -1163,10 +1720,13 @@ def main():
             continue
         new_name, new_net = new_points[(key_name, pin)]
         target = new_name if kind == "new" else base_points[(key_name, pin)][0]
-        if new_net in new.driver:
-            lines.append(f"eco_reconnect {{{target}}} {pin} {tcl_reference(reference(new_net))}")
-        else:
-            lines.append(f"eco_reconnect {{{target}}} {pin} {{}}")
+        for name in [target] + (gate_copies.get(target, []) if kind != "new" else []):
+            if (key_name, pin) in reference_points:
+                lines.append(f"eco_reconnect {{{name}}} {pin} {tcl_reference(reference_points[(key_name, pin)])}")
+            elif new_net in new.driver:
+                lines.append(f"eco_reconnect {{{name}}} {pin} {tcl_reference(reference(new_net))}")
+            else:
+                lines.append(f"eco_reconnect {{{name}}} {pin} {{}}")
     lines.append("")
     lines.append("# registers that the changed netlist no longer has")
     for name in removed:
@@ -1188,10 +1748,13 @@ def main():
                   f"old nets: {sum(len(roots) for _, roots, _, _ in fixes)}, loads moved: {moved_loads}, "
                   f"SAT-made patterns: {len(patterns)}\n")
         out.write(f"points that read the moved signals and need no patch of their own: {fixed_by_signals}\n")
+        out.write(f"changed points relieved by the moved signals: {proofs['relieved']}\n")
         out.write(f"changed inputs: {sum(1 for _, kind in changed if kind == 'changed')}\n")
         out.write(f"new registers: {len(new_flops)}\n")
+        out.write(f"clock gate copies of the layout, following their gates: {len(copy_names)}\n")
         out.write(f"removed registers: {len(removed)}\n")
-        out.write(f"patch cells: {len(patch_cells)}\n")
+        out.write(f"patch cells: {len(patch_cells)}, and {len(reference_cells)} gates of the changed RTL for "
+                  f"{len(reference_points)} points built from it\n")
         out.write(f"points kept on their base gates: {len(kept_points)}, base gate inputs rewired: {len(rewires)}\n")
         out.write(f"proofs: {proofs['proved']} of {proofs['tried']} tried ({proofs['by_sat']} by SAT), "
                   f"{proofs['too_large']} too large\n")
@@ -1207,6 +1770,8 @@ def main():
         for label, roots, (driver_net, driver_inverted), _ in fixes:
             out.write(f"signal\t{label}\t{','.join(('~' if inverted else '') + net for net, inverted in roots)}"
                       f"\t{'~' if driver_inverted else ''}{driver_net}\n")
+        for label, group, constant in held_terms:
+            out.write(f"signal moved at a term held at a constant\t{label}\t{group}\t{constant}\n")
         for label in unchanged_signals:
             out.write(f"signal written anew with the same function\t{label}\n")
         for label, root_count, driver_found in failed_signals:

@@ -331,11 +331,13 @@ class Reference:
             value = graph.and2(a, b) if kind == "$logic_and" else graph.or2(a, b)
             result = [value] + [0] * (width - 1)
         elif kind in ("$eq", "$ne", "$lt", "$le", "$gt", "$ge"):
-            if signed:
-                raise ValueError(f"signed compare {kind} is not handled")
             size = max(len(cell["connections"]["A"]), len(cell["connections"]["B"]))
-            a = self.word(cell, "A", size)
-            b = self.word(cell, "B", size)
+            a = self.word(cell, "A", size, signed)
+            b = self.word(cell, "B", size, signed)
+            if signed and kind not in ("$eq", "$ne"):
+                # an order of two's complement words is the unsigned order with both sign bits inverted
+                a = a[:-1] + [graph.inv(a[-1])]
+                b = b[:-1] + [graph.inv(b[-1])]
             if kind in ("$eq", "$ne"):
                 value = graph.all_of(graph.inv(graph.xor2(x, y)) for x, y in zip(a, b))
                 if kind == "$ne":
