@@ -112,3 +112,39 @@ the figure.
      - 132,440
      - 20,896
      - 76,098
+   * - whole sign-off run of the base (signoff-base)
+     - 3c68df8
+     - sign-off, SIGNOFF PASS
+     - +44.4
+     - +19.8
+     - sign-off, whole run
+     - 132,440
+     - 20,896
+     - 76,098
+   * - ECO run A on the new base (eco-small)
+     - 05f4716 with the fixes of 2944d95 in progress
+     - ECO stage 2, final
+     - +7.3 (func SS)
+     - +4.9 (func FF)
+     - sign-off, checks alone
+     - -
+     - -
+     - 76,098
+   * - ECO run B, small stage 1 (eco-small)
+     - as above
+     - ECO stage 2, final
+     - +19.5 (func SS)
+     - +19.8
+     - sign-off, checks alone (equiv failed)
+     - -
+     - -
+     - 76,098
+   * - ECO run C (eco-small)
+     - as above
+     - ECO stage 2, final
+     - +16.8 (func SS)
+     - +19.9
+     - sign-off, checks alone
+     - -
+     - -
+     - 76,098
