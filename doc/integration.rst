@@ -11,13 +11,19 @@ trees, so everything below holds for both unless a table gives each its own
 figure. The port behaviour is specified in the *Gavle-L2 interface*, and
 the floorplan in the *Gavle-L2 specification*, section Floorplan.
 
-Figures name the run that made them. "The layouts of 07ba79e" are the base
-layout that the flow builds at that commit and the late-change layout that
-``make eco`` builds on it.
+Figures name the run that made them. "The base" is the layout that the
+flow builds at commit 3c68df8. The figures of the base come from the whole
+sign-off run of a clean checkout of that commit (``make signoff-base``,
+which also ran the own checks) and from ``make handoff``. "The late change"
+is the layout that ``make eco`` builds on that base at commit 37e7572, and
+its figures come from ``make eco``, ``make eco-checks`` and ``make handoff``
+at that commit.
 
-Neither revision has passed sign-off yet. The misses stand in
-``signoff/pending``, and the views are delivered from the best routed
-layouts.
+The base is signed off: its whole run gave SIGNOFF PASS (record *Whole
+sign-off run of the base, SIGNOFF PASS*). The late change is not signed off
+yet. Its whole sign-off run was still in progress when these notes were
+written, and its open items stand in ``signoff/pending``. Its views are
+delivered from its routed layout.
 
 
 Clocks
@@ -51,9 +57,10 @@ cutting it.
 
 Each clock drives its own tree inside the slice. The chip sees the tree as
 insertion delay between the clock pin and the slice's registers. The clock
-tree check (``make clock-tree`` and the revision's ``clock_tree`` reports)
-measured these trees on the layouts of 07ba79e with extracted wires and
-without derates. Macros and clock gates are included.
+tree check measured these trees with extracted wires and without derates,
+on the base in the own checks of its whole run (``make clock-tree``) and on
+the late change in ``make eco-checks``. Macros and clock gates are included.
+The figures are those of the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -67,36 +74,37 @@ without derates. Macros and clock gates are included.
      - skew, late change (ps)
    * - ``clk``
      - SS
-     - 367.9 to 414.2
-     - 46.3
-     - 368.4 to 414.9
-     - 46.6
+     - 353.2 to 404.6
+     - 51.3
+     - 354.4 to 405.2
+     - 50.7
    * - ``clk``
      - FF
-     - 212.5 to 244.4
-     - 31.9
-     - 213.2 to 244.8
-     - 31.6
+     - 206.3 to 236.3
+     - 30.0
+     - 207.0 to 236.4
+     - 29.5
    * - ``ring_clk``
      - SS
-     - 166.0 to 177.5
-     - 11.5
-     - 166.5 to 178.6
-     - 12.1
+     - 172.9 to 184.7
+     - 11.8
+     - 173.5 to 186.2
+     - 12.8
    * - ``ring_clk``
      - FF
-     - 97.4 to 104.7
-     - 7.4
-     - 97.9 to 105.0
-     - 7.2
+     - 99.0 to 108.1
+     - 9.1
+     - 99.3 to 108.3
+     - 9.0
 
 The Liberty views carry this insertion as clock tree path arcs of the clock
 pin, and every clock-to-output arc runs from the clock pin, insertion
 included. The chip must therefore time the slice with propagated clocks. An
 ideal clock makes the timer take the insertion out of the arcs again. The
-base's SS view, read in OpenROAD with the settings of ``make handoff-check``
-but an ideal clock, gave 255.0 ps from ``clk`` to ``xbar_rsp_valid``, where
-the check with its propagated clock reads 671.3 ps.
+base's SS view, read in OpenROAD by hand with the settings of
+``make handoff-check`` but an ideal clock, gave 246.0 ps (late) from
+``clk`` to ``xbar_rsp_valid``, where the check with its propagated clock
+reads 648.8 ps.
 
 
 Resets
@@ -151,12 +159,27 @@ receiver of an output must need no hold time beyond that arrival.
 The delays do not count from the clock pin. Once the tree is built, the
 constraints refer them to the clock pin of one register of the slice whose
 arrival lies nearest the mean arrival of its clock (``-reference_pin`` in
-the constraints of the views). On the layouts of 07ba79e these are
-``u_bank0.u_rcw.g_write_entry[1].data_q[290]$_DFF_P_`` for ``clk`` in both
-revisions, ``u_ring.status_copy[9]$_DFF_P_`` for ``ring_clk`` in the base
-and ``u_ring.status_copy[13]$_DFF_P_`` in the late change. An input delay
-of 400 ps therefore means that an input must reach the slice's pin within
-400 ps after the launching edge of ``clk`` reaches that reference register.
+the constraints of the views). The SDC views of ``make handoff``
+name these registers, the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - base
+     - late change
+   * - ``clk``
+     - ``u_bank0.u_rcw.g_line[0].data_q[494]$_DFF_P_``
+     - ``u_port.g_entry[3].lower[177]$_DFF_P_``
+   * - ``ring_clk``
+     - ``u_ring.status_copy[42]$_DFF_P_``
+     - ``u_ring.status_copy[42]$_DFF_P_``
+
+The register of ``clk`` differs between the revisions, so each revision's
+budgets must be read with its own SDC view. An input delay of 400 ps means
+that an input must reach the slice's pin within 400 ps after the launching
+edge of ``clk`` reaches the reference register.
 An output delay of 400 ps leaves the receiver 400 ps of the cycle, counted
 the same way. The chip's tree must balance its clock at the crossbar and
 memory fabric registers against the slice's insertion delay, not against
@@ -217,7 +240,9 @@ modes.
 The Liberty views give what the slice itself uses of each budget. For
 example, ``make handoff-check`` read the clock-to-output arc of
 ``xbar_rsp_valid`` from each view alone in OpenROAD, with a 20 ps clock slew
-and 10 fF, on the layouts of 07ba79e.
+and 10 fF, as part of ``make handoff``. The README of each set names the
+commit that wrote it, with uncommitted changes: 613dfc2 for the base and
+37e7572 for the late change. The view scripts are the same at both commits.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +254,25 @@ and 10 fF, on the layouts of 07ba79e.
      - late change, SS
      - late change, FF
    * - ``clk`` to ``xbar_rsp_valid``, late
-     - 671.3
-     - 368.6
-     - 672.4
-     - 369.1
+     - 648.8
+     - 355.0
+     - 648.5
+     - 355.0
    * - ``clk`` to ``xbar_rsp_valid``, early
-     - 643.2
-     - 358.9
-     - 644.3
-     - 359.4
+     - 624.2
+     - 344.7
+     - 623.7
+     - 344.6
    * - minimum period of ``clk``
-     - 996.9
-     - 675.7
-     - 1,024.9
-     - 678.6
+     - 962.8
+     - 655.2
+     - 995.4
+     - 654.6
 
-The minimum period of the late change's SS view exceeds 1,000 ps by its
-setup miss inside the slice, which ``signoff/pending`` lists.
+The minimum period of every view is under the 1,000 ps of ``clk``. The late
+change's SS view leaves 4.6 ps, against 37.2 ps in the base. Its setup at
+sign-off is judged by its own whole run, which had not reached the timing
+checks when these figures were read.
 
 
 Register ring
@@ -285,14 +312,17 @@ Scan and test controls
 
 Plain flip-flops are replaced by scan flip-flops after the floorplan, and
 the 16 chains are stitched by location after global placement. The chains
-below are those of the routed netlists of the layouts of 07ba79e, and the
-scan shift simulation (``make scan-shift``) shifted through every chain of
-both netlists at these lengths. For the late change they follow the
-netlist, because the chain list that ``make eco`` writes leaves out two of
-the new flip-flops (``u_ring.status_hold[112]`` in chain 1 and
-``u_ring.flag_clear_toggle`` in chain 15). With that list the shift
-simulation fails on chains 1 and 15, and with the two flip-flops added it
-passes.
+below are the chain lists of the two routed layouts (``scan_chains.tsv`` of
+the flow and of ``make eco``). The scan shift simulation (``make
+scan-shift``) shifted through every chain of each routed netlist at these
+lengths: the base's in the own checks of its whole run (16 chains, lengths
+235 to 1,794), and the late change's in ``make eco-checks`` with the chain
+list that ``make eco`` writes (16 chains, 2,053 shift cycles, lengths 240 to
+1,797). Both passed. The chain list of the earlier late-change layout of
+07ba79e left out two of the new flip-flops, so its shift simulation failed
+on chains 1 and 15. That fault is mended, and the list now holds all eleven
+new flip-flops: three in chain 0, three in chain 1 and five in chain 15.
+Chains 2 to 14 are the same as the base's.
 
 .. list-table::
    :header-rows: 1
@@ -387,10 +417,12 @@ assumptions:
 - The drop is static, at the typical corner (0.70 V), with the kit's layer
   resistances.
 
-The whole sign-off run on the layout of b6a99da gave 155.2 mW on the
-workload run and a drop of 1.75% (12.3 mV) on VDD and 2.01% (14.1 mV) on
-VSS, both at bank 0's check macros. The layouts of 07ba79e have the same
-grid and have not been through the ``ir`` check.
+The whole sign-off run of the base gave 158.3 mW at the typical corner on
+the workload run, 125.4 mW of it in the macros, and a drop of 1.78%
+(12.5 mV) on VDD and 2.03% (14.2 mV) on VSS, both at bank 0's check macros
+(``u_bank0.u_check0`` and ``u_bank0.u_check1``). The late change has the
+same grid. Its ``power`` and ``ir`` checks are part of its own whole run,
+which had not reached them when these notes were written.
 
 The drops of the chip grid and the slice grid add. The chip must therefore
 deliver the supply at the bump sites above and hold the drop from its
@@ -445,27 +477,33 @@ slow view.
 
 The setup, hold, pulse-width and period checks of the Liberty views include
 the slice's derates (5% on cells and wires, 10% on the SRAMs). Their clock
-tree path and clock-to-output arcs do not: a trial write of the base's SS
-view with the derates removed (by hand, not part of ``make handoff``) gave
-the same 671.3 ps to ``xbar_rsp_valid`` and a minimum period of 932.0 ps in
-place of 996.9 ps. The chip's own derates therefore apply to those arcs.
+tree path and clock-to-output arcs do not. A trial write of the SS view of
+the earlier base layout of 07ba79e with the derates removed (by hand, not
+part of ``make handoff``) gave the same clock-to-output arc to
+``xbar_rsp_valid`` (671.3 ps) and a minimum period of 932.0 ps in place of
+996.9 ps. The view scripts are unchanged since, and the trial was not
+repeated on the base of 3c68df8. The chip's own derates therefore apply to
+those arcs.
 The views leave out exceptions with ``-through`` or ``-to``, so they may be
 tighter than the slice's own timing. The ``shift`` mode has no Liberty view
-and is timed from the netlist, the SPEF and ``gavle_l2_shift.sdc``. Each
-SDC view was read in OpenROAD with its routed netlist, its SPEF and the
-kit's SS or FF Liberty, by hand and outside ``make handoff``, and gave no
-warning about the constraints. The SRAMs have typical timing only, which every
+and is timed from the netlist, the SPEF and ``gavle_l2_shift.sdc``. On the
+layouts of 07ba79e each SDC view was read in OpenROAD with its routed
+netlist, its SPEF and the kit's SS or FF Liberty, by hand and outside
+``make handoff``, and gave no warning about the constraints. That reading
+has not been repeated on the views of 3c68df8. Sign-off's ``sdc`` check,
+which reads the project's constraints and not these views, passed on the
+base in its whole run. The SRAMs have typical timing only, which every
 corner takes with a derate of 10%, so every figure of these views that rests
 on an SRAM is an estimate. The equivalence of each routed netlist with its
-RTL is recorded in ``runs/equivalence.rst``.
+RTL is recorded in *Equivalence of both routed databases*.
 
 
 What the chip must hold
 =======================
 
 - Propagated clocks in chip timing of the Liberty views, and a chip clock
-  tree balanced against the slice's insertion delay (about 368 to 415 ps
-  at SS and 212 to 245 ps at FF for ``clk``).
+  tree balanced against the slice's insertion delay (about 353 to 405 ps
+  at SS and 206 to 236 ps at FF for ``clk`` in both revisions).
 - The external delays of section Port timing in both modes, measured from
   the clock at the slice's registers, with no input changing before that
   arrival and no receiver needing hold time beyond it (minimum external

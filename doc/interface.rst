@@ -240,7 +240,7 @@ output without a flip-flop between them.
 The crossbar side has 346 inputs and 266 outputs, and the memory side 264
 inputs and 343 outputs. In functional use ``scan_en`` and ``scan_mode`` are
 held at 0 and ``scan_out`` is ignored. Scan is described in the
-*Gavle-L2 integration notes*, section Scan.
+*Gavle-L2 integration notes*, section Scan and test controls.
 
 
 Handshakes
