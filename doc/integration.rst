@@ -15,7 +15,7 @@ Figures name the run that made them. "The base" is the layout that the
 flow builds at commit 3c68df8. The figures of the base come from the whole
 sign-off run of a clean checkout of that commit (``make signoff-base``,
 which also ran the own checks) and from ``make handoff``. "The late change"
-is the layout that ``make eco`` builds on that base at commit 37e7572, and
+is the layout that ``make eco`` builds on that base at commit 2944d95 (its scripts are unchanged up to 37e7572), and
 its figures come from ``make eco``, ``make eco-checks`` and ``make handoff``
 at that commit.
 

@@ -4,7 +4,7 @@ Equivalence of both routed databases
 
 The routed netlists that the hand-off views carry are those of the base
 layout of commit 3c68df8 (``build/flow``) and of the late-change layout that
-``make eco`` builds on it at commit 37e7572 (``build/eco/flow``). Each is
+``make eco`` builds on it at commit 2944d95, whose ECO scripts are unchanged up to 37e7572 (``build/eco/flow``). Each is
 compared with its RTL by two routes:
 
 - Sign-off's ``equiv`` (final netlist against the synthesized one) and
