@@ -10,11 +10,11 @@ are of the base layout of 3c68df8 (``build/flow``), made by
 ``make closure-base`` at de1c3d5. That layout has the fixed outline, a copy of each
 clock gate with more than 64 registers for every group of nearby registers
 (450 copies), repairs that aim at +25 ps setup and +20 ps hold, and
-decoupling cells in the fill. The revision's figures are of the first pass
-of the late changes on the old base (``build/eco/flow``, layout of
-aeb3bef), which is not signed off. Timing figures in this note are the
-flow's own, at SS with the flow's extracted parasitics and the 5% derates of
-the constraints, not sign-off's.
+decoupling cells in the fill. The revision's figures are of the layout that
+``make eco`` builds on that base at commit 2944d95 (``build/eco/flow``),
+made by ``make closure-eco`` at 571fb03. The revision is not signed off.
+Timing figures in this note are the flow's own, at SS with the flow's
+extracted parasitics and the 5% derates of the constraints, not sign-off's.
 
 Congestion
 ==========
@@ -30,9 +30,8 @@ of the 1.4 million gcell layers of the base the full route uses fewer tracks
 than the empty route blocks, and the map shows these as free. The router
 reports that every overflowing edge still has free tracks under its full
 capacity, so the overflow is against the adjustment only. The detailed
-router reported no violations on the base. On the revision's first pass it
-reported none too, but that layout has 30 nets without wires, a known fault
-of its script (run record Functional ECO, first pass).
+router reported no violations on the base, and the one routing round of
+each of the revision's two ECO stages ended with none.
 
 .. list-table:: Global route by layer, base layout of 3c68df8 (``make closure-base`` at de1c3d5)
    :header-rows: 1
@@ -337,53 +336,359 @@ gates are no longer among the worst 100. The enables gained from the
 copies of the clock gates (run record Closure of the base with room for
 the ECO).
 
-Late-change revision, first pass on the old base
-================================================
+Late-change revision
+====================
 
-This section is the first pass of the late changes on the old base
-(layout of aeb3bef), not a revision of the base above, and its base column
-is the old base layout of 07ba79e. It will be replaced when the revision is
-rebuilt on the base of 3c68df8.
+The revision is the base of 3c68df8 with both late changes built as an ECO
+on its routed database, in the layout that ``make eco`` builds at 2944d95
+(``build/eco/flow``). Its figures come from ``make closure-eco`` at
+571fb03, which runs the same scripts with the same settings as the base's.
+The ECO's first stage (the write-back cancel) added 7,407 cells, removed
+182 dead gates, moved 23 base cells, resized 188 and routed 14,014 nets
+again. The second stage (the scrub flags) added 97 cells with 11
+flip-flops, removed 34 dead gates, resized 3 base cells and routed 254 nets
+again (the ECO script's change report of each stage). The revision has
+139,725 standard cells, 7,285 more than the base.
 
-The first pass of the late changes adds about 10,300 cells and 10,100 nets
-to the base, which raises routing demand by 3.4% and SLVT use.
+Congestion
+----------
 
-.. list-table:: Base and revision, ``make closure``
+.. list-table:: Global route by layer, base of 3c68df8 (``make closure-base`` at de1c3d5) and revision (``make closure-eco`` at 571fb03)
    :header-rows: 1
 
-   * - figure
-     - base (07ba79e)
-     - revision, first pass (aeb3bef)
-   * - standard cells
-     - 123,600
-     - 133,934
-   * - SLVT share
-     - 8.5%
-     - 10.0%
-   * - global route demand, usage of free tracks
-     - 2,971,170, 32.3%
-     - 3,071,432, 33.4%
-   * - overflow, tracks (edges)
-     - 375 (364)
-     - 457 (436)
-   * - of it on M6
-     - 336
-     - 415
-   * - slack of the 100 worst setup paths at SS
-     - 3.1 to 29.0 ps
-     - -24.9 to 3.8 ps
-   * - SLVT share on those paths
-     - 37.8%
-     - 47.0%
+   * - layer
+     - demand, base
+     - demand, revision
+     - change
+     - overflow, base (gcells over)
+     - overflow, revision (gcells over)
+   * - M2
+     - 246,147
+     - 256,204
+     - +4.1%
+     - 2 (2)
+     - 1 (1)
+   * - M3
+     - 686,042
+     - 701,673
+     - +2.3%
+     - 13 (12)
+     - 12 (12)
+   * - M4
+     - 490,980
+     - 502,263
+     - +2.3%
+     - 4 (7)
+     - 2 (4)
+   * - M5
+     - 564,504
+     - 577,171
+     - +2.2%
+     - 11 (11)
+     - 6 (6)
+   * - M6
+     - 452,135
+     - 461,055
+     - +2.0%
+     - 345 (322)
+     - 327 (312)
+   * - M7
+     - 512,235
+     - 521,374
+     - +1.8%
+     - 10 (10)
+     - 13 (13)
+   * - all
+     - 2,952,043
+     - 3,019,740
+     - +2.3%
+     - 385 (364)
+     - 361 (348)
 
-The revision's hot spots are the same places, over the east parts of both
-tag macros and between ``u_bank0.u_tag`` and ``u_bank0.u_check0``. Its worst
-paths start mostly at ``u_fill.victim_owner`` (49 of 100) and end at the
-memory request registers, followed by the tag write data of bank 0 (16) and
-``mem_req_ready`` into ``u_hazard.state`` (8).
+Overflow is in tracks. The free tracks are those of the base to within 71
+tracks on M2 (9,185,118 in all), so usage rises from 32.1% to 32.9%. The
+router puts the 361 overflowing tracks on 346 gcell edges, all of them with
+free tracks under the full capacity. Counted by gcell and layer, 348 gcell
+layers are over by 364 tracks, against 364 by 389 on the base. Demand
+counted by gcell adds up to 3,016,840 against the router's 3,019,740, and
+in 822 gcell layers the full route uses fewer tracks than the empty route
+blocks (810 on the base). The total global wire length is 2.06 m on
+142,373 nets, against 2.00 m on 135,088.
+
+The added demand did not add overflow. Overflow stays where it is on the
+base, on M6 over the tag macros, and M6 holds 327 of the 361 tracks. Bank
+0 carries 210 of them between y 220 and 290 um (233 on the base), and the
+row of M6 overflows across the south half of the middle band (y 140 to
+160 um) carries 39 (37 on the base). The fullest single area is the same
+as on the base, (99.2, 225.7) to (101.5, 228.0) um at 106% of what
+detailed routing can fill, and 0.3% of the die is fuller than that limit
+(0.2% on the base). The map counts 341 gcells over 100% on their fullest
+layer, against 359 on the base.
+
+.. list-table:: Windows of 10 um with the most overflow, revision
+   :header-rows: 1
+
+   * - x (um)
+     - y (um)
+     - place
+     - tracks over (base)
+     - by layer
+     - cells placed there
+   * - 50 to 60
+     - 220 to 230
+     - over the east part of ``u_bank0.u_tag``
+     - 31 (33)
+     - M6 28, M7 2, M3 1
+     - none
+   * - 50 to 60
+     - 240 to 250
+     - over the east part of ``u_bank0.u_tag``
+     - 24 (25)
+     - M6 24
+     - none
+   * - 50 to 60
+     - 230 to 240
+     - over the east part of ``u_bank0.u_tag``
+     - 23 (32)
+     - M6 23
+     - none
+   * - 60 to 70
+     - 220 to 230
+     - between ``u_bank0.u_tag`` and ``u_bank0.u_check0``
+     - 15 (16)
+     - M7 7, M3 4, M5 4
+     - ``u_bank0``, ``u_fill``
+   * - 50 to 60
+     - 80 to 90
+     - over the east part of ``u_bank1.u_tag``
+     - 14 (14)
+     - M6 11, M7 2, M3 1
+     - none
+   * - 50 to 60
+     - 90 to 100
+     - over the east part of ``u_bank1.u_tag``
+     - 13 (not among the base's six)
+     - M6 10, M4 3
+     - none
+
+The window over ``u_bank0.u_check2`` (x 140 to 150, y 250 to 260 um, 14
+tracks on the base) is no longer among the six.
 
 .. figure:: ../runs/congestion-eco.png
    :width: 400
 
-   Demand over free tracks on the fullest layer of each gcell, revision
-   first pass (layout of aeb3bef), ``make closure``.
+   Demand over free tracks on the fullest layer of each gcell (0.57 um),
+   revision built by ``make eco`` at 2944d95, ``make closure-eco`` at
+   571fb03. Gcells over 100% are drawn 1 um larger so that they show.
+
+Threshold-voltage mix
+---------------------
+
+.. list-table:: Standard cells by threshold voltage, base and revision
+   :header-rows: 1
+
+   * - Vt
+     - base
+     - share
+     - revision
+     - share
+   * - RVT
+     - 94,301
+     - 71.2%
+     - 97,742
+     - 70.0%
+   * - LVT
+     - 23,361
+     - 17.6%
+     - 25,345
+     - 18.1%
+   * - SLVT
+     - 14,778
+     - 11.2%
+     - 16,638
+     - 11.9%
+   * - all
+     - 132,440
+     - 100%
+     - 139,725
+     - 100%
+
+The SLVT share stays far under the 35% of the specification (section
+Timing budgets). The cells are counted and given a unit as for the base.
+
+.. list-table:: SLVT share by unit, base and revision
+   :header-rows: 1
+
+   * - unit
+     - cells, base
+     - cells, revision
+     - SLVT, base
+     - SLVT, revision
+     - share, revision
+   * - ``u_bank0``
+     - 34,025
+     - 36,558
+     - 4,014
+     - 5,072
+     - 13.9%
+   * - ``u_bank1``
+     - 33,467
+     - 36,157
+     - 3,287
+     - 3,796
+     - 10.5%
+   * - ``u_fill``
+     - 30,182
+     - 30,441
+     - 4,825
+     - 5,021
+     - 16.5%
+   * - ``u_port``
+     - 24,387
+     - 24,491
+     - 2,032
+     - 2,082
+     - 8.5%
+   * - ``u_hazard``
+     - 4,670
+     - 6,302
+     - 459
+     - 507
+     - 8.0%
+   * - clock tree
+     - 3,247
+     - 3,247
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_ring``
+     - 1,852
+     - 1,913
+     - 83
+     - 83
+     - 4.3%
+   * - ``u_scrub``
+     - 553
+     - 556
+     - 69
+     - 68
+     - 12.2%
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - 57
+     - 60
+     - 9
+     - 9
+     - 15.0%
+
+The net gain of 1,860 SLVT cells lies in new cells. This paragraph and the
+new cells and start-register loads of the worst paths below were counted by
+matching instance names between the routed netlists of both layouts
+(``build/flow/final.v``, ``build/eco/flow/final.v``), which no make target
+repeats. The revision has 7,504 cells that the base does not have, of which
+1,902 (25.3%) are SLVT. The patch of the first stage accounts for 6,437 of
+them and 1,345 of their SLVT cells, and the buffers and rebuilt logic of the
+ECO's setup repairs for 946 and 557. The 24 hold buffers and the 97 cells of
+the second stage are all RVT. Of the base's cells, 73 were changed to SLVT
+and 13 from SLVT, and 102 SLVT cells were removed. Most of the gain is in
+the banks (1,058 SLVT cells in ``u_bank0`` and 509 in ``u_bank1``). The
+setup repair of the first stage, as its log in the same build shows, started
+with 1,657 endpoints short of its margin, the worst an enable of a copy of
+``u_bank0.u_rcw.g_write_entry[1].u_gate`` at 448 ps short, followed by
+``u_hazard.scrub_state`` and then ``u_fill.mem_req_wdata``. It changed the
+threshold voltage of 6,071 cells, almost all of them new. The ECO script
+reports a worst setup slack of +4.65 ps and a worst hold slack of +20.86 ps
+at the end of the first stage, and +4.68 ps and +20.86 ps at the end of the
+second.
+
+The 100 worst setup paths at SS (one per endpoint, slack 4.6 to 34.5 ps,
+against 37.3 to 54.8 ps on the base) pass 744 standard cells, of which 389
+(52.3%) are SLVT, against 11.7% of the other 138,981. Of those 389, 310 are
+in ``u_fill``, 30 in ``u_port``, 25 in ``u_bank0``, 14 in ``u_bank1`` and
+10 in ``u_hazard``.
+
+.. list-table:: The 100 worst setup paths at SS, revision
+   :header-rows: 1
+
+   * - from
+     - to
+     - paths
+     - slack (ps)
+     - cells
+     - SLVT
+   * - ``u_bank1.u_rcw.s5_tracker``
+     - enable of ``u_fill.u_wdata_gate`` (the gate and copies
+       ``u_icg_leaf1`` to ``u_icg_leaf3``)
+     - 4
+     - 4.6 to 31.3
+     - 38
+     - 33
+   * - ``u_bank1.u_rcw.s5_tracker``
+     - ``u_fill.mem_req_wdata``
+     - 50
+     - 14.0 to 34.5
+     - 388
+     - 241
+   * - ``u_bank1.u_rcw.s5_tracker``
+     - ``u_fill.mem_req_line``, ``u_fill.mem_req_victim_line``
+     - 29
+     - 20.2 to 34.4
+     - 150
+     - 26
+   * - ``u_fill.beat_last``
+     - ``u_hazard.scrub_tag_valid``, ``u_hazard.scrub_state``
+     - 2
+     - 22.4, 32.2
+     - 32
+     - 12
+   * - ``u_fill.victim_owner``
+     - ``u_fill.mem_req_wdata``
+     - 7
+     - 28.9 to 34.3
+     - 48
+     - 13
+   * - ``u_port.head_addr``
+     - ``u_port.head_data_upper``, ``u_port.skid``
+     - 4
+     - 29.3 to 33.6
+     - 53
+     - 36
+   * - ``u_port.head_addr``
+     - enables of ``u_bank*.u_rcw.g_write_entry[*].u_gate`` (four copies)
+     - 4
+     - 32.5 to 34.5
+     - 35
+     - 28
+
+Paths share cells, and each cell is counted once, in the row of the
+worst-ranked path that passes it. The cells were read from the worst-path
+list of ``make closure-eco`` and their threshold voltage from the routed
+netlists of both layouts.
+
+The revision's worst paths did not take much new SLVT. Of the 389 SLVT cells
+on them, 351 were SLVT in the base already, 35 are new (25 buffers and
+inverters and 4 rebuilt cells of the ECO's setup repairs, 6 cells of the
+patch) and 3 are base cells that the repairs changed to SLVT. These are
+cones that the base's repairs had already built with SLVT, and the ECO made
+them slower. Every memory request register among the endpoints had at least
+40.6 ps of slack on the base, and the enable of the copy ``u_icg_leaf2`` of
+``u_fill.u_wdata_gate`` had 52.7 ps (4.6 ps on the revision). The paths from
+the S5 tracker register of bank 1, which the base had taken out of the worst
+100, are back as 83 of them. The ``current_tracker`` and ``victim_state``
+groups of the base are no longer among them. The start registers of the
+paths now drive cells of the patch as well. The output of
+``u_bank1.u_rcw.s5_tracker[0]`` has 3 loads against 1 on the base, and those
+of ``u_port.head_addr[35]``, ``u_port.head_addr[14]`` and
+``u_fill.victim_owner[4]`` have 25, 8 and 2 against 1. Every one of the 100
+paths passes at least one cell that the base does not have. The two paths
+into ``u_hazard.scrub_state`` and ``u_hazard.scrub_tag_valid`` end at points
+that the patch changes, and 15 of the 18 cells on each are new. The delay
+that each new load and cell adds was not measured.
+
+These figures are the flow's own. The sign-off command's ``slack`` check
+of the revision's whole run, which was in progress at 571fb03, gave
++16.4 ps of setup at func SS.
+
+A first pass of the late changes on the old base of 07ba79e (layout of
+aeb3bef) had 457 overflowing tracks and its 100 worst setup paths at -24.9
+to 3.8 ps, with 30 nets left without wires by its script (run record
+Functional ECO, first pass). The revision above replaces it.

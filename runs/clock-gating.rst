@@ -13,10 +13,12 @@ The figures come from ``make clock-gating``, which runs
 ``scripts/clock_gating.py`` on the routed netlist of each revision. The base
 figures are of the base layout of 3c68df8 (``build/flow/final.v``), made by
 ``make build/flow/reports/clock_gating.rst`` at de1c3d5. The revision's
-figures are of its first pass on the old base (``build/eco/flow/final.v``,
-layout of aeb3bef). The script traces each register's clock pin back through
-buffers and inverters to a clock gate or a clock port, and fails on a clock
-that it cannot trace. ``make clock-gating-bad`` runs it on a copy of the base
+figures are of the layout that ``make eco`` builds on that base at 2944d95
+(``build/eco/flow/final.v``), made by ``make
+build/eco/flow/reports/clock_gating.rst`` at 571fb03. The script traces
+each register's clock pin back through buffers and inverters to a clock
+gate or a clock port, and fails on a clock that it cannot trace. ``make
+clock-gating-bad`` runs it on a copy of the base
 netlist in which the first clock gate has lost its output connection, and on
 a missing file. The target's commands were run on the netlist of the base of
 3c68df8, and both runs fail, as they must::
@@ -131,12 +133,57 @@ By unit
 
 ``u_steer`` holds no registers.
 
-The revision's figures are still those of its first pass on the old base
-(layout of aeb3bef, 54 gate cells and no copies), and they will be replaced
-when the revision is rebuilt on the base of 3c68df8. That pass has 11 more
-registers (27,149), all in ``u_ring`` (499, of which 362 are gated), so its
-shares are the same to the tenth of a percent except ``u_ring`` (72.5%) and
-the total (80.8%).
+The revision has the same 504 clock-gate cells, with the same number of
+copies of each RTL gate (counted by instance name in both routed netlists),
+so the table of gate cells above holds for it too. It has 11 more registers
+(27,149), the new flip-flops of the scrub flags, all in ``u_ring``. Of
+these, 6 are on ``clk`` (26,909) and 5 on ``ring_clk`` (240), and 8 are
+behind a clock gate. Every other unit and every large group below has the
+same registers and gate as on the base.
+
+.. list-table:: Registers behind a clock gate, revision (``make eco`` at 2944d95)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gated
+     - share
+   * - ``u_fill``
+     - 11,490
+     - 10,800
+     - 94.0%
+   * - ``u_port``
+     - 4,710
+     - 3,328
+     - 70.7%
+   * - ``u_bank0``
+     - 4,617
+     - 3,720
+     - 80.6%
+   * - ``u_bank1``
+     - 4,617
+     - 3,720
+     - 80.6%
+   * - ``u_hazard``
+     - 1,104
+     - 0
+     - 0.0%
+   * - ``u_ring``
+     - 499
+     - 362
+     - 72.5%
+   * - ``u_scrub``
+     - 108
+     - 0
+     - 0.0%
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - 4
+     - 0
+     - 0.0%
+   * - all
+     - 27,149
+     - 21,930
+     - 80.8%
 
 Large register groups
 =====================
@@ -235,6 +282,4 @@ What was not checked
 
 The script counts registers behind a gate. It does not check that an enable
 is ever low, and no power figure was computed, so the saving of each gate is
-not measured. The script was not run on a revision built on the base of
-3c68df8, since none exists yet. The revision's netlist is the first pass of
-the late changes on the old base, which is not signed off.
+not measured. The revision's netlist is not signed off.
