@@ -148,12 +148,12 @@ the figure.
      - -
      - -
      - 76,098
-   * - revision by make eco on the new base (eco-small), whole run started
+   * - revision by make eco on the new base, whole run (signoff-eco.txt)
      - 2944d95
-     - ECO stage 2, final; sign-off run in progress at the landing
-     - +16.4 (func SS)
-     - +19.2 (func FF)
-     - sign-off, whole run (slack, electrical, parasitics passed)
+     - sign-off, SIGNOFF PASS
+     - +16.4
+     - +19.2
+     - sign-off, whole run
      - 139,725
      - 21,754
      - 76,098
