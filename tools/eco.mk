@@ -2,6 +2,9 @@
 ECO_DIR ?= build/eco
 # settings of the router's repair that the layout script of the ECO sources
 export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+# the stage proofs read each library clock gate as the enable of its flip-flops, so that the clock-gate copies
+# of the base's tree need no partner in the netlist of the changed RTL
+ECO_EQUIV_JOB := tools/equiv_eco.job
 REF_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
 
 $(SYNTH_DIR)/synth_choices.txt: $(SYNTH_DIR)/$(TOP).v ;

@@ -36,8 +36,7 @@ pnr_try = mkdir -p $(dir $(2)) && FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLI
 # synthesis
 $(SYNTH_DIR)/files.f: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_FILES) > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 $(SYNTH_DIR)/synth.stamp: $(SYNTH_DIR)/files.f FORCE
 	$(call stamp,$@,$(SYNTH_DIR)/files.f $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
