@@ -4,7 +4,7 @@ ECO_DIR ?= build/eco
 export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
 # the stage proofs read each library clock gate as the enable of its flip-flops, so that the clock-gate copies
 # of the base's tree need no partner in the netlist of the changed RTL
-ECO_EQUIV_JOB := tools/equiv_eco.job
+ECO_EQUIV_JOB := $(EQUIV_ROUTED_JOB)
 REF_LIBS = $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib))
 
 $(SYNTH_DIR)/synth_choices.txt: $(SYNTH_DIR)/$(TOP).v ;

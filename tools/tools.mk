@@ -80,6 +80,17 @@ equiv-layout: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/strip_port.py scan_out $(EQUIV_NETLIST) > $(EQUIV_DIR)/layout/in/net.v
 	$(call equiv_run,$(EQUIV_DIR)/layout,tools/equiv_layout.job)
 
+# the synthesized netlist against the routed one, register by register, with each library clock gate read as the
+# enable of its flip-flops, since the layout copies clock gates per group of registers before the tree
+EQUIV_ROUTED_JOB := tools/equiv_routed.job
+
+equiv-routed: $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v $(EQUIV_ROUTED_JOB)
+	rm -rf $(EQUIV_DIR)/routed
+	mkdir -p $(EQUIV_DIR)/routed/in
+	python3 scripts/strip_port.py scan_out $(SYNTH_DIR)/$(TOP).v > $(EQUIV_DIR)/routed/in/golden.v
+	python3 scripts/strip_port.py scan_out $(FLOW_DIR)/final.v > $(EQUIV_DIR)/routed/in/net.v
+	$(call equiv_run,$(EQUIV_DIR)/routed,$(EQUIV_ROUTED_JOB))
+
 equiv: equiv-rtl equiv-layout
 
 # simulation of one bench run: make sim TEST=basic
@@ -95,7 +106,7 @@ sim:
 	  || { tail -n 30 $(SIM_DIR)/$(TEST).log; exit 1; }
 	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1
 
-.PHONY: synth equiv equiv-rtl equiv-layout sim
+.PHONY: synth equiv equiv-rtl equiv-layout equiv-routed sim
 
 # repair of the routed layout on extracted wires, sourced by the route stage
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
