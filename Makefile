@@ -117,6 +117,7 @@ cell-plan-bad: $(SYNTH_DIR)/$(TOP).v
 own-checks: views
 	@failed=0; \
 	$(MAKE) reset-x || failed=1; \
+	$(MAKE) equiv-routed || failed=1; \
 	$(MAKE) reset-x-netlist NETLIST=$(FLOW_DIR)/final.v || failed=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_DIR)/final.v CHAINS=$(FLOW_DIR)/scan_chains.tsv || failed=1; \
 	$(MAKE) flow-check || failed=1; \
@@ -134,10 +135,28 @@ signoff-base: views pictures
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-# both revisions from a clean checkout: the base, then the late changes on its routed database, one run at a time
+# both revisions from a clean checkout. The base goes to GDS first. Its own checks and whole sign-off run then go
+# beside the revision's layout and own checks (a layout session takes under 4 GB), and the revision's sign-off run
+# follows the base's, since each run plans its sessions for the whole machine's memory. The base's run, which has
+# the machine to itself only once the revision is built and checked, takes SIGNOFF_BESIDE_JOBS cores.
+SIGNOFF_BESIDE_JOBS ?= 6
+SIGNOFF_LOG_DIR := build/signoff-logs
+
 signoff:
-	$(MAKE) -k signoff-base; base=$$?; \
-	$(MAKE) -k eco-signoff; eco=$$?; \
-	test $$base -eq 0 -a $$eco -eq 0
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@date -u +%s > $(SIGNOFF_LOG_DIR)/start
+	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M UTC')"
+	$(MAKE) views pictures
+	( $(MAKE) -k eco-checks > $(SIGNOFF_LOG_DIR)/eco-checks.log 2>&1; echo $$? > $(SIGNOFF_LOG_DIR)/eco-checks.rc ) & \
+	$(MAKE) -k signoff-base SIGNOFF_JOBS=$(SIGNOFF_BESIDE_JOBS); base=$$?; \
+	wait; own=$$(cat $(SIGNOFF_LOG_DIR)/eco-checks.rc 2>/dev/null || echo 1); \
+	echo "make signoff: the revision's layout and own checks ended with $$own ($(SIGNOFF_LOG_DIR)/eco-checks.log):"; \
+	tail -n 15 $(SIGNOFF_LOG_DIR)/eco-checks.log; \
+	command=1; test -f $(ECO_DIR)/design.json && { \
+	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; }; \
+	start=$$(cat $(SIGNOFF_LOG_DIR)/start); now=$$(date -u +%s); \
+	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min" \
+	  | tee $(SIGNOFF_LOG_DIR)/summary.txt; \
+	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0
 
 .PHONY: signoff signoff-base own-checks targets targets-bad cell-plan cell-plan-bad

@@ -45,8 +45,7 @@ $(call eco_tool_rules,$(ECO_STAGE_DIR_$(1)))
 # the signal list, rewritten only when it changes
 $(ECO_STAGE_DIR_$(1))/cuts.txt: FORCE
 	@mkdir -p $(ECO_STAGE_DIR_$(1))
-	@printf '%s\n' $(ECO_CUTS_$(1)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@printf '%s\n' $(ECO_CUTS_$(1)) > $$@.new.$$$$$$$$; if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv -f $$@.new.$$$$$$$$ $$@; fi
 
 $(ECO_STAGE_DIR_$(1))/points.tsv: $(ECO_OLD_REF_$(1)) $(ECO_STAGE_DIR_$(1))/new_ref.json \
   $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v scripts/eco_points.py $(ECO_STAGE_DIR_$(1))/cuts.txt
@@ -75,12 +74,14 @@ $(ECO_STAGE_DIR_$(1))/flow/final.v $(ECO_STAGE_DIR_$(1))/flow/final.def: $(ECO_S
 $(ECO_STAGE_DIR_$(1))/flow/scan_chains.tsv: $(ECO_STAGE_DIR_$(1))/flow/fill.odb ;
 
 # the stage's layout netlist against the netlist of its own RTL, register by register
-$(ECO_STAGE_DIR_$(1))/equiv/proved: $(ECO_STAGE_DIR_$(1))/flow/final.v $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v
+# Each library clock gate counts as the enable of its flip-flops, so that the base's clock-gate copies need no
+# partner; eco-equiv-bad shows that a copy with another enable is still found.
+$(ECO_STAGE_DIR_$(1))/equiv/proved: $(ECO_STAGE_DIR_$(1))/flow/final.v $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v $(ECO_EQUIV_JOB)
 	rm -rf $(ECO_STAGE_DIR_$(1))/equiv
 	mkdir -p $(ECO_STAGE_DIR_$(1))/equiv/layout/in
 	python3 scripts/strip_port.py scan_out $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v > $(ECO_STAGE_DIR_$(1))/equiv/layout/in/golden.v
 	python3 scripts/strip_port.py scan_out $(ECO_STAGE_DIR_$(1))/flow/final.v > $(ECO_STAGE_DIR_$(1))/equiv/layout/in/net.v
-	$$(call equiv_run,$(ECO_STAGE_DIR_$(1))/equiv/layout,tools/equiv_layout.job)
+	$$(call equiv_run,$(ECO_STAGE_DIR_$(1))/equiv/layout,$(ECO_EQUIV_JOB))
 	touch $$@
 
 eco-stage$(1): $(ECO_STAGE_DIR_$(1))/flow/final.odb
@@ -146,11 +147,29 @@ eco-targets-bad:
 	$(call eco_check_bad,new_clock.def,new_chains.tsv,clocks no flip-flop of the start)
 	$(call eco_check_bad,new_chain.def,new_chain_chains.tsv,which the start does not have)
 
+# the stage proof on copies of the revision's netlist with one fault each must find a difference: a gate of
+# another function, and a clock-gate copy that reads the enable of another gate
+ECO_EQUIV_BAD_DIR := $(ECO_CHECK_DIR)/equiv-bad
+define eco_equiv_bad
+	rm -rf $(ECO_EQUIV_BAD_DIR)/$(1)
+	mkdir -p $(ECO_EQUIV_BAD_DIR)/$(1)/layout/in
+	python3 scripts/strip_port.py scan_out $(ECO_STAGE_DIR_2)/synth/$(TOP).v > $(ECO_EQUIV_BAD_DIR)/$(1)/layout/in/golden.v
+	python3 $(2) $(ECO_FLOW_DIR)/final.v > $(ECO_EQUIV_BAD_DIR)/$(1)/faulty.v
+	python3 scripts/strip_port.py scan_out $(ECO_EQUIV_BAD_DIR)/$(1)/faulty.v > $(ECO_EQUIV_BAD_DIR)/$(1)/layout/in/net.v
+	! ( $(call equiv_run,$(ECO_EQUIV_BAD_DIR)/$(1)/layout,$(ECO_EQUIV_JOB)) )
+	$(call equiv_refuted,$(ECO_EQUIV_BAD_DIR)/$(1)/layout)
+endef
+
+eco-equiv-bad: $(ECO_FLOW_DIR)/final.v $(ECO_STAGE_DIR_2)/synth/$(TOP).v $(ECO_EQUIV_JOB)
+	$(call eco_equiv_bad,gate,tests/cases/equiv_gate_bad.py)
+	$(call eco_equiv_bad,clock_gate,tests/cases/equiv_icg_bad.py)
+
 eco-checks: eco
 	@failed=0; \
 	$(MAKE) eco-targets || failed=1; \
 	$(MAKE) eco-targets-bad || failed=1; \
 	$(MAKE) eco-equiv1 eco-equiv2 || failed=1; \
+	$(MAKE) eco-equiv-bad || failed=1; \
 	$(MAKE) reset-x-netlist NETLIST=$(ECO_FLOW_DIR)/final.v CHECK_SIM_DIR=$(ECO_CHECK_DIR) || failed=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_FLOW_DIR)/final.v CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv \
 	  CHECK_SIM_DIR=$(ECO_CHECK_DIR) || failed=1; \
@@ -170,4 +189,4 @@ eco-signoff: eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-.PHONY: eco eco-checks eco-signoff eco-targets eco-targets-bad
+.PHONY: eco eco-checks eco-signoff eco-targets eco-targets-bad eco-equiv-bad

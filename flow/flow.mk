@@ -1,8 +1,8 @@
 # $(call stamp,FILE,INPUTS): FILE holds the sha256 of INPUTS and is rewritten only when that changes
+# The new hashes go to a file of the shell's own, since two makes may check one stamp at once (make signoff).
 define stamp
 @mkdir -p $(dir $(1))
-@sha256sum $(2) > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@sha256sum $(2) > $(1).new.$$$$ && if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 FLOW_DIR ?= build/flow
