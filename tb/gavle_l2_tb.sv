@@ -261,6 +261,7 @@ module gavle_l2_tb;
   int         victims_for_line [line_t];
   int         command_count;
   int         victim_command_count;
+  longint     command_beat_cycles [$];
 
   // stream figures
   localparam int STREAMS = 8;
@@ -408,6 +409,7 @@ module gavle_l2_tb;
       mem_req_ready <= 1'b0;
       mem_fill_valid <= 1'b0;
     end else if (model != null) begin
+      reset_edges = 0;
       core_edge++;
       check_sweep();
       monitor_response();
@@ -566,6 +568,7 @@ module gavle_l2_tb;
       fail("unknown field on a command beat");
       return;
     end
+    command_beat_cycles.push_back(cycle);
     if (trace) begin
       $display("trace %0d command tracker %0d line %h last %b victim %b victim_line %h poison %b",
                cycle, mem_req_id, mem_req_line, mem_req_last, mem_req_victim, mem_req_victim_line, mem_req_poison);
@@ -2999,6 +3002,41 @@ module gavle_l2_tb;
     wait_idle();
   endtask
 
+  // core reset inside a ring reset
+  // The ring holds scrubbing off. The core leaves its reset while the ring domain is still in reset, so no
+  // copy of the ring's configuration can arrive, and the core must scrub on the defaults (enabled, 64
+  // cycles). One pass bound corrects the tag upset put into every set of bank 0.
+  task automatic core_reset_in_ring_reset();
+    bit [31:0] value;
+
+    ring_expect(REG_SCRUB_CTRL, 0, "scrubbing off before the ring and core resets");
+    #(2.3);
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    core_reset(6, 0.53);
+    wait_core_ready();
+    for (int set = 0; set < 64; set++) begin
+      flip_tag(0, set, 1, 17);
+    end
+    flips_settle();
+    cycles(257 * (64 + 16) + 200);
+
+    // the ring's first status copy after its reset shows the core's count
+    #(1.7);
+    ring_rst_n = 1'b1;
+    wait_ns(COPY_DELAY_NS + 40);
+    ring_read(REG_CORR_TAG_B0, value);
+    if (value !== 32'd64) begin
+      fail($sformatf("core reset inside a ring reset: CORR_TAG_B0 reads %0d after a scrub pass bound, expected 64 from scrubbing on the default configuration",
+                     value));
+    end
+    scrub_config(1'b0, 16);
+    model.corr_tag[0] = 64;
+    ring_read(REG_LAST_ERROR, value);
+    model.last_error = value;
+    check_status("core reset inside a ring reset");
+  endtask
+
   // the shortest core reset during the status copy, with ring reads of the status registers around it
   localparam int SHORT_RESET_PHASES = 12;
   localparam int SHORT_RESET_FRAMES = 9;
@@ -3210,6 +3248,7 @@ module gavle_l2_tb;
       flip_tag(1, set, 2, 21);
     end
     flips_settle();
+    core_reset_in_ring_reset();
 
     // 4-cycle core resets at twelve phases against ring_clk and the status handshake
     short_reset_inside = 0;
@@ -3425,6 +3464,9 @@ module gavle_l2_tb;
     int    hit_ids [$];
     longint stall_end;
 
+    victim_entries_case(0);
+    victim_entries_case(1);
+
     rsp_ready_mode = 2;
     mem_ready_mode = 2;
     fill_gap_max = 3;
@@ -3504,6 +3546,40 @@ module gavle_l2_tb;
     end
     $display("note backpressure: mem_fill_ready low under a fill for %0d cycles, xbar_req_ready low under a request for %0d cycles",
              fill_ready_low_cycles, req_ready_low_cycles);
+  endtask
+
+  // two dirty misses of one bank while commands are held
+  // Both victims wait in the bank's two victim buffer entries, so both commands are ready when
+  // mem_req_ready rises, and their four beats leave in four consecutive cycles.
+  task automatic victim_entries_case(int bank);
+    line_t dirty [8];
+    string beats;
+
+    for (int index = 0; index < 8; index++) begin
+      dirty[index] = fresh_line(40 + 2 * bank + index / 4, bank);
+      write(dirty[index], random_line(), '1);
+    end
+    wait_idle();
+    mem_ready_mode = 3;
+    cycles(2);
+    command_beat_cycles.delete();
+    read(fresh_line(40 + 2 * bank, bank));
+    read(fresh_line(41 + 2 * bank, bank));
+    cycles(40);
+    mem_ready_mode = 0;
+    wait_idle();
+    beats = "";
+    foreach (command_beat_cycles[index]) begin
+      beats = $sformatf("%s %0d", beats, command_beat_cycles[index]);
+    end
+    if (command_beat_cycles.size() != 4 || command_beat_cycles[3] - command_beat_cycles[0] != 3) begin
+      fail($sformatf("two dirty misses of bank %0d held by mem_req_ready: command beats at cycles%s, expected four consecutive cycles",
+                     bank, beats));
+    end
+    foreach (dirty[index]) begin
+      read(dirty[index]);
+    end
+    wait_idle();
   endtask
 
   // random traffic with single upsets
