@@ -25,6 +25,11 @@ ECO_START_REGISTERS_2 := $(ECO_START_REGISTERS_1) --base-registers $(ECO_STAGE_D
 ECO_PREFIX_1 := eco
 ECO_PREFIX_2 := eco2
 
+# Where a net's proof over cut nets fails, the patch script tries each candidate base net once more as one SAT miter
+# over both whole cones, with every base net one shared variable; on stage 1 this took the patch from 6,268 copied
+# cells to 39.
+ECO_PATCH_OPTIONS := --union-proof
+
 # $(call eco_stage,N): sources, points, logic patch, layout and equivalence of stage N
 define eco_stage
 ECO_STAGE_PATCHES_$(1) := $$(wordlist 1,$(1),$(ECO_PATCHES))
@@ -53,9 +58,14 @@ $(ECO_STAGE_DIR_$(1))/points.tsv: $(ECO_OLD_REF_$(1)) $(ECO_STAGE_DIR_$(1))/new_
 	  --registers $(SYNTH_DIR)/synth_registers.tsv --registers $(ECO_STAGE_DIR_$(1))/synth/synth_registers.tsv \
 	  $(foreach cut,$(ECO_CUTS_$(1)),--cut $(cut)) --out $$@
 
+# the patch script's options, rewritten only when they change
+$(ECO_STAGE_DIR_$(1))/options.txt: FORCE
+	@mkdir -p $(ECO_STAGE_DIR_$(1))
+	@printf '%s\n' $(ECO_PATCH_OPTIONS) > $$@.new.$$$$$$$$; if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv -f $$@.new.$$$$$$$$ $$@; fi
+
 $(ECO_STAGE_DIR_$(1))/patch.tcl: $(ECO_STAGE_DIR_$(1))/points.tsv $(ECO_START_$(1))/final.odb scripts/eco_patch.py \
-  scripts/eco_reference.py
-	python3 scripts/eco_patch.py --base $(ECO_START_$(1))/final.v $(ECO_START_REGISTERS_$(1)) \
+  scripts/eco_reference.py $(ECO_STAGE_DIR_$(1))/options.txt
+	python3 scripts/eco_patch.py $(ECO_PATCH_OPTIONS) --base $(ECO_START_$(1))/final.v $(ECO_START_REGISTERS_$(1)) \
 	  --new $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v --new-registers $(ECO_STAGE_DIR_$(1))/synth/synth_registers.tsv \
 	  --points $$< --old-ref $(ECO_OLD_REF_$(1)) --new-ref $(ECO_STAGE_DIR_$(1))/new_ref.json \
 	  $$(ECO_CELL_LIBS) --prefix $(ECO_PREFIX_$(1)) --tcl $$@ --report $(ECO_STAGE_DIR_$(1))/patch.txt > $(ECO_STAGE_DIR_$(1))/patch.log 2>&1 \

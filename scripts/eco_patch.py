@@ -12,7 +12,9 @@ of the changed netlist behind it are compared with the base: a net that both bui
 cut of shared nets shows equal (or complementary) to a base net, is taken from the database, a base gate of the
 same function that feeds only the point gets new inputs, and the other gates are copied. Candidates for the
 proofs come from a simulation of both netlists on the same values at their registers, ports and macro outputs.
-The equivalence check of the patched database against the changed netlist proves the result.
+With --union-proof, a net whose proof over a cut fails is tried once more against the same candidates, each as one
+miter over both whole cones. The equivalence check of the patched database against the changed netlist proves the
+result.
 """
 
 import argparse
@@ -22,6 +24,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import time
 from collections import defaultdict
 
 import eco_points
@@ -275,6 +278,159 @@ class Model:
         return numbers[net]
 
 
+def prime_cover(count, rows):
+    """Cubes (care mask, values) that cover exactly the given rows of a function of count inputs."""
+    cubes = {((1 << count) - 1, row) for row in rows}
+    primes = set()
+    while cubes:
+        merged = set()
+        used = set()
+        for care, value in cubes:
+            for index in range(count):
+                bit = 1 << index
+                if care & bit and not value & bit and (care, value | bit) in cubes:
+                    merged.add((care & ~bit, value))
+                    used.update({(care, value), (care, value | bit)})
+        primes |= cubes - used
+        cubes = merged
+    cover = []
+    left = set(rows)
+    for care, value in sorted(primes, key=lambda cube: -bin(cube[0] ^ ((1 << count) - 1)).count("1")):
+        covered = {row for row in left if row & care == value}
+        if covered:
+            cover.append((care, value))
+            left -= covered
+    return cover
+
+
+class UnionProof:
+    """Equality of a net of the changed netlist and a base net, by one SAT miter over both whole cones.
+
+    Every base net is one variable wherever it appears: a net of the changed netlist that already stands for a
+    base net is that base net's variable, and base cones are expanded through their gates down to registers,
+    ports and macro outputs. A base gate input on an old net whose loads moved reads what those loads now read.
+    Only an unsatisfiable miter proves; a satisfiable one, a time-out, an error or a cone over the gate limit
+    leaves the pair unmatched."""
+
+    def __init__(self, new, base, library, gate_limit, timeout):
+        self.new = new
+        self.base = base
+        self.library = library
+        self.gate_limit = gate_limit
+        self.timeout = timeout
+        self.covers = {}
+        self.largest = 0
+        self.seconds = 0.0
+
+    def cover(self, master, pin, names):
+        key = (master, pin, names)
+        if key not in self.covers:
+            code = compile(expression(self.library, master, pin), master, "eval")
+            results = {row: eval(code, {"MASK": 1}, {"v": {name: (row >> index) & 1
+                                                        for index, name in enumerate(names)}}) & 1
+                       for row in range(1 << len(names))}
+            self.covers[key] = [(care, value, output) for output in (0, 1)
+                                for care, value in prime_cover(len(names), [row for row, result in results.items()
+                                                                            if result == output])]
+        return self.covers[key]
+
+    def clauses(self, net, base_net, inverted, reused, root_constant, root_free):
+        """The miter's clauses and variable count, or None where a cone passes the gate limit."""
+        numbers = {}
+        pending = []
+
+        def variable(key):
+            if key not in numbers:
+                numbers[key] = len(numbers) + 1
+            return numbers[key]
+
+        def expanded(side, candidate):
+            if (side, candidate) not in numbers:
+                pending.append((side, candidate))
+            return variable((side, candidate))
+
+        zero = variable(("zero",))
+
+        def base_value(candidate):
+            key = self.base.leaf_key(candidate)
+            if key is not None:
+                return variable(("leaf", key))
+            return expanded("base", candidate)
+
+        def base_input(candidate):
+            if candidate in root_constant:
+                return -zero if root_constant[candidate] else zero
+            if candidate in root_free:
+                return variable(("free", candidate))
+            return base_value(candidate)
+
+        def new_value(candidate):
+            if candidate in reused:
+                kind, matched = reused[candidate]
+                literal = base_value(matched)
+                return -literal if kind == "complement" else literal
+            key = self.new.leaf_key(candidate)
+            if key is not None:
+                return variable(("leaf", key))
+            return expanded("new", candidate)
+
+        first = new_value(net)
+        second = base_value(base_net)
+        if inverted:
+            second = -second
+        clauses = [[-zero], [first, second], [-first, -second]]
+        gates = 0
+        while pending:
+            side, candidate = pending.pop()
+            gates += 1
+            if gates > self.gate_limit:
+                return None
+            model = self.base if side == "base" else self.new
+            master, pin, inputs = model.gate(candidate)
+            reader = base_input if side == "base" else new_value
+            literals = [reader(input_net) for _, input_net in inputs]
+            output = numbers[(side, candidate)]
+            for care, value, result in self.cover(master, pin, tuple(input_pin for input_pin, _ in inputs)):
+                clause = [-literal if value >> index & 1 else literal
+                          for index, literal in enumerate(literals) if care >> index & 1]
+                clause.append(output if result else -output)
+                clauses.append(clause)
+        return clauses, len(numbers), gates
+
+    def equal(self, net, base_net, inverted, reused, root_constant, root_free):
+        """'proved', 'differs', 'too large' or 'no answer'."""
+        start = time.monotonic()
+        try:
+            return self.solve(net, base_net, inverted, reused, root_constant, root_free)
+        finally:
+            self.seconds += time.monotonic() - start
+
+    def solve(self, net, base_net, inverted, reused, root_constant, root_free):
+        try:
+            built = self.clauses(net, base_net, inverted, reused, root_constant, root_free)
+        except KeyError:
+            # a net without a driver in either netlist
+            return "no answer"
+        if built is None:
+            return "too large"
+        clauses, count, gates = built
+        self.largest = max(self.largest, gates)
+        with tempfile.NamedTemporaryFile("w", suffix=".cnf") as cnf:
+            cnf.write(f"p cnf {count} {len(clauses)}\n")
+            cnf.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in clauses))
+            cnf.flush()
+            try:
+                answer = subprocess.run(["yices-sat", cnf.name], capture_output=True, text=True,
+                                        timeout=self.timeout)
+            except subprocess.TimeoutExpired:
+                return "no answer"
+        if answer.returncode == 0 and answer.stdout.strip() == "unsat":
+            return "proved"
+        if answer.returncode == 0 and answer.stdout.strip() == "sat":
+            return "differs"
+        return "no answer"
+
+
 def make_stimuli(seed, words):
     """Random leaf values, half of them uniform and half close to one common value, so that wide compares of
     registers against each other are seen true too."""
@@ -332,6 +488,11 @@ def main():
     parser.add_argument("--old-ref", help="elaborated JSON reference of the RTL before the change")
     parser.add_argument("--new-ref", help="elaborated JSON reference of the RTL after the change")
     parser.add_argument("--patterns", type=int, default=48, help="SAT-made simulation patterns per changed signal")
+    parser.add_argument("--union-proof", action="store_true",
+                        help="where the proof over cut nets fails for a net with base nets of equal values, "
+                             "tries one SAT miter over both whole cones, every base net one shared variable")
+    parser.add_argument("--union-gates", type=int, default=20000, help="gate limit of that miter")
+    parser.add_argument("--union-seconds", type=float, default=15, help="time limit of each such proof")
     arguments = parser.parse_args()
 
     base_netlist = Netlist(arguments.base)
@@ -457,6 +618,9 @@ def main():
     patterns = []
     unchanged_signals = []
     proofs = {"tried": 0, "proved": 0, "too_large": 0, "by_sat": 0, "relieved": 0}
+    union_outcomes = defaultdict(int)
+    union_nets = 0
+    union_matched = set()
 
     def signal_clauses(label, numbers):
         def variable(key):
@@ -1305,6 +1469,29 @@ def main():
             return True
         return False
 
+    union = UnionProof(new, base, library, arguments.union_gates, arguments.union_seconds) \
+        if arguments.union_proof else None
+
+    def union_match(net, value, tried):
+        """The fallback proof over both whole cones, for the candidates of equal values that the proof over
+        cut nets did not match."""
+        nonlocal union_nets
+        tried = [base_net for base_net in tried if base_net not in repurposed]
+        if tried:
+            union_nets += 1
+        for base_net in tried:
+            inverted = current(base_net) != value
+            outcome = union.equal(net, base_net, inverted, reused, root_constant, root_free)
+            union_outcomes[outcome] += 1
+            if sum(union_outcomes.values()) % 250 == 0:
+                print(f"  proofs over both whole cones: {dict(union_outcomes)}", flush=True)
+            if outcome == "proved":
+                reused[net] = ("complement" if inverted else "same", base_net)
+                reuse_targets.add(base_net)
+                union_matched.add(net)
+                return True
+        return False
+
     def resolve(start):
         stack = [start]
         while stack:
@@ -1354,6 +1541,9 @@ def main():
                     reuse_targets.add(base_net)
                     matched = True
                     break
+            if not matched and union is not None:
+                matched = union_match(net, value, nearby[:6] + [item for item in candidates.get(value, [])[:3]
+                                                                if item not in nearby])
             if not matched:
                 patch_nets[net] = None
 
@@ -1739,7 +1929,8 @@ def main():
             for net, name in patch_nets.items():
                 out.write(f"patch\t{net}\t{name}\n")
             for net, (kind, base_net) in reused.items():
-                out.write(f"{kind}\t{net}\t{base_net}\n")
+                method = "\tunion" if net in union_matched else ""
+                out.write(f"{kind}\t{net}\t{base_net}{method}\n")
 
     unmatched_signature = sum(1 for net in patch_nets if new_signature.get(net) not in candidates)
     with open(arguments.report, "w") as out:
@@ -1760,6 +1951,13 @@ def main():
                   f"{proofs['too_large']} too large\n")
         out.write(f"reused base nets: {sum(1 for kind, _ in reused.values() if kind == 'same')}, "
                   f"inverted: {sum(1 for kind, _ in reused.values() if kind == 'complement')}\n")
+        if union is not None:
+            out.write(f"proofs over both whole cones (up to {arguments.union_gates} gates, "
+                      f"{arguments.union_seconds:g} s): {union_outcomes['proved']} proved of "
+                      f"{sum(union_outcomes.values())} tried for {union_nets} nets, "
+                      f"{union_outcomes['differs']} differ, {union_outcomes['no answer']} without an answer, "
+                      f"{union_outcomes['too large']} too large, largest miter {union.largest} gates, "
+                      f"{union.seconds:.0f} s in all\n")
         out.write(f"outputs that differ: {len(output_misses)}\n")
         out.write(f"touched register bits without a flip-flop: {len(unmapped)}\n")
         out.write(f"points that the change does not touch but simulation shows differing: {unlisted}\n")
