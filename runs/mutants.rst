@@ -57,3 +57,73 @@ of the last round have no effect that the ports can show:
 
 Coverage over all twelve runs (sign-off's coverage check, bench commit
 162e833): lines 99.8% (1226 of 1228), branches 99.5% (426 of 428).
+
+Draws of the new base and of the revision
+=========================================
+
+The whole run of the base from a clean checkout of ddc80a9 (``make signoff
+SIGNOFF_FLAGS=--record``, record *Sign-off of both revisions from one
+checkout*) caught 26 of 30 mutants over all modules and 16 of 20 in control
+logic. The whole run of the revision at 2944d95 (``runs/signoff-eco.txt``)
+caught 27 of 30 and 17 of 20. The survivors over all modules are the ones
+described above (20, 23 and 29 in both draws; 13, the echo of a core reset,
+in the base's). Three control survivors were new in both draws (numbers of
+the revision's draw, the base's in brackets), and one more in the base's:
+
+- Survivor 96 (95) sets bit 1 of the reset value of
+  ``u_hazard.scrub_wait``, so the wait count of bank 0's scrub tracker
+  resets to 2. It has no effect that the ports can show. The count is read
+  only by its own increment and by ``scrub_wb_urgent``, which compares it
+  with 16. The same reset puts the tracker in its idle state, and in that
+  state the first edge without reset loads 0. The two designs therefore
+  differ only during a reset and in the cycle after it, where the urgent
+  flag is 0 with either value. The equivalence tool proved this on
+  ``l2_hazard`` of the revision's RTL (ddc80a9 with both late changes
+  applied) in its reset mode, with two ticks of ``rst_n`` low and then every
+  input free, ``rst_n`` included: the unchanged module equals a synthesized
+  netlist of the mutated one, and that netlist equals the mutated RTL. The
+  same job with the reset value 16 failed at ``scrub_wb_urgent[0]``. These
+  proof runs are not part of the project's make targets.
+- Survivor 106 (105) enables the clock gate of the core's copy of the
+  ring configuration always. ``reset_core`` now resets the core inside a
+  long ring reset while the ring holds scrubbing off, and expects one scrub
+  pass at the default configuration (interface manual, section Core
+  reset): with the mutant, ``CORR_TAG_B0`` reads 1 where 64 is expected.
+- Survivor 91 of the base's control draw takes the allocation condition
+  off the victim flag of fill tracker 11, the last of bank 1 (read from the
+  mutated netlist of that draw), so that the flag follows every later tag
+  lookup of the bank. A dirty miss on that tracker whose command has not
+  yet left then loses its write-back when a later lookup finds an invalid
+  victim way, and a read of its victim line is no longer held until the
+  fill is written (specification, sections Pipeline and Hazards and stalls;
+  interface manual, section Memory port). ``backpressure`` now puts a dirty
+  miss on the last free tracker of each bank, holds its command behind
+  ``mem_req_ready`` while a miss with no victim is allocated, and then checks
+  the command with its write-back and the wait of a read of the victim
+  line. An RTL copy with this mutant fails it at cycle 1551 ("commands for
+  it 1, write-backs of its set's four dirty lines 0, expected 1 and 1"). The
+  earlier bench also failed that copy in the simulator, but only through
+  its random traffic; the cause of the difference from sign-off's
+  simulator, in which it survived, was not found.
+- Survivor 109 (108) inverts ``u_fill.entry_empty[2]``, so bank 1 uses
+  one of its two victim buffer entries. ``backpressure`` now holds two
+  dirty misses of each bank with ``mem_req_ready`` low and expects their
+  four command beats in consecutive cycles, which follows from the two
+  victim buffer entries of each bank (specification, section Pipeline) and
+  the round robin over ready trackers (microarchitecture, section Fill
+  trackers); the interface manual itself sets no spacing between commands.
+  With the mutant the beats came at cycles 486, 487, 493 and 494.
+
+Each new case was run with the simulator on the RTL and on a copy with the
+mutant applied by hand: the RTL passed and each mutant failed with the
+message above. The same bench also removes an ordering race at a core reset
+edge: the count of reset edges is now cleared on every clock out of reset,
+as the ring's count is. Without that, ``reset_core`` failed on the earlier
+bench in a Verilator build of the simulator at one of its short resets,
+whose falling edge lands on a clock edge.
+
+The revision's function checks alone on the bench of 2fa54d9
+(``signoff run signoff/gavle_l2-eco.toml --only
+lock,design,bench,coverage,mutants -j 4``) passed: 27 of 30 and 19 of 20
+caught, with survivor 96 left; lines 99.8% (1252 of 1254), branches 99.3%
+(436 of 439).

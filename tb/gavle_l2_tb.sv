@@ -3466,6 +3466,8 @@ module gavle_l2_tb;
 
     victim_entries_case(0);
     victim_entries_case(1);
+    victim_flag_case(0);
+    victim_flag_case(1);
 
     rsp_ready_mode = 2;
     mem_ready_mode = 2;
@@ -3579,6 +3581,132 @@ module gavle_l2_tb;
     foreach (dirty[index]) begin
       read(dirty[index]);
     end
+    wait_idle();
+  endtask
+
+  // a dirty miss on the last free tracker of a bank, then a miss of the bank with no victim
+  // Five clean misses of the bank hold five trackers with their fills held, and a miss in a set of four
+  // dirty lines takes the sixth tracker. One fill is let through and a miss to a set with invalid ways
+  // takes that tracker. (A) With a clean miss of the other bank holding the command output under
+  // mem_req_ready low, the dirty miss must still leave as a write-back-and-read command. (B) With its
+  // command sent at once, a read of its victim line must wait until its fill is written, whatever the
+  // later miss's victim was.
+  task automatic victim_flag_case(int bank);
+    line_t dirty [4];
+    line_t clean [5];
+    line_t miss;
+    line_t later;
+    line_t victim;
+    int    written_back;
+    int    tracker;
+    int    count_before;
+
+    for (int index = 0; index < 4; index++) begin
+      dirty[index] = fresh_line(44, bank);
+      write(dirty[index], random_line(), '1);
+    end
+    wait_idle();
+    fill_hold = 1'b1;
+    for (int index = 0; index < 5; index++) begin
+      clean[index] = fresh_line(45 + index, bank);
+      read(clean[index]);
+    end
+    cycles(40);
+    mem_ready_mode = 3;
+    cycles(2);
+    read(fresh_line(44, 1 - bank));
+    cycles(20);
+    miss = fresh_line(44, bank);
+    read(miss);
+    cycles(20);
+    release_fill(clean[0]);
+    later = fresh_line(50, bank);
+    read(later);
+    cycles(20);
+    mem_ready_mode = 0;
+    cycles(40);
+    written_back = 0;
+    foreach (dirty[index]) begin
+      written_back += victims_of(dirty[index]);
+    end
+    tracker = -1;
+    for (int id = 0; id < 12; id++) begin
+      if (tracker_active[id] && tracker_line[id] == miss) begin
+        tracker = id;
+      end
+    end
+    note($sformatf("victim flag case of bank %0d: the dirty miss took tracker %0d", bank, tracker));
+    if (commands_of(miss) != 1 || written_back != 1) begin
+      fail($sformatf("dirty miss of line %h (tracker %0d) held by mem_req_ready while a later miss of bank %0d with no victim was allocated: commands for it %0d, write-backs of its set's four dirty lines %0d, expected 1 and 1",
+                     miss, tracker, bank, commands_of(miss), written_back));
+    end
+    fill_hold = 1'b0;
+    wait_idle();
+    foreach (dirty[index]) begin
+      read(dirty[index]);
+    end
+    read(miss);
+    read(later);
+    wait_idle();
+
+    // (B) the victim line of the dirty miss, with its fill held
+    for (int index = 0; index < 4; index++) begin
+      dirty[index] = fresh_line(51, bank);
+      write(dirty[index], random_line(), '1);
+    end
+    wait_idle();
+    fill_hold = 1'b1;
+    for (int index = 0; index < 5; index++) begin
+      clean[index] = fresh_line(52 + index, bank);
+      read(clean[index]);
+    end
+    cycles(40);
+    miss = fresh_line(51, bank);
+    read(miss);
+    cycles(40);
+    victim = '0;
+    written_back = 0;
+    count_before = -1;
+    foreach (dirty[index]) begin
+      if (victims_of(dirty[index]) > 0) begin
+        victim = dirty[index];
+        written_back += victims_of(dirty[index]);
+      end
+    end
+    tracker = -1;
+    for (int id = 0; id < 12; id++) begin
+      if (tracker_active[id] && tracker_line[id] == miss) begin
+        tracker = id;
+      end
+    end
+    if (commands_of(miss) != 1 || written_back != 1) begin
+      fail($sformatf("dirty miss of line %h (tracker %0d) in bank %0d with commands flowing: commands for it %0d, write-backs of its set's four dirty lines %0d, expected 1 and 1",
+                     miss, tracker, bank, commands_of(miss), written_back));
+    end else begin
+      release_fill(clean[0]);
+      later = fresh_line(57, bank);
+      read(later);
+      cycles(20);
+      release_fill(clean[1]);
+      count_before = commands_of(victim);
+      read(victim);
+      cycles(60);
+      if (commands_of(victim) != count_before) begin
+        fail($sformatf("read of victim line %h of the dirty miss of line %h (tracker %0d, fill held) sent a command before that fill was written, after a later miss of bank %0d with no victim",
+                       victim, miss, tracker, bank));
+      end
+    end
+    fill_hold = 1'b0;
+    wait_idle();
+    if (count_before >= 0 && commands_of(victim) != count_before + 1) begin
+      fail($sformatf("read of victim line %h after the fill of line %h: %0d commands for it, expected %0d (a miss that reads memory)",
+                     victim, miss, commands_of(victim), count_before + 1));
+    end
+    foreach (dirty[index]) begin
+      read(dirty[index]);
+    end
+    read(miss);
+    read(later);
     wait_idle();
   endtask
 
