@@ -203,7 +203,8 @@ module gavle_l2_tb;
   longint     last_accept_cycle;
   int         accepted_since_reset;
 
-  // response side knobs: 0 always ready, 1 random, 2 long stretches low
+  // ready knobs: 0 always ready, 1 random, 2 long stretches low, 3 held low,
+  // 4 (memory side) low for MEM_PAUSE_CYCLES after the last beat of each command
   int         rsp_ready_mode;
   int         rsp_stretch_left;
   bit         rsp_open;
@@ -239,6 +240,7 @@ module gavle_l2_tb;
   int         poison_beats;
   int         mem_ready_mode;
   int         mem_stretch_left;
+  localparam int MEM_PAUSE_CYCLES = 12;
   bit         tracker_active [16];
   line_t      tracker_line [16];
   int         tracker_stream [16];
@@ -337,6 +339,13 @@ module gavle_l2_tb;
       0: return 1'b1;
       1: return random_range(0, 3) != 0;
       3: return 1'b0;
+      4: begin
+        if (stretch_left > 0) begin
+          stretch_left--;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
       default: begin
         if (stretch_left > 0) begin
           stretch_left--;
@@ -569,6 +578,9 @@ module gavle_l2_tb;
       return;
     end
     command_beat_cycles.push_back(cycle);
+    if (mem_ready_mode == 4 && mem_req_last) begin
+      mem_stretch_left = MEM_PAUSE_CYCLES;
+    end
     if (trace) begin
       $display("trace %0d command tracker %0d line %h last %b victim %b victim_line %h poison %b",
                cycle, mem_req_id, mem_req_line, mem_req_last, mem_req_victim, mem_req_victim_line, mem_req_poison);
@@ -3546,6 +3558,10 @@ module gavle_l2_tb;
       end
       wait_idle();
     end
+
+    // last, so that the random traffic above stays as it was
+    victim_reserve_case(0);
+    victim_reserve_case(1);
     $display("note backpressure: mem_fill_ready low under a fill for %0d cycles, xbar_req_ready low under a request for %0d cycles",
              fill_ready_low_cycles, req_ready_low_cycles);
   endtask
@@ -3707,6 +3723,51 @@ module gavle_l2_tb;
     end
     read(miss);
     read(later);
+    wait_idle();
+  endtask
+
+  // a victim read granted while entry 0 of the bank's victim buffer holds a line and entry 1 is free
+  // Four dirty misses of one set wait behind mem_req_ready low. The first command takes the output with
+  // its victim in entry 0, the second victim fills entry 1, and the last two victims find both entries
+  // taken and are read again later. The memory then pauses after each command, so the third victim is
+  // in entry 0 while the second command waits, and the fourth victim's read is granted once that
+  // command has freed entry 1. Every victim must reach memory once, with its own data.
+  task automatic victim_reserve_case(int bank);
+    line_t dirty [4];
+    line_t miss [4];
+
+    note($sformatf("victim reserve case of bank %0d: four dirty misses of set %0d", bank, 58 + bank));
+    for (int index = 0; index < 4; index++) begin
+      dirty[index] = fresh_line(58 + bank, bank);
+      write(dirty[index], random_line(), '1);
+    end
+    wait_idle();
+    mem_ready_mode = 3;
+    cycles(2);
+    for (int index = 0; index < 4; index++) begin
+      miss[index] = fresh_line(58 + bank, bank);
+      read(miss[index]);
+    end
+    cycles(60);
+    mem_stretch_left = 0;
+    mem_ready_mode = 4;
+    wait_idle();
+    mem_ready_mode = 0;
+    foreach (dirty[index]) begin
+      if (victims_of(dirty[index]) != 1) begin
+        fail($sformatf("four dirty misses of one set of bank %0d with the memory pausing after each command: %0d write-backs of dirty line %h, expected 1",
+                       bank, victims_of(dirty[index]), dirty[index]));
+      end
+    end
+    foreach (miss[index]) begin
+      expect_commands(miss[index], 1, $sformatf("four dirty misses of one set of bank %0d", bank));
+    end
+    foreach (dirty[index]) begin
+      read(dirty[index]);
+    end
+    foreach (miss[index]) begin
+      read(miss[index]);
+    end
     wait_idle();
   endtask
 
