@@ -105,6 +105,7 @@ sim:
 	  --top $(TOP)_tb +test=$(TEST) +period_ns=1.0 > $(SIM_DIR)/$(TEST).log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/$(TEST).log; exit 1; }
 	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1
+	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1 | grep -q "^BENCH PASS$$"
 
 .PHONY: synth equiv equiv-rtl equiv-layout equiv-routed sim
 
