@@ -334,7 +334,9 @@ module gavle_l2_tb;
     return -1;
   endfunction
 
-  function automatic bit ready_value(int mode, inout int stretch_left);
+  // The stretch count is passed by reference, because Verilator loses the copy back of an inout
+  // argument from this function, and no long stretch ever starts there.
+  function automatic bit ready_value(int mode, ref int stretch_left);
     case (mode)
       0: return 1'b1;
       1: return random_range(0, 3) != 0;
@@ -1132,8 +1134,10 @@ module gavle_l2_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // From a falling edge of clk the delay alone would end on the clock's own toggle, and whether the
+  // wait below takes that edge would depend on which process runs first.
   task automatic wait_ns(int nanoseconds);
-    #(nanoseconds * 1.0);
+    #(nanoseconds * 1.0 - period_ns / 4.0);
     @(negedge clk);
   endtask
 
@@ -1214,6 +1218,8 @@ module gavle_l2_tb;
   initial begin
     request_t request;
     int       id;
+    bit [2:0] slice;
+    bit [5:0] offset;
     send_call_go = 1'b0;
     forever begin
       wait (send_call_go);
@@ -1225,10 +1231,19 @@ module gavle_l2_tb;
       id_taken[id] = 1'b1;
       last_id = id;
       request.write = send_call_write;
-      request.address = address_of(send_call_line, random32(), random32());
+      slice = random32();
+      offset = random32();
+      request.address = address_of(send_call_line, slice, offset);
       request.id = id;
-      request.data = send_call_write ? send_call_data : random_line();
-      request.mask = send_call_write ? send_call_mask : {random32(), random32()};
+      // The draws for a read stand in an if statement, because a conditional operator of this width
+      // has both its operands evaluated in Verilator, so a write would draw them too.
+      if (send_call_write) begin
+        request.data = send_call_data;
+        request.mask = send_call_mask;
+      end else begin
+        request.data = random_line();
+        request.mask = {random32(), random32()};
+      end
       request.not_before = send_call_not_before;
       request.gap = (write_gap_max > 0) ? random_range(0, write_gap_max) : 0;
       request.stream = send_call_stream;
@@ -1257,8 +1272,21 @@ module gavle_l2_tb;
     send(1'b1, line, data, mask, stream, not_before);
   endtask
 
-  task automatic write_random(line_t line);
-    send(1'b1, line, random_line(), random_mask(), 0, 0);
+  // The order in which a call's arguments are evaluated is not defined, so each draw is its own statement.
+  task automatic write_random(line_t line, int stream = 0);
+    line_data_t data;
+    bit [63:0]  mask;
+    data = random_line();
+    mask = random_mask();
+    send(1'b1, line, data, mask, stream, 0);
+  endtask
+
+  task automatic write_random_bytes(line_t line, int stream = 0, longint not_before = 0);
+    line_data_t data;
+    bit [63:0]  mask;
+    data = random_line();
+    mask = {random32(), random32()};
+    send(1'b1, line, data, mask, stream, not_before);
   endtask
 
   function automatic int commands_of(line_t line);
@@ -1344,6 +1372,14 @@ module gavle_l2_tb;
     return make_line(32'h0100_0000 + tag_next, set, bank);
   endfunction
 
+  function automatic line_t random_fresh_line();
+    int set;
+    int bank;
+    set = random_range(0, 63);
+    bank = random_range(0, 1);
+    return fresh_line(set, bank);
+  endfunction
+
   // core reset pulse at a time that is not aligned to clk
   task automatic core_reset(int low_cycles, real offset_ns);
     #(offset_ns);
@@ -1364,16 +1400,22 @@ module gavle_l2_tb;
     int frame;
     #(offset_ns);
     ring_rst_n = 1'b0;
-    repeat (4) @(posedge ring_clk);
+
+    // The ring driver reads its queue and the inject flag at each rising edge of ring_clk, so both
+    // change at a falling edge, where no other process runs.
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
     if (inject) begin
       ring_inject_in_reset = 1'b1;
       ring_queue_frame(8'h40, REG_SCRUB_INTERVAL, 32'h0000_5555, 0, frame);
       while (ring_send_queue.size() > 0) begin
         @(negedge ring_clk);
       end
-      repeat (2) @(posedge ring_clk);
+      @(posedge ring_clk);
+      @(negedge ring_clk);
       ring_inject_in_reset = 1'b0;
     end
+    @(posedge ring_clk);
     repeat (low_cycles) @(posedge ring_clk);
     #(3.1);
     ring_rst_n = 1'b1;
@@ -1449,8 +1491,12 @@ module gavle_l2_tb;
     pool.delete();
     for (int index = 0; index < count; index++) begin
       int bank;
+      int tag;
+      int set;
       bank = (bank_mask == 3) ? random_range(0, 1) : (bank_mask == 2 ? 1 : 0);
-      pool.push_back(make_line(32'h0200_0000 + random_range(0, 7), random_range(0, sets - 1), bank));
+      tag = random_range(0, 7);
+      set = random_range(0, sets - 1);
+      pool.push_back(make_line(32'h0200_0000 + tag, set, bank));
     end
   endtask
 
@@ -1545,7 +1591,7 @@ module gavle_l2_tb;
     stream_clear(4, KIND_REQUEST);
     commands_before = command_count;
     for (int index = 0; index < STREAM_LINES; index++) begin
-      write(hit_base + (index % 512), random_line(), random_mask(), 4);
+      write_random(hit_base + (index % 512), 4);
     end
     wait_idle();
     if (command_count != commands_before) begin
@@ -1642,7 +1688,7 @@ module gavle_l2_tb;
     write(a, random_line(), {32'hffff_ffff, 32'd0});
     read(a);
     for (int index = 0; index < 8; index++) begin
-      write(a, random_line(), {random32(), random32()});
+      write_random_bytes(a);
       read(a);
     end
     wait_idle();
@@ -1650,7 +1696,7 @@ module gavle_l2_tb;
 
     // a write miss merges its bytes into the fill
     b = fresh_line(3, 1);
-    write(b, random_line(), {random32(), random32()});
+    write_random_bytes(b);
     read(b);
     wait_idle();
     expect_commands(b, 1, "write miss");
@@ -1658,10 +1704,10 @@ module gavle_l2_tb;
     // requests to one line back to back
     c = fresh_line(17, 0);
     read(c);
-    write(c, random_line(), {random32(), random32()});
+    write_random_bytes(c);
     read(c);
-    write(c, random_line(), {random32(), random32()});
-    write(c, random_line(), {random32(), random32()});
+    write_random_bytes(c);
+    write_random_bytes(c);
     read(c);
     read(c);
     write(c, random_line(), '1);
@@ -1674,8 +1720,8 @@ module gavle_l2_tb;
     fill_gap_max = 4;
     for (int index = 0; index < 24; index++) begin
       line_t line;
-      line = fresh_line(random_range(0, 63), random_range(0, 1));
-      write(line, random_line(), {random32(), random32()});
+      line = random_fresh_line();
+      write_random_bytes(line);
       read(line);
       write_random(line);
       read(line);
@@ -1723,7 +1769,7 @@ module gavle_l2_tb;
         if ((set + bank) % 2 == 0) begin
           read(line);
         end else begin
-          write(line, random_line(), {random32(), random32()});
+          write_random_bytes(line);
         end
         read(line);
       end
@@ -2225,7 +2271,7 @@ module gavle_l2_tb;
     read(q);
     read(z);
     write(z, random_line(), '1);
-    write(q, random_line(), {random32(), random32()});
+    write_random_bytes(q);
     read(p);
     read(q);
     read(z);
@@ -2314,9 +2360,9 @@ module gavle_l2_tb;
     wait_idle();
     expect_commands(a, 1, "read miss then write");
     b = fresh_line(6, 1);
-    write(b, random_line(), {random32(), random32()});
+    write_random_bytes(b);
     read(b);
-    write(b, random_line(), {random32(), random32()});
+    write_random_bytes(b);
     read(b);
     wait_idle();
     expect_commands(b, 1, "write miss then read and write");
@@ -2332,7 +2378,7 @@ module gavle_l2_tb;
     wait_idle();
     for (int index = 0; index < 5; index++) begin
       lines[index] = fresh_line(8, 0);
-      write(lines[index], random_line(), {random32(), random32()});
+      write_random_bytes(lines[index]);
     end
     for (int index = 0; index < 5; index++) begin
       read(lines[index]);
@@ -2358,7 +2404,7 @@ module gavle_l2_tb;
     fill_hold = 1'b1;
     held = fresh_line(40, 1);
     read(held);
-    write(held, random_line(), {random32(), random32()});
+    write_random_bytes(held);
     read(held);
     write(held, random_line(), '1);
     read(held);
@@ -2373,20 +2419,20 @@ module gavle_l2_tb;
         victims[index] = fresh_line(11 + round, 0);
         read(victims[index]);
         if (round != 1) begin
-          write(victims[index], random_line(), {random32(), random32()});
+          write_random_bytes(victims[index]);
         end
       end
       wait_idle();
       victims_before = victim_command_count;
       m = fresh_line(11 + round, 0);
       if (round == 2) begin
-        write(m, random_line(), {random32(), random32()});
+        write_random_bytes(m);
       end else begin
         read(m);
       end
       for (int index = 0; index < 4; index++) begin
         read(victims[index]);
-        write(victims[index], random_line(), {random32(), random32()});
+        write_random_bytes(victims[index]);
         read(victims[index]);
       end
       read(m);
@@ -2413,14 +2459,14 @@ module gavle_l2_tb;
       f = fresh_line(set, bank);
       start = cycle + 10;
       if (offset < 0) begin
-        write(x, random_line(), {random32(), random32()}, 0, start + offset);
+        write_random_bytes(x, 0, start + offset);
         write_id = last_id;
         read(f, 0, start);
         fill_id = last_id;
       end else begin
         read(f, 0, start);
         fill_id = last_id;
-        write(x, random_line(), {random32(), random32()}, 0, start + offset + 1);
+        write_random_bytes(x, 0, start + offset + 1);
         write_id = last_id;
       end
       for (int index = 0; index < 3; index++) begin
@@ -2473,8 +2519,8 @@ module gavle_l2_tb;
         read(h1, 0, start);
         read(h2, 0, start + 1);
       end else begin
-        write(h1, random_line(), {random32(), random32()}, 0, start);
-        write(h2, random_line(), {random32(), random32()}, 0, start + 2);
+        write_random_bytes(h1, 0, start);
+        write_random_bytes(h2, 0, start + 2);
       end
       read(j);
       cycles(150);
@@ -2511,8 +2557,8 @@ module gavle_l2_tb;
           end
           for (int index = 0; index < 8; index++) begin
             read(fresh_line(8 * round + index, bank));
-            write(hot[bank][index % 4], random_line(), {random32(), random32()});
-            write(hot[bank][(index + 1) % 4], random_line(), {random32(), random32()});
+            write_random_bytes(hot[bank][index % 4]);
+            write_random_bytes(hot[bank][(index + 1) % 4]);
           end
         end
       end
@@ -2639,7 +2685,7 @@ module gavle_l2_tb;
     // probe k writes the line that the scrubber reads 12+k locations later, one cycle earlier each time
     start = observed + 16 * 12 + 20;
     for (int probe = 0; probe < R6_PROBES; probe++) begin
-      write(lines[(observed_location + 12 + probe) % 256], random_line(), {random32(), random32()}, 0, start + 15 * probe);
+      write_random_bytes(lines[(observed_location + 12 + probe) % 256], 0, start + 15 * probe);
     end
     wait_idle();
     scrub_config(1'b0, 16);
@@ -2895,7 +2941,7 @@ module gavle_l2_tb;
     wait_idle();
     count_before = victim_command_count;
     for (int index = 0; index < 1200; index++) begin
-      write(flood[index % 32], random_line(), {random32(), random32()});
+      write_random_bytes(flood[index % 32]);
       if (index % 150 == 75) begin
         m = fresh_line(12, 1);
         read(m);
@@ -3100,16 +3146,18 @@ module gavle_l2_tb;
     end
 
     // The status handshake repeats every few ring_clk cycles, so whole ring cycles of delay move the
-    // reset through its steps, and the remainder moves it within one ring_clk period.
-    repeat (phase) @(posedge ring_clk);
+    // reset through its steps, and the remainder moves it within one ring_clk period. The status check
+    // returns at a falling edge of ring_clk, and the frames are queued at a falling edge because the
+    // ring driver reads its queue at the rising edge.
+    repeat (phase) @(negedge ring_clk);
 
     // status reads back to back, the first address byte near the reset
-    @(posedge ring_clk);
     for (int index = 0; index < SHORT_RESET_FRAMES; index++) begin
       ring_queue_frame(8'h00, addresses[(index + phase) % 7], '0, 0, frames[index]);
     end
-    @(posedge ring_clk);
-    #(0.6 + (37 * phase % 90) / 10.0);
+    repeat (2) @(posedge ring_clk);
+    // 10 ps before the tenth of a nanosecond, so that no phase puts a reset edge on a clk edge
+    #(0.59 + (37 * phase % 90) / 10.0);
     reset_fall = $realtime;
     ring_cycle_fall = ring_cycle;
     rst_n = 1'b0;
@@ -3243,7 +3291,7 @@ module gavle_l2_tb;
       end
     join
     rsp_ready_mode = 0;
-    write(fresh_line(9, 0), random_line(), {random32(), random32()});
+    write_random_bytes(fresh_line(9, 0));
     wait_idle();
     read_pool();
 
@@ -3494,7 +3542,7 @@ module gavle_l2_tb;
     // responses held back: requests stop, read-miss fills wait
     rsp_ready_mode = 3;
     for (int index = 0; index < 60; index++) begin
-      read(fresh_line(random_range(0, 63), random_range(0, 1)));
+      read(random_fresh_line());
     end
     cycles(1500);
     rsp_ready_mode = 0;
@@ -3801,6 +3849,8 @@ module gavle_l2_tb;
   task automatic test_random();
     int        frame;
     bit [31:0] value;
+    bit [7:0]  address;
+    int        gap;
 
     ring_write(REG_SCRUB_INTERVAL, random_range(8, 40));
     rsp_ready_mode = 1;
@@ -3814,7 +3864,9 @@ module gavle_l2_tb;
       random_traffic(100);
       random_upset();
       if (round % 8 == 0) begin
-        ring_queue_frame(8'h00, 8'(random_range(0, 12)), '0, random_range(0, 3), frame);
+        address = random_range(0, 12);
+        gap = random_range(0, 3);
+        ring_queue_frame(8'h00, address, '0, gap, frame);
       end
       if (round == 20) begin
         rsp_ready_mode = 2;
