@@ -445,7 +445,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +      evicted[trial] = resident[0];
 +      read(missed[trial], 0, scrub_cycle + (trial / 2) % 3);
 +      read(busy[bank][0]);
-+      write(busy[bank][1], random_line(), {random32(), random32()});
++      write_random_bytes(busy[bank][1]);
 +      read(busy[bank][2]);
 +      read(busy[bank][3]);
 +      read(missed[trial]);
@@ -482,7 +482,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      start = observed + 16 * 12 + 20;
 +    probe_latency.delete();
      for (int probe = 0; probe < R6_PROBES; probe++) begin
-       write(lines[(observed_location + 12 + probe) % 256], random_line(), {random32(), random32()}, 0, start + 15 * probe);
+       write_random_bytes(lines[(observed_location + 12 + probe) % 256], 0, start + 15 * probe);
 +      id_probe[last_id] = 1'b1;
      end
      wait_idle();
