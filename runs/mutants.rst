@@ -127,3 +127,98 @@ The revision's function checks alone on the bench of 2fa54d9
 lock,design,bench,coverage,mutants -j 4``) passed: 27 of 30 and 19 of 20
 caught, with survivor 96 left; lines 99.8% (1252 of 1254), branches 99.3%
 (436 of 439).
+
+A control survivor of the base's draw at 18ba718
+================================================
+
+The base's function checks alone on the bench of 18ba718 (``signoff run
+signoff/gavle_l2.toml --only lock,design,bench,coverage,mutants -j 4``)
+caught 26 of 30 and 18 of 20. Beside survivors 13, 20, 23, 29 and 95
+(above), control survivor 109 of that draw held ``u_fill.entry_empty[2]``
+(entry 0 of bank 1's victim buffer empty) at 1 in the choice of the entry
+that a granted victim read reserves when no victim arrives in that cycle
+(``rtl/l2_fill_victim.sv``, ``reserve_entry``). With it, bank 1 reserves
+entry 0 even while entry 0 holds a line and entry 1 is free, and the line
+in entry 0 loses its state.
+
+``backpressure`` now ends with a case for each bank (bench commit
+8922d53): four dirty misses of one set wait behind ``mem_req_ready`` held
+low, so that the first two victims fill both entries and the last two must
+be read again; the memory then pauses 12 cycles after each command, so the
+third victim sits in entry 0 while the second command waits, and the
+fourth victim's read is granted once that command has freed entry 1. Each
+dirty line must reach memory once with its own data (the reference model
+judges the data) and each miss must be sent once. The case runs last so
+that the random traffic before it stays as it was in the project's
+simulator.
+
+An RTL copy with this mutant applied by hand failed the new bench in the
+project's simulator (a victim line whose data matches no value the line
+held, and the RTL's assertion at ``rtl/l2_fill_victim.sv`` line 722) and
+in a Verilator build made by hand with the sign-off command's options
+(the same assertion at cycle 56,680, inside bank 1's case). The earlier
+bench failed that copy in the project's simulator through its random
+traffic only, and passed it in that Verilator build, which is how it
+survived in sign-off. The RTL passed the new bench in both simulators, and
+the revision's bench with both ``eco/`` patches applied passed sign-off's
+``bench`` check.
+
+The base's function checks alone at commit 5cc69b8 (``signoff run
+signoff/gavle_l2.toml --only lock,design,bench,coverage,mutants -j 3``)
+passed: 26 of 30 and 19 of 20 caught, lines 99.8% (1,226 of 1,228),
+branches 99.5% (426 of 428). Their draw is not the draw of 18ba718 and
+does not hold this mutant, so that run does not show it caught; the
+survivors were 13, 20, 23, 29 and control survivor 95 (``scrub_wait``'s
+reset value, without effect, above). The revision's function checks alone
+at the same commit (``signoff/gavle_l2-eco.toml``, same checks, ``-j 3``)
+passed too: 27 of 30 and 19 of 20 caught, survivors 20, 23, 29 and control
+survivor 96 (the same ``scrub_wait`` reset value), lines 99.8% (1,252 of
+1,254), branches 99.3% (436 of 439).
+
+The bench's random traffic took other paths in the project's simulator
+and in sign-off's Verilator build, although its random source is
+deterministic: at 5cc69b8, ``backpressure`` ran 84,279 cycles in the one and
+53,665 in the other, ``random`` 31,748 and 12,308, and four more runs
+differed by up to 260 cycles. A mutant that one simulator's traffic caught
+could therefore survive in the other's, as survivors 91 and 109 did. The
+causes, all in the bench, found by tracing both simulators cycle by cycle
+to the first difference:
+
+- Several calls drew random numbers in more than one argument, and the
+  language leaves the order of argument evaluation free (the two simulators
+  take opposite orders).
+- A 512-bit conditional operator drew a random line for writes as well as
+  reads in Verilator, which evaluates both operands.
+- The back-pressure stretch count was an ``inout`` argument of a function,
+  whose copy back Verilator lost, so no long stretch of ``xbar_rsp_ready``
+  or ``mem_req_ready`` low ever started in sign-off's runs.
+- The ring driver and the tests that fill its queue acted at the same
+  rising edge of ``ring_clk``, a race, and two delays ended exactly on a
+  clock edge.
+
+The bench of f315ac9 draws each number in a statement of its own, uses an
+if statement for the read's data, passes the count by reference, moves the
+ring's queue and inject flag to a falling edge and shortens the two delays.
+All twelve runs then took the same number of cycles in both simulators
+(``backpressure`` 84,279 and ``random`` 31,748 in both), and the accept,
+response, command and fill events of ``backpressure`` and ``random`` traced
+in both were the same (16,148 in ``backpressure``). The project's
+simulator kept its own cycle counts in every run. The revision's bench
+patch follows the same rules from f3a16b2.
+
+The function checks alone at commit f3a16b2 (``signoff run
+signoff/gavle_l2.toml --only lock,design,bench,coverage,mutants -j 3``,
+and the same with ``signoff/gavle_l2-eco.toml``), with the bench on one path
+in both simulators, passed with the same draws and the same survivors as at
+5cc69b8: the base caught 26 of 30 and 19 of 20 (survivors 13, 20, 23, 29 and
+95), lines 99.8% (1,226 of 1,228) and branches 99.5% (426 of 428); the
+revision caught 27 of 30 and 19 of 20 (survivors 20, 23, 29 and 96), lines
+99.8% (1,252 of 1,254) and branches 99.3% (436 of 439). The bench's goals
+stayed: read-hit latency 7 cycles, crossbar reads and writes 1000 beats per
+1000 cycles, fill 1000, victim 998 (base) and 999 (revision).
+
+Weaknesses that stay: concatenations such as ``{random32(), random32()}``
+still rely on left-to-right evaluation, which both simulators follow but
+the language does not promise; a few resets still change on a falling
+``clk`` edge, where nothing samples them; and the bench was traced at the
+1.0 ns clock period only.
