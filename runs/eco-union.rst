@@ -70,9 +70,10 @@ threads:
    * - stage 1 base nets reused (inverted)
      - 4,973 (540)
      - 7,346 (3,009)
-   * - stage 1 cells added, dead gates removed (layout script)
-     - 6,591 (24 hold buffers among them), 182
-     - 68 (22 hold buffers among them), 9
+   * - stage 1 cells added (the stage's change report), dead gates removed
+     - 7,407, 182
+     - 269 (68 placed from the patch, 22 hold buffers and 179 of setup
+       repair), 9
    * - stage 2 patch cells
      - 56 (11 flip-flops)
      - 49 (11 flip-flops)
