@@ -11,8 +11,11 @@ are of the base layout of 3c68df8 (``build/flow``), made by
 clock gate with more than 64 registers for every group of nearby registers
 (450 copies), repairs that aim at +25 ps setup and +20 ps hold, and
 decoupling cells in the fill. The revision's figures are of the layout that
-``make eco`` builds on that base at commit 2944d95 (``build/eco/flow``),
-made by ``make closure-eco`` at 571fb03. The revision is not signed off.
+``make eco`` builds at commit 18ba718 (``build/eco/flow``), made by ``make
+closure-eco`` at 18ba718. The release run of both revisions (``make
+signoff`` in a clean checkout of 9e11cf5, record *Release run: sign-off of
+both revisions from one checkout*) built both layouts again byte for byte
+(final DEFs ``c8006a7b`` and ``368ee69d``) and signed both off.
 Timing figures in this note are the flow's own, at SS with the flow's
 extracted parasitics and the 5% derates of the constraints, not sign-off's.
 
@@ -339,21 +342,36 @@ the ECO).
 Late-change revision
 ====================
 
-The revision is the base of 3c68df8 with both late changes built as an ECO
-on its routed database, in the layout that ``make eco`` builds at 2944d95
-(``build/eco/flow``). Its figures come from ``make closure-eco`` at
-571fb03, which runs the same scripts with the same settings as the base's.
-The ECO's first stage (the write-back cancel) added 7,407 cells, removed
-182 dead gates, moved 23 base cells, resized 188 and routed 14,014 nets
-again. The second stage (the scrub flags) added 97 cells with 11
-flip-flops, removed 34 dead gates, resized 3 base cells and routed 254 nets
-again (the ECO script's change report of each stage). The revision has
-139,725 standard cells, 7,285 more than the base.
+The revision is the base with both late changes built as an ECO on its
+routed database. Its layout is the one that ``make eco`` builds at 18ba718
+(``build/eco/flow``), on a base whose final DEF and closure reports are
+byte for byte those of the base of 3c68df8 above, so the base figures of
+this note hold for it. The revision's figures come from ``make closure-eco``
+at 18ba718, which runs the same scripts with the same settings as the
+base's. The release run at 9e11cf5 built the same revision byte for byte
+and signed it off.
+
+The ECO script now proves a changed net equal to a base net over both whole
+cones where its proof over cut nets fails (run record *Functional ECO with
+proofs over both whole cones*), so the patch of the first stage (the
+write-back cancel) has 39 cells. The ECO script's change report of that
+stage counts 269 cells added: the 68 cells that it placed for the patch,
+179 cells of its setup repair (its log counts 174 inserted buffers) and 22
+hold buffers. It removed 9 dead gates, moved 11 base cells, resized 38 and
+routed 600 nets again. The
+second stage (the scrub flags) added 91 cells with 11 flip-flops, removed
+33 dead gates, moved and resized no base cell and routed 231 nets again.
+``make eco-targets`` counts 11 base instances moved and 38 resized against
+the limit of 500, 360 added and 45 removed. The revision has 132,755
+standard cells, 315 more than the base. The ECO script reports a worst setup
+slack of +15.74 ps and a worst hold slack of +20.94 ps at the end of the
+first stage, and +15.72 ps and +20.94 ps at the end of the second. The
+detailed router of each stage's routing round ended with no violations.
 
 Congestion
 ----------
 
-.. list-table:: Global route by layer, base of 3c68df8 (``make closure-base`` at de1c3d5) and revision (``make closure-eco`` at 571fb03)
+.. list-table:: Global route by layer, base (``make closure-base`` at de1c3d5) and revision (``make closure-eco`` at 18ba718)
    :header-rows: 1
 
    * - layer
@@ -364,66 +382,71 @@ Congestion
      - overflow, revision (gcells over)
    * - M2
      - 246,147
-     - 256,204
-     - +4.1%
+     - 246,729
+     - +0.24%
      - 2 (2)
      - 1 (1)
    * - M3
      - 686,042
-     - 701,673
-     - +2.3%
+     - 687,903
+     - +0.27%
      - 13 (12)
-     - 12 (12)
+     - 14 (13)
    * - M4
      - 490,980
-     - 502,263
-     - +2.3%
+     - 491,019
+     - +0.01%
      - 4 (7)
-     - 2 (4)
+     - 1 (6)
    * - M5
      - 564,504
-     - 577,171
-     - +2.2%
+     - 565,646
+     - +0.20%
      - 11 (11)
-     - 6 (6)
+     - 8 (8)
    * - M6
      - 452,135
-     - 461,055
-     - +2.0%
+     - 452,793
+     - +0.15%
      - 345 (322)
-     - 327 (312)
+     - 348 (331)
    * - M7
      - 512,235
-     - 521,374
-     - +1.8%
+     - 512,326
+     - +0.02%
      - 10 (10)
-     - 13 (13)
+     - 14 (14)
    * - all
      - 2,952,043
-     - 3,019,740
-     - +2.3%
+     - 2,956,416
+     - +0.15%
      - 385 (364)
-     - 361 (348)
+     - 386 (373)
 
-Overflow is in tracks. The free tracks are those of the base to within 71
-tracks on M2 (9,185,118 in all), so usage rises from 32.1% to 32.9%. The
-router puts the 361 overflowing tracks on 346 gcell edges, all of them with
-free tracks under the full capacity. Counted by gcell and layer, 348 gcell
-layers are over by 364 tracks, against 364 by 389 on the base. Demand
-counted by gcell adds up to 3,016,840 against the router's 3,019,740, and
-in 822 gcell layers the full route uses fewer tracks than the empty route
-blocks (810 on the base). The total global wire length is 2.06 m on
-142,373 nets, against 2.00 m on 135,088.
+Overflow is in tracks. The free tracks are those of the base less 88 tracks
+on M2 (9,185,101 in all), so usage rises from 32.14% to 32.19%. The router puts the 386 overflowing tracks on 368 gcell
+edges, all of them with free tracks under the full capacity, against 385
+on 361 for the base. The total global wire length is 2,006,785 um on 135,403
+nets, against 2,003,757 um on 135,088.
 
-The added demand did not add overflow. Overflow stays where it is on the
-base, on M6 over the tag macros, and M6 holds 327 of the 361 tracks. Bank
-0 carries 210 of them between y 220 and 290 um (233 on the base), and the
-row of M6 overflows across the south half of the middle band (y 140 to
-160 um) carries 39 (37 on the base). The fullest single area is the same
-as on the base, (99.2, 225.7) to (101.5, 228.0) um at 106% of what
-detailed routing can fill, and 0.3% of the die is fuller than that limit
-(0.2% on the base). The map counts 341 gcells over 100% on their fullest
-layer, against 359 on the base.
+The following figures were counted from the gcell table of each closure run
+(``gcells.tsv``) by a short script that is not part of the project and that
+gave the base figures above again. Counted by gcell and layer, 373 gcell
+layers are over by 392 tracks, against 364 by 389 on the base. Demand
+counted by gcell adds up to 2,953,504 against the router's 2,956,416, and in
+802 gcell layers the full route uses fewer tracks than the empty route
+blocks (810 on the base). M6 holds 348 of the 392 tracks. Bank 0 carries 237
+of them between y 220 and 290 um (233 on the base), and the row of M6
+overflows across the south half of the middle band (y 140 to 160 um)
+carries 38 (37 on the base). The map counts 365 gcells over 100% on their
+fullest layer, against 359 on the base.
+
+The overflow stays where it is on the base. The six windows with the most
+overflow are the base's six, and each holds between 2 tracks fewer and 5
+more. The fullest single area has moved to (61.6, 220.0) to (63.8, 222.3)
+um, in the window between ``u_bank0.u_tag`` and ``u_bank0.u_check0``, at
+106% of what detailed routing can fill, the same as the base's fullest area.
+As on the base, 0.2% of the die is fuller than that limit.
 
 .. list-table:: Windows of 10 um with the most overflow, revision
    :header-rows: 1
@@ -435,51 +458,48 @@ layer, against 359 on the base.
      - by layer
      - cells placed there
    * - 50 to 60
+     - 230 to 240
+     - over the east part of ``u_bank0.u_tag``
+     - 33 (32)
+     - M6 33
+     - none
+   * - 50 to 60
      - 220 to 230
      - over the east part of ``u_bank0.u_tag``
      - 31 (33)
-     - M6 28, M7 2, M3 1
+     - M6 28, M3 2, M7 1
      - none
    * - 50 to 60
      - 240 to 250
      - over the east part of ``u_bank0.u_tag``
-     - 24 (25)
-     - M6 24
-     - none
-   * - 50 to 60
-     - 230 to 240
-     - over the east part of ``u_bank0.u_tag``
-     - 23 (32)
-     - M6 23
+     - 29 (25)
+     - M6 28, M4 1
      - none
    * - 60 to 70
      - 220 to 230
      - between ``u_bank0.u_tag`` and ``u_bank0.u_check0``
-     - 15 (16)
-     - M7 7, M3 4, M5 4
+     - 21 (16)
+     - M7 9, M3 7, M5 5
      - ``u_bank0``, ``u_fill``
+   * - 140 to 150
+     - 250 to 260
+     - over ``u_bank0.u_check2``
+     - 18 (14)
+     - M6 18
+     - none
    * - 50 to 60
      - 80 to 90
      - over the east part of ``u_bank1.u_tag``
-     - 14 (14)
-     - M6 11, M7 2, M3 1
+     - 16 (14)
+     - M6 14, M3 1, M7 1
      - none
-   * - 50 to 60
-     - 90 to 100
-     - over the east part of ``u_bank1.u_tag``
-     - 13 (not among the base's six)
-     - M6 10, M4 3
-     - none
-
-The window over ``u_bank0.u_check2`` (x 140 to 150, y 250 to 260 um, 14
-tracks on the base) is no longer among the six.
 
 .. figure:: ../runs/congestion-eco.png
    :width: 400
 
    Demand over free tracks on the fullest layer of each gcell (0.57 um),
-   revision built by ``make eco`` at 2944d95, ``make closure-eco`` at
-   571fb03. Gcells over 100% are drawn 1 um larger so that they show.
+   revision built by ``make eco`` at 18ba718, ``make closure-eco`` at
+   18ba718. Gcells over 100% are drawn 1 um larger so that they show.
 
 Threshold-voltage mix
 ---------------------
@@ -495,22 +515,22 @@ Threshold-voltage mix
    * - RVT
      - 94,301
      - 71.2%
-     - 97,742
-     - 70.0%
+     - 94,425
+     - 71.1%
    * - LVT
      - 23,361
      - 17.6%
-     - 25,345
-     - 18.1%
+     - 23,389
+     - 17.6%
    * - SLVT
      - 14,778
      - 11.2%
-     - 16,638
-     - 11.9%
+     - 14,941
+     - 11.3%
    * - all
      - 132,440
      - 100%
-     - 139,725
+     - 132,755
      - 100%
 
 The SLVT share stays far under the 35% of the specification (section
@@ -527,34 +547,34 @@ Timing budgets). The cells are counted and given a unit as for the base.
      - share, revision
    * - ``u_bank0``
      - 34,025
-     - 36,558
+     - 33,975
      - 4,014
-     - 5,072
-     - 13.9%
+     - 4,013
+     - 11.8%
    * - ``u_bank1``
      - 33,467
-     - 36,157
+     - 33,504
      - 3,287
-     - 3,796
-     - 10.5%
+     - 3,307
+     - 9.9%
    * - ``u_fill``
      - 30,182
-     - 30,441
+     - 30,300
      - 4,825
-     - 5,021
-     - 16.5%
+     - 4,934
+     - 16.3%
    * - ``u_port``
      - 24,387
-     - 24,491
+     - 24,346
      - 2,032
-     - 2,082
-     - 8.5%
+     - 1,991
+     - 8.2%
    * - ``u_hazard``
      - 4,670
-     - 6,302
+     - 4,864
      - 459
-     - 507
-     - 8.0%
+     - 533
+     - 11.0%
    * - clock tree
      - 3,247
      - 3,247
@@ -563,48 +583,56 @@ Timing budgets). The cells are counted and given a unit as for the base.
      - 0.0%
    * - ``u_ring``
      - 1,852
-     - 1,913
+     - 1,903
      - 83
      - 83
-     - 4.3%
+     - 4.4%
    * - ``u_scrub``
      - 553
-     - 556
+     - 558
      - 69
-     - 68
-     - 12.2%
+     - 71
+     - 12.7%
    * - ``u_core_reset_sync``, ``u_ring_reset_sync``
      - 57
-     - 60
+     - 58
      - 9
      - 9
-     - 15.0%
+     - 15.5%
 
-The net gain of 1,860 SLVT cells lies in new cells. This paragraph and the
-new cells and start-register loads of the worst paths below were counted by
-matching instance names between the routed netlists of both layouts
-(``build/flow/final.v``, ``build/eco/flow/final.v``), which no make target
-repeats. The revision has 7,504 cells that the base does not have, of which
-1,902 (25.3%) are SLVT. The patch of the first stage accounts for 6,437 of
-them and 1,345 of their SLVT cells, and the buffers and rebuilt logic of the
-ECO's setup repairs for 946 and 557. The 24 hold buffers and the 97 cells of
-the second stage are all RVT. Of the base's cells, 73 were changed to SLVT
-and 13 from SLVT, and 102 SLVT cells were removed. Most of the gain is in
-the banks (1,058 SLVT cells in ``u_bank0`` and 509 in ``u_bank1``). The
-setup repair of the first stage, as its log in the same build shows, started
-with 1,657 endpoints short of its margin, the worst an enable of a copy of
-``u_bank0.u_rcw.g_write_entry[1].u_gate`` at 448 ps short, followed by
-``u_hazard.scrub_state`` and then ``u_fill.mem_req_wdata``. It changed the
-threshold voltage of 6,071 cells, almost all of them new. The ECO script
-reports a worst setup slack of +4.65 ps and a worst hold slack of +20.86 ps
-at the end of the first stage, and +4.68 ps and +20.86 ps at the end of the
-second.
+A cell without a hierarchical name takes its unit from its drivers and
+loads, so where the ECO changed those, a base cell can count in another unit
+on the revision. This is why ``u_bank0`` and ``u_port`` show fewer cells
+than on the base: 91 of the base's ``u_bank0`` cells and 61 of its
+``u_port`` cells now count in ``u_hazard``, and 2 more base cells changed
+unit elsewhere.
 
-The 100 worst setup paths at SS (one per endpoint, slack 4.6 to 34.5 ps,
-against 37.3 to 54.8 ps on the base) pass 744 standard cells, of which 389
-(52.3%) are SLVT, against 11.7% of the other 138,981. Of those 389, 310 are
-in ``u_fill``, 30 in ``u_port``, 25 in ``u_bank0``, 14 in ``u_bank1`` and
-10 in ``u_hazard``.
+The net gain of 163 SLVT cells lies in the first stage's setup repair. This
+paragraph and the paths below were counted by matching instance names
+between the routed netlists of the base, of stage 1 and of the revision
+(``build/flow/final.v``, ``build/eco/stage1/flow/final.v``,
+``build/eco/flow/final.v``) with the same short script, which no make
+target repeats. Of the 360 cells that the revision adds, 170 are SLVT: 161
+of the 179 setup repair cells of stage 1 and 9 of the 68 patch cells of that
+stage. The 22 hold buffers and the 91 cells of the second stage are all
+RVT. Of the base's cells, 6 were changed to SLVT and 8 from SLVT, and 5 SLVT
+cells were removed. The setup repair of stage 1, as its log in the same
+build shows, started with 7 endpoints short of its margin of 25 ps, the
+worst ``u_hazard.scrub_tag_valid[0]`` at 28.0 ps short, which is one of the
+registers that the patch reconnects. Its first sizing pass left 428
+endpoints short, the worst at the output ``mem_req_wdata[28]``. Its
+buffering passes then took the worst endpoint to 5.9 ps short of the
+margin, at the enable of the copy ``u_icg_leaf3`` of
+``u_fill.u_wdata_gate``, and it stopped there at +17.8 ps of slack with 482
+endpoints still under the margin. A second setup repair after the hold
+repair resized 40 cells and ended at +19.4 ps. The two repairs changed the
+threshold voltage of 46 cells. The first repair of the earlier revision's
+first stage changed 6,071.
+
+The 100 worst setup paths at SS (one per endpoint, slack 15.7 to 45.7 ps,
+against 37.3 to 54.8 ps on the base) pass 742 standard cells, of which 419
+(56.5%) are SLVT, against 11.0% of the other 132,013. Of those 419, 393 are
+in ``u_fill``, 20 in ``u_bank0`` and 6 in ``u_bank1``.
 
 .. list-table:: The 100 worst setup paths at SS, revision
    :header-rows: 1
@@ -616,79 +644,71 @@ in ``u_fill``, 30 in ``u_port``, 25 in ``u_bank0``, 14 in ``u_bank1`` and
      - cells
      - SLVT
    * - ``u_bank1.u_rcw.s5_tracker``
-     - enable of ``u_fill.u_wdata_gate`` (the gate and copies
-       ``u_icg_leaf1`` to ``u_icg_leaf3``)
-     - 4
-     - 4.6 to 31.3
-     - 38
+     - enable of ``u_fill.u_wdata_gate`` (copies ``u_icg_leaf1`` to
+       ``u_icg_leaf3``)
+     - 3
+     - 15.7 to 23.3
+     - 37
      - 33
-   * - ``u_bank1.u_rcw.s5_tracker``
+   * - ``u_fill.victim_state``
      - ``u_fill.mem_req_wdata``
-     - 50
-     - 14.0 to 34.5
-     - 388
-     - 241
-   * - ``u_bank1.u_rcw.s5_tracker``
-     - ``u_fill.mem_req_line``, ``u_fill.mem_req_victim_line``
-     - 29
-     - 20.2 to 34.4
-     - 150
-     - 26
-   * - ``u_fill.beat_last``
-     - ``u_hazard.scrub_tag_valid``, ``u_hazard.scrub_state``
-     - 2
-     - 22.4, 32.2
-     - 32
-     - 12
-   * - ``u_fill.victim_owner``
-     - ``u_fill.mem_req_wdata``
-     - 7
-     - 28.9 to 34.3
-     - 48
-     - 13
-   * - ``u_port.head_addr``
-     - ``u_port.head_data_upper``, ``u_port.skid``
-     - 4
-     - 29.3 to 33.6
      - 53
+     - 26.8 to 45.7
+     - 348
+     - 171
+   * - ``u_bank1.u_rcw.s5_tracker``
+     - ``u_fill.mem_req_wdata``
      - 36
-   * - ``u_port.head_addr``
-     - enables of ``u_bank*.u_rcw.g_write_entry[*].u_gate`` (four copies)
-     - 4
-     - 32.5 to 34.5
-     - 35
-     - 28
+     - 27.7 to 45.3
+     - 292
+     - 194
+   * - ``u_bank0.u_lookup.s3_flipped``
+     - write data of ``u_bank0.u_tag.u_macro``
+     - 6
+     - 37.4 to 45.6
+     - 57
+     - 20
+   * - ``u_bank0.u_rcw.s6_scrub_wb``
+     - enable of ``u_bank0.u_rcw.u_scrub_gate`` (copy ``u_icg_leaf3``)
+     - 1
+     - 44.0
+     - 6
+     - 0
+   * - ``u_bank1.u_rcw.s5_tracker``
+     - enable of ``u_fill.u_wdata_gate`` (the gate itself)
+     - 1
+     - 44.8
+     - 2
+     - 1
 
 Paths share cells, and each cell is counted once, in the row of the
 worst-ranked path that passes it. The cells were read from the worst-path
 list of ``make closure-eco`` and their threshold voltage from the routed
-netlists of both layouts.
+netlists.
 
-The revision's worst paths did not take much new SLVT. Of the 389 SLVT cells
-on them, 351 were SLVT in the base already, 35 are new (25 buffers and
-inverters and 4 rebuilt cells of the ECO's setup repairs, 6 cells of the
-patch) and 3 are base cells that the repairs changed to SLVT. These are
-cones that the base's repairs had already built with SLVT, and the ECO made
-them slower. Every memory request register among the endpoints had at least
-40.6 ps of slack on the base, and the enable of the copy ``u_icg_leaf2`` of
-``u_fill.u_wdata_gate`` had 52.7 ps (4.6 ps on the revision). The paths from
-the S5 tracker register of bank 1, which the base had taken out of the worst
-100, are back as 83 of them. The ``current_tracker`` and ``victim_state``
-groups of the base are no longer among them. The start registers of the
-paths now drive cells of the patch as well. The output of
-``u_bank1.u_rcw.s5_tracker[0]`` has 3 loads against 1 on the base, and those
-of ``u_port.head_addr[35]``, ``u_port.head_addr[14]`` and
-``u_fill.victim_owner[4]`` have 25, 8 and 2 against 1. Every one of the 100
-paths passes at least one cell that the base does not have. The two paths
-into ``u_hazard.scrub_state`` and ``u_hazard.scrub_tag_valid`` end at points
-that the patch changes, and 15 of the 18 cells on each are new. The delay
-that each new load and cell adds was not measured.
+The worst paths took little new SLVT. Of the 419 SLVT cells on them, 397
+were SLVT in the base already, 2 are base cells that the repairs changed to
+SLVT, and 20 are repair buffers of stage 1, all in ``u_fill``. The 20
+buffers are the only new cells on the paths, and 93 of the 100 paths pass at
+least one of them. These are the memory request cones that the base's
+repairs had already built with SLVT (section Threshold-voltage mix above).
+The paths from the S5 tracker register of bank 1, which the base had taken
+out of the worst 100, are back as 40 of them, and the enables of the
+copies of ``u_fill.u_wdata_gate`` are the three worst endpoints. 63 of the
+100 endpoints are also among the base's worst 100. The delay that the
+patch's new loads on base nets add to these paths was not measured.
 
-These figures are the flow's own. The sign-off command's ``slack`` check
-of the revision's whole run, which was in progress at 571fb03, gave
-+16.4 ps of setup at func SS.
+These figures are the flow's own. The sign-off command's timing of this
+revision, from its whole run in the release run, is +26.6 ps of setup at
+func SS and +19.8 ps of hold at FF (``slack`` check passed).
 
-A first pass of the late changes on the old base of 07ba79e (layout of
-aeb3bef) had 457 overflowing tracks and its 100 worst setup paths at -24.9
-to 3.8 ps, with 30 nets left without wires by its script (run record
-Functional ECO, first pass). The revision above replaces it.
+The earlier revision, the layout of ``make eco`` at 2944d95, copied 6,268
+cells in its first stage, because the ECO script then proved nets over cut
+nets alone. Its first stage added 7,407 cells, moved 23 base cells and
+resized 188, and the revision had 139,725 standard cells (11.9% SLVT), 361
+overflowing tracks and its 100 worst setup paths at 4.6 to 34.5 ps
+(``make closure-eco`` at 571fb03). Sign-off's ``slack`` check in its whole
+run gave +16.4 ps of setup at func SS. An earlier release run of ddc80a9
+rebuilt that revision with the same cell counts and clock trees. A first pass of the late
+changes on the old base of 07ba79e (run record *Functional ECO, first pass*)
+had 457 overflowing tracks and its worst setup paths at -24.9 to 3.8 ps.

@@ -11,19 +11,30 @@ trees, so everything below holds for both unless a table gives each its own
 figure. The port behaviour is specified in the *Gavle-L2 interface*, and
 the floorplan in the *Gavle-L2 specification*, section Floorplan.
 
-Figures name the run that made them. "The base" is the layout that the
-flow builds at commit 3c68df8. The figures of the base come from the whole
-sign-off run of a clean checkout of that commit (``make signoff-base``,
-which also ran the own checks) and from ``make handoff``. "The late change"
-is the layout that ``make eco`` builds on that base at commit 2944d95 (its scripts are unchanged up to 37e7572), and
-its figures come from ``make eco``, ``make eco-checks`` and ``make handoff``
-at that commit.
+Figures name the run that made them. Both revisions of release 1.0 are
+the layouts that the release run built: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 9e11cf5 (record
+*Release run: sign-off of both revisions from one checkout*). "The base" is
+the base layout; its final DEF is byte for byte that of the base of commit
+3c68df8, so the figures that earlier runs of that layout gave hold for it.
+"The late change" is the layout that ``make eco`` builds on that base, whose
+first ECO stage has a patch of 39 cells (run record *Functional ECO with
+proofs over both whole cones*); its final DEF is byte for byte the one that
+``make eco`` built at 18ba718, where ``make eco-checks`` and ``make handoff``
+gave the figures below that the release run does not print.
 
-The base is signed off: its whole run gave SIGNOFF PASS (record *Whole
-sign-off run of the base, SIGNOFF PASS*). The late change is not signed off
-yet. Its whole sign-off run was still in progress when these notes were
-written, and its open items stand in ``signoff/pending``. Its views are
-delivered from its routed layout.
+Both are signed off: the release run's whole sign-off run of each ended
+SIGNOFF PASS, and both sets of own checks passed. The figures of the two
+runs are in ``runs/signoff.csv``.
+
+Earlier editions of these notes described the late change as built by
+``make eco`` at 2944d95, whose first stage copied 6,268 cells (139,725
+standard cells). It is kept here as history only. Where its figures
+differed from those below, they were a ``clk`` reference register of
+``u_port.g_entry[3].lower[177]$_DFF_P_``, a minimum period of 995.4 ps in
+its SS view and 654.6 ps in its FF view (``make handoff`` at 37e7572), and
+``clk`` insertion of 354.4 to 405.2 ps at SS (skew 50.7 ps) and 207.0 to
+236.4 ps at FF (skew 29.5 ps).
 
 
 Clocks
@@ -59,7 +70,8 @@ Each clock drives its own tree inside the slice. The chip sees the tree as
 insertion delay between the clock pin and the slice's registers. The clock
 tree check measured these trees with extracted wires and without derates,
 on the base in the own checks of its whole run (``make clock-tree``) and on
-the late change in ``make eco-checks``. Macros and clock gates are included.
+the late change in ``make eco-checks`` at 18ba718. Macros and clock gates
+are included.
 The figures are those of the rising edge.
 
 .. list-table::
@@ -76,25 +88,25 @@ The figures are those of the rising edge.
      - SS
      - 353.2 to 404.6
      - 51.3
-     - 354.4 to 405.2
-     - 50.7
+     - 353.2 to 404.7
+     - 51.5
    * - ``clk``
      - FF
      - 206.3 to 236.3
      - 30.0
-     - 207.0 to 236.4
-     - 29.5
+     - 206.3 to 236.3
+     - 30.0
    * - ``ring_clk``
      - SS
      - 172.9 to 184.7
      - 11.8
-     - 173.5 to 186.2
-     - 12.8
+     - 173.4 to 186.0
+     - 12.6
    * - ``ring_clk``
      - FF
      - 99.0 to 108.1
      - 9.1
-     - 99.3 to 108.3
+     - 99.2 to 108.2
      - 9.0
 
 The Liberty views carry this insertion as clock tree path arcs of the clock
@@ -171,7 +183,7 @@ name these registers, the same in both modes.
      - late change
    * - ``clk``
      - ``u_bank0.u_rcw.g_line[0].data_q[494]$_DFF_P_``
-     - ``u_port.g_entry[3].lower[177]$_DFF_P_``
+     - ``u_bank0.u_rcw.g_line[0].data_q[508]$_DFF_P_``
    * - ``ring_clk``
      - ``u_ring.status_copy[42]$_DFF_P_``
      - ``u_ring.status_copy[42]$_DFF_P_``
@@ -240,9 +252,13 @@ modes.
 The Liberty views give what the slice itself uses of each budget. For
 example, ``make handoff-check`` read the clock-to-output arc of
 ``xbar_rsp_valid`` from each view alone in OpenROAD, with a 20 ps clock slew
-and 10 fF, as part of ``make handoff``. The README of each set names the
-commit that wrote it, with uncommitted changes: 613dfc2 for the base and
-37e7572 for the late change. The view scripts are the same at both commits.
+and 10 fF, as part of ``make handoff``. Both sets below were written by
+``make handoff`` at 18ba718 in the work tree of the late change, without
+uncommitted changes, and the README of each set names that commit. The
+base's figures are the same as those that ``make handoff`` gave at 613dfc2.
+``make handoff`` at 9e11cf5, on copies of the release run's synthesis and
+layout folders, wrote both sets again with the same figures (it rebuilt
+the revision's layout on the way, to the same final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +272,23 @@ commit that wrote it, with uncommitted changes: 613dfc2 for the base and
    * - ``clk`` to ``xbar_rsp_valid``, late
      - 648.8
      - 355.0
-     - 648.5
+     - 648.7
      - 355.0
    * - ``clk`` to ``xbar_rsp_valid``, early
      - 624.2
      - 344.7
-     - 623.7
+     - 624.1
      - 344.6
    * - minimum period of ``clk``
      - 962.8
      - 655.2
-     - 995.4
-     - 654.6
+     - 984.3
+     - 666.7
 
 The minimum period of every view is under the 1,000 ps of ``clk``. The late
-change's SS view leaves 4.6 ps, against 37.2 ps in the base. Its setup at
-sign-off is judged by its own whole run, which had not reached the timing
-checks when these figures were read.
+change's SS view leaves 15.7 ps, against 37.2 ps in the base. Its setup at
+sign-off was judged by its own whole run in the release run
+(``runs/signoff-release.rst``).
 
 
 Register ring
@@ -316,9 +332,9 @@ below are the chain lists of the two routed layouts (``scan_chains.tsv`` of
 the flow and of ``make eco``). The scan shift simulation (``make
 scan-shift``) shifted through every chain of each routed netlist at these
 lengths: the base's in the own checks of its whole run (16 chains, lengths
-235 to 1,794), and the late change's in ``make eco-checks`` with the chain
-list that ``make eco`` writes (16 chains, 2,053 shift cycles, lengths 240 to
-1,797). Both passed. The chain list of the earlier late-change layout of
+235 to 1,794), and the late change's in ``make eco-checks`` at 18ba718
+with the chain list that ``make eco`` writes (16 chains, 2,053 shift
+cycles, lengths 240 to 1,797). Both passed. The chain list of the earlier late-change layout of
 07ba79e left out two of the new flip-flops, so its shift simulation failed
 on chains 1 and 15. That fault is mended, and the list now holds all eleven
 new flip-flops: three in chain 0, three in chain 1 and five in chain 15.
@@ -421,8 +437,8 @@ The whole sign-off run of the base gave 158.3 mW at the typical corner on
 the workload run, 125.4 mW of it in the macros, and a drop of 1.78%
 (12.5 mV) on VDD and 2.03% (14.2 mV) on VSS, both at bank 0's check macros
 (``u_bank0.u_check0`` and ``u_bank0.u_check1``). The late change has the
-same grid. Its ``power`` and ``ir`` checks are part of its own whole run,
-which had not reached them when these notes were written.
+same grid. Its ``power`` check passed in its whole run in the release run, and its
+``ir`` check had not ended when this was written.
 
 The drops of the chip grid and the slice grid add. The chip must therefore
 deliver the supply at the bump sites above and hold the drop from its

@@ -2,119 +2,111 @@
 Equivalence of both routed databases
 =====================================
 
-The routed netlists that the hand-off views carry are those of the base
-layout of commit 3c68df8 (``build/flow``) and of the late-change layout that
-``make eco`` builds on it at commit 2944d95, whose ECO scripts are unchanged up to 37e7572 (``build/eco/flow``). Each is
+The two routed databases of release 1.0 are those that the release run
+built: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+9e11cf5 with an empty build folder (record *Release run: sign-off of both
+revisions from one checkout*). The base is ``build/flow``; its final DEF is
+byte for byte that of the base of commit 3c68df8 (SHA-256 ``c8006a7b``).
+The revision is ``build/eco/flow``, which ``make eco`` builds on it with a
+first ECO stage of 39 patch cells (run record *Functional ECO with proofs
+over both whole cones*); its final DEF (SHA-256 ``368ee69d``) is byte for
+byte the one that ``make eco-checks`` built at c3884b4 and 18ba718. Each is
 compared with its RTL by two routes:
 
 - Sign-off's ``equiv`` (final netlist against the synthesized one) and
   ``rtl`` (final netlist against the RTL) checks, within the whole sign-off
   run of each revision.
-- The equivalence tool's own proof of each routed netlist against its
-  synthesized netlist, register by register. For the late change this is
-  ``make eco-equiv1`` and ``make eco-equiv2``, which ``make eco-checks``
-  runs, one for each of the two stages of the change.
+- The equivalence tool's own proof, register by register, of each routed
+  netlist against the netlist synthesized from its RTL. For the base this
+  is ``make equiv-routed``, which the base's own checks run. For the
+  revision it is ``make eco-equiv1`` and ``make eco-equiv2``, one for each
+  stage of the change, which ``make eco-checks`` runs together with ``make
+  eco-equiv-bad``.
 
-The base is proved by the first route. For the late change, sign-off's
-checks were still running when this record was written, and the second
-route ended inconclusive on both stages. The late change is therefore not
-yet proved equal to its RTL.
+Every proof by the second route below ended with the verdict equivalent
+(exit status 0) and a certificate that the tool's checker accepted. The
+tool states with each pass the conditions under which it holds:
 
-Base of 3c68df8
-===============
+- A library clock gate is read as the enable of its flip-flops, so the 450
+  clock-gate copies of the layout need no partner of their own.
+- ``scan_en`` and ``scan_mode`` are held at 0.
+- The control rule is off, so glitches on clocks and resets are not looked
+  for.
+- The 18 macros are compared at their pins alone.
 
-The whole sign-off run of a clean checkout of commit 3c68df8
-(``make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4``, record *Whole
-sign-off run of the base, SIGNOFF PASS*) passed both checks, each on 6 of 6
-items. Lines as printed:
+The tool's setup is described in *Tools*, section Equivalence.
+
+``make eco-equiv-bad`` runs the same job on two faulty copies of the
+revision's routed netlist and passes only if each ends not equivalent: one
+with its first XOR2x2 made an XNOR2x2, and one with the first clock-gate
+copy (``u_bank0.u_rcw.g_line[0].u_line_gate.u_icg_leaf1``) given the enable
+of a gate of another group.
+
+Base
+====
+
+Sign-off's checks in the base's whole run of the release run, as printed:
 
 .. code-block:: text
 
    signoff 1.6d: gavle_l2 (block, asap7)
-   PASS  equiv        6 of 6 items passed, 947 s
-           note: compared only with scan_en = 0, scan_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  rtl          6 of 6 items passed, 1378 s
-           note: compared only with scan_en = 0, scan_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   SIGNOFF PASS gavle_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 762 s
+   PASS  rtl          6 of 6 items passed, 1571 s
 
-Items from the run's ``report.json``:
+Both compared only with ``scan_en`` and ``scan_mode`` at 0, and left the 16
+``scan_out`` outputs out. Their items: port bits the same; 618 of 618
+outputs proved equal; the next states, clocks, edges, resets and sets of
+27,138 of 27,138 registers; 2,242 of 2,242 macro inputs.
 
-.. list-table::
+The equivalence tool's own proof of the routed base (``make
+equiv-routed``, in the base's own checks of the release run) ended
+equivalent. It compared 57,298 points, among them the 618 outputs and the
+2,242 macro input pins, and paired every one of the 27,138 flip-flops. The
+54 clock gates of the synthesized netlist and the 504 of the routed one
+(the originals and their 450 copies) were read as enables.
+
+Revision
+========
+
+.. list-table:: Proofs of the equivalence tool in the release run's ``make eco-checks``
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22
 
-   * - item
-     - ``equiv`` (against the synthesized netlist)
-     - ``rtl`` (against the RTL)
-   * - port bits
-     - the same
-     - the same
-   * - outputs proved equal
-     - 618 of 618
-     - 618 of 618
-   * - registers' next states, clocks and edges, resets and sets
-     - 27,138 of 27,138 each
-     - 27,138 of 27,138 each
-   * - macro inputs
-     - 2,242 of 2,242
-     - 2,242 of 2,242
-
-The equivalence tool's own proof was not run on the routed netlist of this
-base. Its register-by-register proof would meet the same 450 clock-gate
-copies as the late change below, which the synthesized netlist does not
-have. This was not tried.
-
-Late change of 37e7572
-======================
-
-Sign-off's ``equiv`` and ``rtl`` checks run within the late change's whole
-sign-off run (``signoff/gavle_l2-eco.toml``, output in
-``build/signoff/gavle_l2-eco``). When this record was written that run had
-passed ``lock``, ``size``, ``placement``, ``structure``, ``design``,
-``grid``, ``bench`` and ``crossings``, and ``equiv`` and ``rtl`` were still
-running, with no result. Their outcome belongs in the record of that run.
-
-The equivalence tool's own proofs of the two stages, run by
-``make eco-checks``, both ended with the verdict inconclusive (exit status
-2), so neither proved the stage and ``make eco-checks`` failed. Neither
-found a difference. The proof pairs every register of the routed netlist
-with one of the synthesized netlist, and 450 registers of the routed
-netlist have no partner. That is the number of clock-gate copies that the
-layout flow of the base makes before the clock tree, one per group of
-nearby registers behind a gate: the routed netlist has 504 gate cells and
-the synthesized netlist only the 54 of the RTL. The registers that the
-tool names are all such copies (``*_leaf<N>``, the first being
-``u_bank0.u_rcw.g_line[0].u_line_gate.u_icg_leaf1``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - stage
-     - state elements, synthesized
-     - state elements, routed
-     - compare points
-     - wall time
-   * - 1 (``make eco-equiv1``)
-     - 27,192
-     - 27,642
+   * - proof
+     - result
+     - compare points, registers paired
+   * - stage 1 (``make eco-equiv1``)
+     - equivalent
+     - 57,298, 27,138
+   * - stage 2 (``make eco-equiv2``)
+     - equivalent
+     - 57,320, 27,149
+   * - first XOR2x2 made an XNOR2x2 (``make eco-equiv-bad``)
+     - not equivalent (exit status 1), differs at
+       ``u_scrub.error_word[0]``
      - 618 outputs, 2,242 macro inputs
-     - 50 s
-   * - 2 (``make eco-equiv2``)
-     - 27,203
-     - 27,653
+   * - clock-gate copy with another enable (``make eco-equiv-bad``)
+     - not equivalent (exit status 1), points differ from
+       ``u_bank0.u_rcw.g_line[0].data_q[256]`` on
      - 618 outputs, 2,242 macro inputs
-     - 73 s
 
-The state elements are the flip-flops and the gate latches: 27,138
-flip-flops and 54 latches in stage 1, which adds no flip-flop, and the
-eleven flip-flops of the second change on top of them in stage 2. In each
-routed netlist the 450 latches of the copies come on top. The miss stands
-in ``signoff/pending`` (``eco_equiv_own``), where sign-off's ``equiv`` check
-is named as the proof that stands. That check has not yet given its
-result on this layout.
+Stage 2's 27,149 registers are the base's 27,138 and the eleven flip-flops
+of the second change. Each proof took under a minute.
+
+Sign-off's checks in the revision's whole run of the release run, as
+printed:
+
+.. code-block:: text
+
+   signoff 1.6d: gavle_l2-eco (block, asap7)
+   PASS  equiv        6 of 6 items passed, 1354 s
+   PASS  rtl          6 of 6 items passed, 1802 s
+
+The first ECO stage of 6,268 copied cells (``make eco`` at ddc80a9) was
+proved in the same way by an earlier release run of ddc80a9: both stages
+equivalent, each bad case not equivalent, and sign-off's ``equiv`` and
+``rtl`` checks passed in that revision's whole run, which the machine's
+shutdown then cut off before its end.
 
 What this does not cover
 ========================
@@ -122,19 +114,34 @@ What this does not cover
 - Both routes hold ``scan_en`` and ``scan_mode`` at 0 and leave the 16
   ``scan_out`` ports out, because the chains are stitched in the layout
   and the RTL drives ``scan_out`` with 0. The shift path is covered by the
-  scan shift simulation instead. It passed on the base's routed netlist in
-  the own checks of its whole run (16 chains, lengths 235 to 1,794), and on
-  the late change's in ``make eco-checks`` with the chain list that
-  ``make eco`` writes (16 chains, lengths 240 to 1,797). The fault of the
-  earlier chain list, described below, is mended.
+  scan shift simulation instead. It passed on both routed netlists in the
+  own checks of the release run: the base's 16 chains, lengths 235 to
+  1,794, and the revision's with the chain list that ``make eco`` writes,
+  16 chains, 2,053 shift cycles, lengths 240 to 1,797.
 - Glitches on clocks and resets are not looked for, and the clock-domain
   crossings are judged by sign-off's ``crossings`` check, not by these
   proofs.
+- With clock gates read as enables, a gate stands for the enable of its
+  flip-flops, so these proofs do not judge where each clock-gate copy sits
+  in the clock tree. The clock tree check and sign-off's timing cover
+  that.
 - These runs prove netlists. Whether the GDS matches the routed netlist is
-  sign-off's ``lvs`` check. It passed on the base in its whole run, which
-  traced the GDS's metal and vias to the cells' pins and extracted no
-  device, because the kit has no LVS deck. On the late change it is part of
-  its whole run.
+  sign-off's ``lvs`` check, which passed in both whole runs of the release
+  run. It traced the GDS's metal and vias to the cells' pins and extracted
+  no device, because the kit has no LVS deck.
+
+Late change of 2944d95, before clock gates were read as enables (history)
+=========================================================================
+
+The equivalence tool's first proofs of the two stages of the layout of
+2944d95 paired registers one to one, and both ended with the verdict
+inconclusive (exit status 2), so neither proved the stage. Neither found a
+difference. The 450 clock-gate copies that the base's layout makes before
+the clock tree had no partner in the synthesized netlist, which has only the
+54 gates of the RTL (27,192 and 27,203 state elements synthesized, 27,642
+and 27,653 routed). Reading library clock gates as enables, as described at
+the top of this record, mended this, and the same layout was then proved
+equivalent in each stage.
 
 Earlier layouts of 07ba79e (history)
 ====================================

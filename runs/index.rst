@@ -157,3 +157,30 @@ the figure.
      - 139,725
      - 21,754
      - 76,098
+   * - ECO with proofs over both whole cones (eco-union)
+     - c3884b4
+     - ECO stage 2, final
+     - +15.7
+     - +20.9
+     - flow
+     - 132,755
+     - -
+     - 76,098
+   * - release run, base (signoff-release)
+     - 9e11cf5
+     - sign-off, SIGNOFF PASS
+     - +44.4
+     - +19.8
+     - sign-off, whole run
+     - 132,440
+     - 20,896
+     - 76,098
+   * - release run, revision (signoff-release), run not ended when recorded
+     - 9e11cf5
+     - sign-off, checks that had ended passed
+     - +26.6
+     - +19.8
+     - sign-off, whole run
+     - 132,755
+     - -
+     - 76,098
