@@ -699,8 +699,8 @@ copies of ``u_fill.u_wdata_gate`` are the three worst endpoints. 63 of the
 patch's new loads on base nets add to these paths was not measured.
 
 These figures are the flow's own. The sign-off command's timing of this
-revision, from its whole run in the release run, is +26.6 ps of setup at
-func SS and +19.8 ps of hold at FF (``slack`` check passed).
+revision, from its whole run in the release run, is +26.6 ps of setup
+at func SS and +19.8 ps of hold at FF; that run ended SIGNOFF PASS.
 
 The earlier revision, the layout of ``make eco`` at 2944d95, copied 6,268
 cells in its first stage, because the ECO script then proved nets over cut

@@ -437,8 +437,8 @@ The whole sign-off run of the base gave 158.3 mW at the typical corner on
 the workload run, 125.4 mW of it in the macros, and a drop of 1.78%
 (12.5 mV) on VDD and 2.03% (14.2 mV) on VSS, both at bank 0's check macros
 (``u_bank0.u_check0`` and ``u_bank0.u_check1``). The late change has the
-same grid. Its ``power`` check passed in its whole run in the release run, and its
-``ir`` check had not ended when this was written.
+same grid. Its whole run in the release run gave
+158.4 mW on the workload run and a drop of 1.78% on VDD and 2.04% on VSS.
 
 The drops of the chip grid and the slice grid add. The chip must therefore
 deliver the supply at the bump sites above and hold the drop from its

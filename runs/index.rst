@@ -175,12 +175,12 @@ the figure.
      - 132,440
      - 20,896
      - 76,098
-   * - release run, revision (signoff-release), run not ended when recorded
+   * - release run, revision (signoff-release)
      - 9e11cf5
-     - sign-off, checks that had ended passed
+     - sign-off, SIGNOFF PASS
      - +26.6
      - +19.8
      - sign-off, whole run
      - 132,755
-     - -
+     - 20,924
      - 76,098

@@ -22,13 +22,17 @@ What it ran, in order:
    (SHA-256 ``368ee69d``).
 3. The revision's whole sign-off run at eight jobs (``signoff run
    signoff/gavle_l2-eco.toml -j 8 --out build/signoff/gavle_l2-eco
-   --record``), from 16:08.
+   --record``), 16:08 to 19:08.
+
+``make signoff`` then printed (``build/signoff-logs/summary.txt``)::
+
+    make signoff: base 0, revision own checks 0, revision sign-off 0; ended 2026-12-21 19:08 UTC, wall 6 h 43 min
 
 Other runs shared the machine during step 2: the function checks of both
 revisions at later commits (three jobs each, 13:20 to 15:15) and a run of
 ``.ci/run`` (15:17 to 15:34). The sign-off command's two audits of the
 constraints (modes func and shift at SS, one thread each) ran from 13:33
-and 13:56 and took about 2 h 20 min each, against about an hour in earlier
+and 13:56 and took about 2 h 15 min each, against about an hour in earlier
 whole runs (``runs/signoff-time.rst``); they set the end of step 2.
 
 Verdicts
@@ -43,8 +47,8 @@ Verdicts
   case failed as it must.
 - Own checks of the revision (``make eco-checks``): all passed, and each bad
   case failed as it must.
-- ``gavle_l2-eco``: the whole run had not ended when this was written.
-  Every check that had ended had passed (``runs/signoff-release.txt``).
+- ``gavle_l2-eco``: **SIGNOFF PASS**, 29 checks passed
+  (``SIGNOFF PASS gavle_l2-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``).
 
 The check lines are in ``runs/signoff-release.txt``. The figures that the
 runs wrote are in ``runs/signoff.csv``; the base's are the same as those of
@@ -115,10 +119,32 @@ cycles, lengths 240 to 1,797); 132,755 cells as placed, SLVT 11.3%; ``clk``
 353.2 to 404.7 ps at SS (skew 51.5 ps) and 206.3 to 236.3 ps at FF (skew
 30.0 ps).
 
-The revision's whole run, as far as it had come when this was written:
-setup +26.6 ps at func SS, hold +19.8 ps at func and shift FF (``slack``
-passed, 36 of 36 items); ``frozen`` 9 of 9 items, with the 11 new flops
-the only changes to the clock tree; ``equiv`` and ``rtl`` passed; ``lvs``
-passed; bench goals: read-hit latency 7 cycles, crossbar reads and writes
-1000 beats per 1000 cycles, fill 1000 and victim 999.
+.. list-table:: Figures of the revision's run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, worst over modes and corners
+     - +26.6 ps (func SS)
+   * - hold, worst over modes and corners
+     - +19.8 ps (func and shift FF)
+   * - frozen
+     - 9 of 9 items: outline, pins, macros, M8, M9 and the clock tree
+       unchanged but for the 11 new flip-flops
+   * - static IR drop
+     - VDD 1.78%, VSS 2.04%, limit 3%
+   * - power on the workload run, TT
+     - 158.4 mW
+   * - DRC, LVS, routing, equivalence
+     - passed; 93,084 markers of 14 rules that stock blocks break too are
+       not judged
+   * - cell area
+     - 20,924 um2
+   * - coverage, mutants
+     - 99.8% (1,252 of 1,254) of lines, 99.3% (436 of 439) of branches; 27 of 30 mutants over all modules
+       and 19 of 20 in control logic caught (survivors 20, 23, 29 and
+       control survivor 96, ``runs/mutants.rst``)
+   * - bench goals
+     - read-hit latency 7 cycles; crossbar reads and writes 1000 beats per
+       1000 cycles; fill 1000, victim 999
 
