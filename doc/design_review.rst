@@ -278,9 +278,12 @@ write-back, and the sticky scrub flags of STATUS with their clear) were
 reviewed against the requirements and against the revision's specification
 and interface manual, which are the base documents with the patches in
 ``eco/`` applied. Rows L1 to L15 give the cases worked through the RTL
-patches. No case showed a fault in the RTL, so the RTL patches are
-unchanged. L7 to L9 are outcomes that the requirements leave open and that
-the revision now states, and L15 was a fault of the revision's documents.
+patches. One case showed a fault in the RTL: L9, a flag set for a
+write-back that a write or fill cancels, although the requirements set it
+when the scrubber writes a corrected line back. The second patch now sets
+the flag at the write-back's macro write. L7 and L8 are outcomes that the
+requirements leave open and that the revision now states, and L15 was a
+fault of the revision's documents.
 
 Each case was checked by reading and by the revision's testbench. Where the
 table says that a case was met, a copy of the revision's RTL that printed
@@ -389,20 +392,39 @@ recorded in *Revision testbench and mutants* in runs/.
        although nothing is written back. The interface manual said so only
        for a cancel after the line was loaded.
      - low
-     - None in the RTL. The flag reports a line that the scrubber found
-       corrected, and the cancelling access stores it repaired. The
-       interface manual now states the rule for a cancel before the load
-       too.
-     - reading only
+     - The flag is now set in the ``clk`` cycle in which the write-back is
+       written into the bank's data macros. ``l2_rcw`` notes with the
+       write-back buffer whether the check corrected a data word and raises
+       ``scrub_wb_repaired`` in the cycle of the write-back's data slot. A
+       write-back that a write or fill cancels, before or after its line is
+       loaded, gets no slot and never sets the flag. The check's corrected
+       words still count in the cycle after the check. The interface
+       manual states the rule.
+     - ``scrub``: a demand write to the line under scrub presented to S1
+       one cycle later in each of nine trials. A write that meets the
+       check in S3 to S5 or the first cycle of the wait cancels the
+       write-back, counts the word twice and leaves STATUS clear, and a
+       later one finds the write-back written and the flag set. A fill to
+       the location that asks for its slot in the last cycle before the
+       write-back's grant leaves the flag clear, and one in the grant's
+       cycle or after it finds it set. ``reset_core``: exactly two of the
+       set against clear trials keep the flag with the count cleared (the
+       clear in the write's cycle and in the cycle before it), and a
+       cancel after a core reset alone, behind the first access after it,
+       leaves STATUS 0. ``reset_ring``: a cancelled and a written
+       write-back during a ring reset, with STATUS read in the first frame
+       after it. On a copy that sets the flag at the check, every cancel
+       in these runs fails, and so does the count of the two kept flags.
    * - L10
      - A flag set and ERR_CLEAR[1] take effect in one ``clk`` cycle. If the
        clear won, a repaired line would go unreported.
      - medium
      - None needed. The set is kept, as for the counters.
      - ``reset_core``: 26 core resets, each moving a scrub write-back one
-       cycle against an ERR_CLEAR of both bits, with CORR_DATA_B1 as the
-       reference. The trial at interval 136 meets the clear in its cycle.
-       A copy in which the clear wins fails that trial.
+       cycle against an ERR_CLEAR of both bits. Exactly two trials must keep
+       STATUS[1] with the count cleared: interval 134, whose macro write
+       meets the clear in its cycle, and interval 135, whose write follows
+       the clear. A copy in which the clear wins fails the first.
    * - L11
      - Flags after a core reset alone, and a clear written before it.
      - medium

@@ -1030,23 +1030,26 @@ routed database, proved equivalent to the changed RTL and signed off again.
    with the status transfer. The clear travels as a second toggle with the
    configuration transfer.
 
-The flags of the second change are set where the scrub write-back is
-committed. In the cycle after a scrub check decides to write its line back,
-``l2_rcw`` holds ``s6_scrub_wb`` high while ``l2_scrub`` presents the
-corrected words of the same line as ``corr_data_count``. A flag is set when
-both hold, so a line whose findings are all uncorrectable sets nothing. In
-the base revision every write-back that is loaded is also performed. Each
-flag is a flip-flop in ``l2_ring`` beside its bank's corrected-data counter
-and shares that counter's clock gate, whose enable gains the flag clear. A
-set in the clearing cycle is kept, as for the counters. The second toggle
-follows the ERR_CLEAR[0] path flop for flop (``flag_clear_toggle``,
-``flag_clear_pending``, ``config_hold.flag_clear_toggle``,
-``flag_toggle_seen``, ``flag_toggle_applied``), with the same rule that the
-first transfer after either reset only sets the reference. The flags join
-``status_hold`` and ``status_copy`` above their existing fields, under the
-existing gates of the status transfer. A core reset clears the flags. A ring
-reset leaves them and drops a clear that has not yet reached the core. The
-change adds 11 flip-flops, 6 of them on the ``clk`` side.
+The flags of the second change are set where the scrub write-back is written
+into the macros. In the cycle after a scrub check decides to write its line
+back, ``l2_rcw`` loads its write-back buffer and notes beside it whether the
+check found a corrected data word (``scrub_corrected``). In the cycle in
+which the bank's slot for that write-back comes (``slot_scrub_wb``),
+``l2_rcw`` raises ``scrub_wb_repaired`` if the note is set, so a line whose
+findings are all uncorrectable sets nothing, and a write-back that a demand
+write or a fill cancels, which never gets its slot, sets nothing either.
+Each flag is a flip-flop in ``l2_ring`` beside its bank's corrected-data
+counter and shares that counter's clock gate, whose enable gains the flag
+set and clear. A set in the clearing cycle is kept, as for the counters. The
+second toggle follows the ERR_CLEAR[0] path flop for flop
+(``flag_clear_toggle``, ``flag_clear_pending``,
+``config_hold.flag_clear_toggle``, ``flag_toggle_seen``,
+``flag_toggle_applied``), with the same rule that the first transfer after
+either reset only sets the reference. The flags join ``status_hold`` and
+``status_copy`` above their existing fields, under the existing gates of the
+status transfer. A core reset clears the flags. A ring reset leaves them and
+drops a clear that has not yet reached the core. The change adds 13
+flip-flops, 8 of them on the ``clk`` side.
 
 The base design prepares for both only in its register map, which keeps
 STATUS and the reserved bits for new status. No spare gates are placed,

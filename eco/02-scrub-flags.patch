@@ -26,7 +26,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Counters and error record
  -------------------------
-@@ -630,16 +628,17 @@
+@@ -630,16 +628,29 @@
  Scrub flags
  -----------
  
@@ -46,15 +46,27 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +Nothing else sets a flag: a scrub check that finds the line clean, a
 +write-back of a line whose only findings are uncorrectable words, a tag row
 +written back by the scrubber, and every demand access, fill and victim read
-+leave both flags as they are. The flag is set when the line is loaded for
-+its write-back, in the ``clk`` cycle in which the check's corrected words
-+are added to CORR_DATA_B0 or CORR_DATA_B1. A check whose write-back a demand
-+write or a fill cancels, before or after that cycle, has set it too,
-+although the cancelling access stores the repaired line.
++leave both flags as they are.
++
++The flag is set in the ``clk`` cycle in which the write-back is written into
++the bank's data macros, and reads 1 in the core domain from the next cycle.
++The check's corrected words are added to CORR_DATA_B0 or CORR_DATA_B1
++earlier, in the cycle after the check, and are counted whether or not the
++line is then written back.
++
++A demand write or a fill to the line cancels a pending scrub write-back, as
++given under Scrubbing. A cancelled write-back is never written and sets no
++flag, whether the cancelling access comes before the line is loaded for its
++write-back or after it; the cancelling access stores the repaired line. A
++write-back stays cancellable until it is granted its data slot, two ``clk``
++cycles before the write. A cancel in the last cycle before that grant still
++keeps the flag clear. From the grant on, the write-back is
++written and sets the flag, and a demand write or fill to the same line
++reaches the macros after it.
  
  Writing 1 to ERR_CLEAR[1] clears both flags and leaves the counters and
  LAST_ERROR. Writing 1 to ERR_CLEAR[0] leaves both flags. One write with both
-@@ -791,8 +790,7 @@
+@@ -791,8 +802,7 @@
     * - ERR_CLEAR and a counted event
       - The order is free, as given under Counters and error record.
     * - ERR_CLEAR[1] and a scrub write-back of a corrected line
@@ -67,7 +79,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -463,25 +463,22 @@
+@@ -464,25 +464,22 @@
  Two transfers cross between the domains, each as a request and acknowledge
  handshake on a held bus, repeated continuously:
  
@@ -105,7 +117,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  
  Clocks, resets and test
-@@ -777,14 +774,20 @@
+@@ -984,14 +981,20 @@
         number reused, fill to a location with a scrub write-back pending
     * - scrub
       - correction and write-back by the scrubber, interval, starvation,
@@ -130,18 +142,6 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
     * - ring
       - every register, hop counts, passing and replies
     * - backpressure
-@@ -826,8 +829,9 @@
- committed. In the cycle after a scrub check decides to write its line back,
- ``l2_rcw`` holds ``s6_scrub_wb`` high while ``l2_scrub`` presents the
- corrected words of the same line as ``corr_data_count``. A flag is set when
--both hold, so a line whose findings are all uncorrectable sets nothing. In
--the base revision every write-back that is loaded is also performed. Each
-+both hold, so a line whose findings are all uncorrectable sets nothing.
-+``l2_rcw`` loads the line whether or not a demand write or a fill has
-+cancelled the tracker, so a cancelled write-back sets the flag as well. Each
- flag is a flip-flop in ``l2_ring`` beside its bank's corrected-data counter
- and shares that counter's clock gate, whose enable gains the flag clear. A
- set in the clearing cycle is kept, as for the counters. The second toggle
 diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
 --- a/rtl/gavle_l2.sv
 +++ b/rtl/gavle_l2.sv
@@ -149,7 +149,7 @@ diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
    logic [BANKS-1:0][DATA_BITS-1:0]        victim_data;
    logic [BANKS-1:0]                       scrub_done;
    logic [BANKS-1:0]                       scrub_writeback;
-+  logic [BANKS-1:0]                       scrub_wb_loaded;
++  logic [BANKS-1:0]                       scrub_wb_repaired;
  
    // findings
    logic [BANKS-1:0][2:0]                  tag_corrected_count;
@@ -157,7 +157,7 @@ diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
      .victim_data              (victim_data[0]),
      .scrub_done               (scrub_done[0]),
      .scrub_writeback          (scrub_writeback[0]),
-+    .scrub_wb_loaded          (scrub_wb_loaded[0]),
++    .scrub_wb_repaired        (scrub_wb_repaired[0]),
      .tag_corrected_count      (tag_corrected_count[0]),
      .tag_uncorrectable_count  (tag_uncorrectable_count[0]),
      .tag_error_valid          (tag_error_valid[0]),
@@ -165,7 +165,7 @@ diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
      .victim_data              (victim_data[1]),
      .scrub_done               (scrub_done[1]),
      .scrub_writeback          (scrub_writeback[1]),
-+    .scrub_wb_loaded          (scrub_wb_loaded[1]),
++    .scrub_wb_repaired        (scrub_wb_repaired[1]),
      .tag_corrected_count      (tag_corrected_count[1]),
      .tag_uncorrectable_count  (tag_uncorrectable_count[1]),
      .tag_error_valid          (tag_error_valid[1]),
@@ -175,7 +175,7 @@ diff -ruN a/rtl/gavle_l2.sv b/rtl/gavle_l2.sv
      .error_way           (error_way),
 -    .error_word          (error_word)
 +    .error_word          (error_word),
-+    .scrub_wb_loaded     (scrub_wb_loaded)
++    .scrub_wb_repaired   (scrub_wb_repaired)
    );
  
  endmodule
@@ -186,7 +186,7 @@ diff -ruN a/rtl/l2_bank.sv b/rtl/l2_bank.sv
    output logic [DATA_BITS-1:0]              victim_data,
    output logic                              scrub_done,
    output logic                              scrub_writeback,
-+  output logic                              scrub_wb_loaded,
++  output logic                              scrub_wb_repaired,
  
    output logic [2:0]                        tag_corrected_count,
    output logic [2:0]                        tag_uncorrectable_count,
@@ -194,7 +194,7 @@ diff -ruN a/rtl/l2_bank.sv b/rtl/l2_bank.sv
      .victim_data              (victim_data),
      .scrub_done               (scrub_done),
      .scrub_writeback          (scrub_writeback),
-+    .scrub_wb_loaded          (scrub_wb_loaded),
++    .scrub_wb_repaired        (scrub_wb_repaired),
      .data_corrected_count     (data_corrected_count),
      .data_uncorrectable_count (data_uncorrectable_count),
      .data_error_valid         (data_error_valid),
@@ -205,19 +205,39 @@ diff -ruN a/rtl/l2_rcw.sv b/rtl/l2_rcw.sv
  
    output logic                              scrub_done,
    output logic                              scrub_writeback,
-+  output logic                              scrub_wb_loaded,
++  output logic                              scrub_wb_repaired,
  
    output logic [3:0]                        data_corrected_count,
    output logic [3:0]                        data_uncorrectable_count,
-@@ -422,6 +423,8 @@
+@@ -422,6 +423,7 @@
      end
    end
  
-+  assign scrub_wb_loaded = s6_scrub_wb;
 +
    always_ff @(posedge clk) begin
      if (s6_load) begin
        s6_set <= s5_set;
+@@ -483,6 +485,20 @@
+     scrub_way <= s6_way;
+   end
+ 
++  // whether the buffered line had a corrected data word, loaded with the
++  // write-back's S6 load and read only in the cycle of its macro write
++  logic scrub_corrected;
++
++  always_ff @(posedge clk) begin
++    if (scrub_done & scrub_writeback) begin
++      scrub_corrected <= (data_corrected_count != 4'd0);
++    end
++  end
++
++  // the cycle in which a write-back of a repaired line is written into the
++  // macros; a cancelled write-back gets no slot and so never raises it
++  assign scrub_wb_repaired = slot_scrub_wb & scrub_corrected;
++
+   // macro port, one access a cycle
+   always_comb begin
+     data_ce = s3_read_now | slot_victim | s6_merge | slot_fill | slot_scrub_wb;
 diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
 --- a/rtl/l2_ring.sv
 +++ b/rtl/l2_ring.sv
@@ -227,7 +247,7 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
    input  logic [1:0][1:0]  error_way,
 -  input  logic [1:0][2:0]  error_word
 +  input  logic [1:0][2:0]  error_word,
-+  input  logic [1:0]       scrub_wb_loaded
++  input  logic [1:0]       scrub_wb_repaired
  );
  
    // register map
@@ -362,18 +382,19 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
      l2_clock_gate u_data_gate (
        .clk       (clk),
 -      .enable    (~rst_n | error_clear | (corr_data_count[bank] != 4'd0)),
-+      .enable    (~rst_n | error_clear | flag_clear | (corr_data_count[bank] != 4'd0)),
++      .enable    (~rst_n | error_clear | flag_clear | flag_set | (corr_data_count[bank] != 4'd0)),
        .scan_en   (scan_en),
        .gated_clk (data_clock)
      );
-@@ -538,9 +573,24 @@
+@@ -538,9 +573,25 @@
        end
      end
  
-+    // A scrub write-back is loaded in the cycle in which its line's corrected
-+    // words are counted, so the two together mark a repaired line. The flag
-+    // shares the gate of the data counter, which runs at every set.
-+    assign flag_set = scrub_wb_loaded[bank] & (corr_data_count[bank] != 4'd0);
++    // The bank raises scrub_wb_repaired in the cycle in which a scrub
++    // write-back of a line with a corrected data word is written into its
++    // macros. The flag shares the gate of the data counter, whose enable
++    // gains the set and the clear.
++    assign flag_set = scrub_wb_repaired[bank];
 +
 +    // a set in the clearing cycle is kept
 +    always_ff @(posedge data_clock) begin
@@ -391,7 +412,7 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
    end
  
    // last error, an uncorrectable report ahead of a corrected one, then bank 0
-@@ -571,6 +621,7 @@
+@@ -571,6 +622,7 @@
    assign status_now.corrected_tag = corrected_tag;
    assign status_now.uncorrectable = uncorrectable;
    assign status_now.last_error = last_error;
@@ -402,7 +423,7 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
 diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -1155,10 +1155,10 @@
+@@ -1174,10 +1174,10 @@
  
    initial begin
      bit [31:0] value;
@@ -415,7 +436,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      forever begin
        wait (status_call_go);
        settle();
-@@ -1187,6 +1187,39 @@
+@@ -1206,6 +1206,41 @@
      wait_ns(2 * COPY_DELAY_NS + 40);
    endtask
  
@@ -432,8 +453,9 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +    end
 +  endtask
 +
-+  // A scrub write-back of a corrected line sets its bank's flag in the cycle in which the words are
-+  // counted, so a STATUS read right after the first counter read that shows them must show the flag.
++  // A scrub write-back of a corrected line sets its bank's flag when it is written into the data macros,
++  // which in an idle bank is two cycles after its words are counted, so once a counter read shows them a
++  // STATUS read after one more copy delay must show the flag.
 +  task automatic expect_scrub_flag(int bank, bit [31:0] flags, string what);
 +    bit [31:0] value;
 +    bit [7:0]  counter;
@@ -448,6 +470,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +      fail($sformatf("%s: no scrub correction in bank %0d", what, bank));
 +      return;
 +    end
++    wait_ns(2 * COPY_DELAY_NS + 40);
 +    ring_expect(REG_STATUS, flags, what);
 +    model.scrub_flags = flags[1:0];
 +  endtask
@@ -455,7 +478,170 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    task automatic scrub_config(bit enable, int interval);
      ring_write(REG_SCRUB_INTERVAL, interval);
      ring_write(REG_SCRUB_CTRL, {31'd0, enable});
-@@ -2658,6 +2691,7 @@
+@@ -2705,6 +2740,162 @@
+     fill_latency_max = 0;
+   endtask
+ 
++  // scrub write-backs met by demand writes and fills
++  // After a core reset each scrubber reads location 0 of its bank SCRUB_INTERVAL cycles after the tag sweep.
++  // At the interval FLAG_TRIAL_INTERVAL the scrub read is in S1 in the cycle that ends at edge
++  // FLAG_SCRUB_EDGE after the reset. Offsets below count cycles from that one, so the check is in S3 to S5
++  // at offsets 2 to 4, its line is loaded for the write-back at offset 5, and in an idle bank the
++  // write-back is granted at offset 5, the first cycle of its wait, and written at offset 7. A read reaches
++  // S1 FLAG_READ_LEAD cycles after it is taken, and a write FLAG_WRITE_LEAD cycles after its first beat.
++  // These figures are taken from simulation of this design. A read held valid from edge 0, the first access
++  // after the reset, puts the trial's line into way 0 of set 0, and one upset in its word 5 is in place
++  // when the scrubber reads it.
++  localparam int FLAG_TRIAL_INTERVAL = 160;
++  localparam int FLAG_SCRUB_EDGE = 226;
++  localparam int FLAG_READ_LEAD = 1;
++  localparam int FLAG_WRITE_LEAD = 2;
++  localparam int FLAG_UPSET_WORD = 5;
++
++  // edge 0 of a trial, in bench cycles
++  longint flag_edge_cycle;
++
++  task automatic flag_trial_reset(int bank, output line_t line);
++    cycles(1);
++    core_reset(4, 0.31);
++    line = fresh_line(0, bank);
++    read(line);
++    wait_core_ready();
++    flag_edge_cycle = cycle - core_edge;
++  endtask
++
++  task automatic flag_trial_upset(int bank);
++    wait_idle();
++    if (cycle - flag_edge_cycle > FLAG_SCRUB_EDGE - 8) begin
++      fail($sformatf("flag trial: the line of bank %0d was ready only at edge %0d", bank, cycle - flag_edge_cycle));
++    end
++    flip_data(bank, 0, 0, FLAG_UPSET_WORD, 9);
++    flips_settle();
++  endtask
++
++  // the bank's corrected-data counter, STATUS and LAST_ERROR against the model, in one message
++  task automatic flag_trial_check(int bank, string what);
++    bit [7:0]  counter;
++    bit [31:0] count;
++    bit [31:0] flags;
++    bit [31:0] record;
++    counter = (bank == 0) ? REG_CORR_DATA_B0 : REG_CORR_DATA_B1;
++    settle();
++    ring_read(counter, count);
++    ring_read(REG_STATUS, flags);
++    ring_read(REG_LAST_ERROR, record);
++    if (count != model.status_value(counter) || flags != model.status_value(REG_STATUS)
++        || record != model.last_error) begin
++      fail($sformatf("%s in bank %0d: CORR_DATA %0d, STATUS %h, LAST_ERROR %h, expected %0d, %h, %h",
++                     what, bank, count, flags, record, model.status_value(counter), model.status_value(REG_STATUS),
++                     model.last_error));
++      model.adopt_status(counter, count);
++      model.adopt_status(REG_STATUS, flags);
++      model.adopt_status(REG_LAST_ERROR, record);
++    end
++  endtask
++
++  // A demand write to the line is presented to S1 at an offset from the scrub read. At offset 0 or before
++  // it takes S1 first, and the scrubber then finds the line clean. At offset 1 it is held one cycle by the
++  // scrub read in S2. From offset 2 to 4 it passes S1 while the check is in S3 to S5, before the line is
++  // loaded for its write-back. At offset 5 the write-back waits with its line loaded, and the write takes
++  // S1 in the cycle in which the write-back would be granted. From offset 1 to 5 the write cancels the
++  // write-back and reads the line as stored, so the corrected word counts twice and no flag is set. From
++  // offset 6 on the write-back was granted at offset 5, is written first and sets the flag, and the write
++  // reads the repaired line.
++  localparam int FLAG_WRITE_FIRST_OFFSET = -1;
++  localparam int FLAG_WRITE_LAST_OFFSET = 7;
++
++  task automatic flag_write_trial(int bank, int offset);
++    line_t      line;
++    line_data_t data;
++    string      what;
++    flag_trial_reset(bank, line);
++    flag_trial_upset(bank);
++    data = random_line();
++    write(line, data, 64'h0000_0000_0000_0f00, 0, flag_edge_cycle + FLAG_SCRUB_EDGE + offset - FLAG_WRITE_LEAD);
++    wait_idle();
++    if (offset <= 0) begin
++      what = "write ahead of the scrub read";
++      model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 1);
++    end else if (offset <= 5) begin
++      what = (offset <= 4) ? "write while the check is in flight" : "write while the write-back waits";
++      model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 2);
++    end else begin
++      what = "write after the write-back's grant";
++      model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 1);
++      model.scrub_written(bank, 1'b1);
++    end
++    flag_trial_check(bank, $sformatf("%s, presented to S1 at offset %0d from the scrub read", what, offset));
++    read(line);
++    wait_idle();
++    check_status($sformatf("%s, presented to S1 at offset %0d from the scrub read", what, offset));
++  endtask
++
++  // A miss to set 0 passes S1 at offset 2, once the check has taken the location, and takes the trial's
++  // line in way 0, the least recently used, as its clean victim. Reads of four other sets pass S1 at
++  // offsets 5 to 8 and take every demand credit, so the write-back waits and is granted at offset 9. The
++  // miss's command leaves at offset 6, and its fill, latency cycles later (at least 1), asks for its data
++  // slot at offset 7 + latency, in the cycle after its first beat. A fill that asks before the grant
++  // cancels the write-back, which then sets no flag. At latency 1 it asks while the write-back waits with
++  // its line loaded, in the last cycle before the grant. A fill that asks in the grant's cycle or later
++  // comes after a write-back that is written first and sets the flag. The check's corrected word counts
++  // either way, and the clean victim and the fill count none. A fill cannot ask before the line is loaded,
++  // because the miss can take the location only after the check has read it.
++  localparam int FLAG_MISS_OFFSET = 2;
++  localparam int FLAG_BUSY_OFFSET = 5;
++  localparam int FLAG_FILL_OFFSET = 7;
++  localparam int FLAG_GRANT_OFFSET = 9;
++
++  task automatic flag_fill_trial(int bank, int latency);
++    line_t line;
++    line_t resident [3];
++    line_t busy [4];
++    line_t missed;
++    int    count_before;
++    string what;
++    flag_trial_reset(bank, line);
++    foreach (resident[index]) begin
++      resident[index] = fresh_line(0, bank);
++      read(resident[index]);
++    end
++    foreach (busy[index]) begin
++      busy[index] = fresh_line(1 + index, bank);
++      read(busy[index]);
++    end
++    flag_trial_upset(bank);
++    missed = fresh_line(0, bank);
++    fill_latency = latency;
++    read(missed, 0, flag_edge_cycle + FLAG_SCRUB_EDGE + FLAG_MISS_OFFSET - FLAG_READ_LEAD);
++    read(busy[0], 0, flag_edge_cycle + FLAG_SCRUB_EDGE + FLAG_BUSY_OFFSET - FLAG_READ_LEAD);
++    for (int index = 1; index < 4; index++) begin
++      read(busy[index]);
++    end
++    wait_idle();
++    fill_latency = 16;
++    model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 1);
++    what = $sformatf("fill asking for its slot at offset %0d from the scrub read, the write-back's grant at offset %0d",
++                     FLAG_FILL_OFFSET + latency, FLAG_GRANT_OFFSET);
++    if (FLAG_FILL_OFFSET + latency >= FLAG_GRANT_OFFSET) begin
++      model.scrub_written(bank, 1'b1);
++    end
++    flag_trial_check(bank, what);
++
++    // the fill's line stays, and the trial's line left as the victim
++    count_before = commands_of(line);
++    read(missed);
++    read(line);
++    wait_idle();
++    if (commands_of(line) != count_before + 1) begin
++      fail($sformatf("%s: the scrubbed line was not the victim of the miss", what));
++    end
++    check_status(what);
++  endtask
++
+   // scrubbing
+   localparam int R6_PROBES = 240;
+ 
+@@ -2719,6 +2910,7 @@
      int        probe_ids [$];
      int        found;
      int        count_before;
@@ -463,7 +649,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // allocation way of an empty set, seen twice
      scrub_config(1'b0, 64);
-@@ -2730,6 +2764,7 @@
+@@ -2791,6 +2983,7 @@
        end
      end
      scrub_config(1'b0, 16);
@@ -471,7 +657,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      foreach (lines[location]) begin
        read(lines[location]);
      end
-@@ -2953,6 +2988,67 @@
+@@ -3014,6 +3207,78 @@
      end
      wait_idle();
      check_status("reads of lines that the scrubber rewrote after late fill beats");
@@ -536,10 +722,21 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +    ring_write(REG_ERR_CLEAR, 32'h3);
 +    wait_ns(2 * COPY_DELAY_NS + 40);
 +    check_status("ERR_CLEAR with both bits");
++
++    // scrub write-backs against a demand write presented to S1 one cycle later each trial, and against a
++    // fill that asks for its slot one cycle later each trial, one core reset a trial
++    scrub_config(1'b1, FLAG_TRIAL_INTERVAL);
++    for (int offset = FLAG_WRITE_FIRST_OFFSET; offset <= FLAG_WRITE_LAST_OFFSET; offset++) begin
++      flag_write_trial(0, offset);
++    end
++    for (int latency = 1; latency <= 3; latency++) begin
++      flag_fill_trial(1, latency);
++    end
++    scrub_config(1'b0, 64);
    endtask
  
    // eviction and poison
-@@ -2969,6 +3065,55 @@
+@@ -3030,6 +3295,55 @@
  
      scrub_config(1'b0, 64);
  
@@ -595,30 +792,34 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      // R7: dirty misses under a write-hit flood to the same bank
      for (int index = 0; index < 32; index++) begin
        flood[index] = fresh_line(20 + index, 1);
-@@ -3205,6 +3350,72 @@
+@@ -3303,6 +3617,116 @@
      check_status($sformatf("settled after the 4-cycle core reset at phase %0d", phase));
    endtask
  
 +  // STATUS set against ERR_CLEAR[1] in one cycle
 +  // After a core reset each scrubber reads location 0 of its bank SCRUB_INTERVAL cycles after the tag
-+  // sweep, so the interval moves the write-back of a corrected line in way 0 of set 0 of bank 1 one cycle
++  // sweep, so the interval moves the scrub check of a corrected line in way 0 of set 0 of bank 1 one cycle
 +  // a trial, while an ERR_CLEAR of both bits written at a fixed ring edge after the reset takes effect at a
-+  // fixed cycle. Its word counts in CORR_DATA_B1 in the cycle in which it sets STATUS[1], and a count in the
-+  // clearing cycle is kept, so after every trial STATUS[1] must be set exactly when CORR_DATA_B1 is not 0.
-+  // The first interval and the ring edge are taken from simulation of this design, and the trials must
-+  // see both outcomes.
++  // fixed cycle. The check's word counts in CORR_DATA_B1 and LAST_ERROR in the cycle after the check. The
++  // bank is idle, so the write-back is granted in that cycle and written two cycles later, which sets
++  // STATUS[1]. A finding and a set in the clearing cycle are kept. As the interval grows the outcome goes
++  // from a clear after the write (count, record and flag cleared), through exactly two trials with the count
++  // and record cleared and the flag set (the clear in the write's own cycle, then in the cycle before it, a
++  // clear alone), to a clear at or before the count (all kept). A flag cleared with its count kept is never
++  // correct. The first interval and the ring edge are taken from simulation of this design.
 +  localparam int FLAG_CLEAR_FIRST_INTERVAL = 120;
 +  localparam int FLAG_CLEAR_TRIALS = 26;
 +  localparam int FLAG_CLEAR_RING_EDGE = 8;
 +
 +  task automatic flag_clear_trials();
-+    int kept;
-+    int cleared;
-+    kept = 0;
-+    cleared = 0;
++    int stage;
++    int tally [3];
++    stage = 0;
++    tally = '{0, 0, 0};
 +    for (int trial = 0; trial < FLAG_CLEAR_TRIALS; trial++) begin
 +      line_t     line;
 +      int        frame;
++      int        outcome;
 +      bit [31:0] count;
 +      bit [31:0] flags;
 +      bit [31:0] record;
@@ -644,31 +845,71 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +      ring_read(REG_CORR_DATA_B1, count);
 +      ring_read(REG_STATUS, flags);
 +      ring_read(REG_LAST_ERROR, record);
-+      if ((count != 0) != (flags == 32'h2) || flags[0] !== 1'b0 || count > 1
-+          || record !== ((count != 0) ? last_error_value(1'b0, 1'b0, 1, 0, 0, 3) : 32'h0)) begin
++
++      // 0: all cleared, 1: count and record cleared with the flag set, 2: all kept
++      outcome = -1;
++      if (count == 0 && record === 32'h0 && flags === 32'h0) begin
++        outcome = 0;
++      end else if (count == 0 && record === 32'h0 && flags === 32'h2) begin
++        outcome = 1;
++      end else if (count == 1 && record === last_error_value(1'b0, 1'b0, 1, 0, 0, 3) && flags === 32'h2) begin
++        outcome = 2;
++      end
++      if (outcome < 0) begin
 +        fail($sformatf("ERR_CLEAR of both bits against a scrub write-back at interval %0d: CORR_DATA_B1 %0d, STATUS %h, LAST_ERROR %h",
 +                       FLAG_CLEAR_FIRST_INTERVAL + trial, count, flags, record));
-+      end
-+      if (count != 0) begin
-+        kept++;
 +      end else begin
-+        cleared++;
++        if (outcome < stage) begin
++          fail($sformatf("ERR_CLEAR of both bits against a scrub write-back at interval %0d: outcome %0d after outcome %0d at a shorter interval",
++                         FLAG_CLEAR_FIRST_INTERVAL + trial, outcome, stage));
++        end
++        stage = outcome;
++        tally[outcome]++;
 +      end
 +      model.corr_data[1] = int'(count);
 +      model.scrub_flags = flags[1:0];
 +      model.last_error = record;
 +    end
-+    note($sformatf("STATUS set against ERR_CLEAR: %0d write-backs kept, %0d cleared", kept, cleared));
-+    if (kept == 0 || cleared == 0) begin
++    note($sformatf("STATUS set against ERR_CLEAR: %0d write-backs cleared, %0d set STATUS[1] after the clear of their count, %0d kept",
++                   tally[0], tally[1], tally[2]));
++    if (tally[0] == 0 || tally[2] == 0) begin
 +      fail("the scrub write-backs did not cross the ERR_CLEAR");
 +    end
++    if (tally[1] != 2) begin
++      fail($sformatf("%0d scrub write-backs set STATUS[1] after an ERR_CLEAR that cleared their count, expected 2 (the clear in the cycle of the write and in the cycle before it)",
++                     tally[1]));
++    end
 +    check_status("after the set against clear trials");
++  endtask
++
++  // STATUS across a core reset alone
++  // A write-back written before the reset sets STATUS[0]. STATUS reads queued at the reset give that value
++  // or 0, and the reset clears the flag. The first access after the reset, a read held valid from edge 0,
++  // brings the trial's line back, and a demand write then cancels its scrub write-back while the check is in
++  // flight, so the flag stays clear.
++  task automatic flag_reset_core_case();
++    int        frames [4];
++    bit [31:0] value;
++    scrub_config(1'b1, FLAG_TRIAL_INTERVAL);
++    flag_write_trial(0, FLAG_WRITE_LAST_OFFSET);
++    @(negedge ring_clk);
++    foreach (frames[index]) begin
++      ring_queue_frame(8'h00, REG_STATUS, '0, 0, frames[index]);
++    end
++    flag_write_trial(0, 3);
++    foreach (frames[index]) begin
++      ring_wait(frames[index], value);
++      if (value !== 32'h1 && value !== 32'h0) begin
++        fail($sformatf("STATUS read %0d at a core reset reads %h, expected 1 from before the reset or 0", index, value));
++      end
++    end
++    scrub_config(1'b0, 16);
 +  endtask
 +
    // core reset alone in mid-traffic
    task automatic test_reset_core();
      line_t a;
-@@ -3220,6 +3431,13 @@
+@@ -3318,6 +3742,13 @@
      read(a);
      wait_idle();
      find_way(a, way);
@@ -682,16 +923,59 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the core reset");
  
      dirty = fresh_line(3, 1);
-@@ -3328,6 +3546,8 @@
+@@ -3427,6 +3858,51 @@
      if (short_reset_window_reads == 0) begin
        fail("no status read fell within the copy delay of a 4-cycle core reset");
      end
 +
 +    flag_clear_trials();
++    flag_reset_core_case();
++  endtask
++
++  // STATUS across a ring reset alone
++  // The core runs on through the ring reset with its copy of the trial's configuration. The ring is held in
++  // reset from FLAG_RING_RESET_LEAD cycles before the scrub read of a trial until after a demand write meets
++  // its write-back. The first frame after the reset, at ring edge 2, reads STATUS as 0 or as the core's
++  // value, which is 0 when the write cancelled the write-back and the bank's flag when the write-back was
++  // written first. Once the copy delay has passed it reads the core's value.
++  localparam int FLAG_RING_RESET_LEAD = 60;
++
++  task automatic flag_ring_reset_trial(int bank, int offset);
++    line_t      line;
++    line_data_t data;
++    bit [31:0]  value;
++    string      what;
++    scrub_config(1'b1, FLAG_TRIAL_INTERVAL);
++    flag_trial_reset(bank, line);
++    flag_trial_upset(bank);
++    data = random_line();
++    write(line, data, 64'h0000_0000_0000_0f00, 0, flag_edge_cycle + FLAG_SCRUB_EDGE + offset - FLAG_WRITE_LEAD);
++    while (cycle < flag_edge_cycle + FLAG_SCRUB_EDGE - FLAG_RING_RESET_LEAD) begin
++      @(negedge clk);
++    end
++    ring_reset(6, 2.7, 1'b0);
++    ring_read(REG_STATUS, value);
++    wait_idle();
++    if (offset <= 5) begin
++      what = "scrub write-back cancelled by a demand write during a ring reset";
++      model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 2);
++    end else begin
++      what = "scrub write-back written before a demand write during a ring reset";
++      model.data_corrected(bank, 0, 0, FLAG_UPSET_WORD, 1);
++      model.scrub_written(bank, 1'b1);
++    end
++    if (value !== 32'h0 && value !== model.status_value(REG_STATUS)) begin
++      fail($sformatf("%s: STATUS in the first frame after the ring reset reads %h, expected 0 or %h",
++                     what, value, model.status_value(REG_STATUS)));
++    end
++    flag_trial_check(bank, what);
++    read(line);
++    wait_idle();
++    check_status(what);
    endtask
  
    // ring reset alone in mid-traffic
-@@ -3343,6 +3563,13 @@
+@@ -3442,6 +3918,13 @@
      read(y);
      wait_idle();
      find_way(y, way);
@@ -705,7 +989,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the ring reset");
  
      // core traffic in bank 0 goes on while ring frames are cut by the ring reset
-@@ -3379,6 +3606,31 @@
+@@ -3478,6 +3961,36 @@
        end
      end
      read_pool();
@@ -734,10 +1018,15 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 +    ring_write(REG_ERR_CLEAR, 32'h2);
 +    wait_ns(2 * COPY_DELAY_NS + 40);
 +    check_status("ERR_CLEAR[1] in the first frame after a ring reset");
++
++    // scrub write-backs while the ring is in reset, one cancelled and one written
++    flag_ring_reset_trial(1, 3);
++    flag_ring_reset_trial(1, FLAG_WRITE_LAST_OFFSET);
++    scrub_config(1'b0, 16);
    endtask
  
    localparam int SATURATION_READS = 8200;
-@@ -3390,8 +3642,10 @@
+@@ -3489,8 +4002,10 @@
      int        frame;
      line_t     a;
      line_t     b;
@@ -748,7 +1037,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // reset values
      addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0a, 8'h0b,
-@@ -3518,6 +3772,36 @@
+@@ -3617,6 +4132,36 @@
      ring_read(REG_LAST_ERROR, value);
      model.last_error = value;
      check_status("saturated counters");
@@ -811,7 +1100,7 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
      endfunction
  
      function void ring_reset();
-@@ -281,6 +283,10 @@
+@@ -281,6 +283,25 @@
        last_error = '0;
      endfunction
  
@@ -819,10 +1108,25 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
 +      scrub_flags = '0;
 +    endfunction
 +
++    // scrub findings and flags
++    // A check counts its corrected words in the cycle after it ends, whether or not its line is then written
++    // back. A bank's flag is set only in the cycle in which a write-back of a line with a corrected word is
++    // written into the data macros, so a write-back that a demand write or a fill cancels sets nothing.
++    function void data_corrected(int bank, int set, int way, int word, int words);
++      corr_data[bank] += words;
++      last_error = last_error_value(1'b0, 1'b0, bank, set, way, word);
++    endfunction
++
++    function void scrub_written(int bank, bit corrected);
++      if (corrected) begin
++        scrub_flags[bank] = 1'b1;
++      end
++    endfunction
++
      // memory side
      function line_data_t memory_value(line_t line);
        if (memory_line.exists(line)) begin
-@@ -550,6 +556,7 @@
+@@ -550,6 +571,7 @@
        end
        pending_count = 0;
        clear_status();
@@ -830,7 +1134,7 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
      endfunction
  
      // ring registers: value after an access, and whether the bench can predict it
-@@ -563,6 +570,9 @@
+@@ -563,6 +585,9 @@
              if (data[0]) begin
                clear_status();
              end
@@ -840,7 +1144,7 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
            end
            default: ;
          endcase
-@@ -571,7 +581,6 @@
+@@ -571,7 +596,6 @@
          REG_SCRUB_CTRL: return {31'd0, scrub_enable};
          REG_SCRUB_INTERVAL: return {16'd0, scrub_interval};
          REG_ERR_CLEAR: return 32'd0;
@@ -848,7 +1152,7 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
          default: begin
            if (is_status_register(address)) begin
              exact = 1'b0;
-@@ -591,6 +600,7 @@
+@@ -591,6 +615,7 @@
          REG_UNCORR_B0: return saturate(uncorr[0]);
          REG_UNCORR_B1: return saturate(uncorr[1]);
          REG_LAST_ERROR: return last_error;
@@ -856,7 +1160,7 @@ diff -ruN a/tb/l2_ref_model.sv b/tb/l2_ref_model.sv
          default: return 32'd0;
        endcase
      endfunction
-@@ -605,6 +615,7 @@
+@@ -605,6 +630,7 @@
          REG_UNCORR_B0: uncorr[0] = int'(value);
          REG_UNCORR_B1: uncorr[1] = int'(value);
          REG_LAST_ERROR: last_error = value;

@@ -15,8 +15,8 @@ gds = "build/eco/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M8", "M9", "V8"]
-# the second change adds eleven flip-flops, each on a leaf of its clock's existing tree
-except = ["u_ring.config_hold[18]$_DFF_P_", "u_ring.flag_clear_pending$_DFFE_PP_", "u_ring.flag_clear_toggle$_DFFE_PP_",
+# the second change adds thirteen flip-flops, each on a leaf of its clock's existing tree
+except = ["u_bank0.u_rcw.scrub_corrected$_DFFE_PP_", "u_bank1.u_rcw.scrub_corrected$_DFFE_PP_", "u_ring.config_hold[18]$_DFF_P_", "u_ring.flag_clear_pending$_DFFE_PP_", "u_ring.flag_clear_toggle$_DFFE_PP_",
   "u_ring.flag_toggle_applied$_DFF_P_", "u_ring.flag_toggle_seen$_DFF_P_", "u_ring.g_counters[0].scrub_flag$_DFF_P_",
   "u_ring.g_counters[1].scrub_flag$_DFF_P_", "u_ring.status_copy[111]$_DFF_P_", "u_ring.status_copy[112]$_DFF_P_",
   "u_ring.status_hold[111]$_DFF_P_", "u_ring.status_hold[112]$_DFF_P_"]
