@@ -63,3 +63,25 @@ scan-shift-bad: $(CELL_MODELS)
 	$(call sim_fail_run,$(CHECK_SIM_DIR)/scan_shift_bad/$(notdir $(basename $(NETLIST))).log,$(MACRO_MODELS) $(foreach file,$(CELL_MODELS),-v $(file)) $(NETLIST) tests/scan_shift_tb.sv,scan_shift_tb,$(call chain_lengths,$(CHECK_SIM_DIR)/scan_shift_bad/scan_chains.tsv))
 
 .PHONY: reset-x reset-x-netlist reset-x-bad scan-shift scan-shift-bad
+
+# the held-bus rule of the ring's crossings, which the bench's crossing checker tests in every run of the
+# project's simulator: the core reset run passes with no crossing message, and the same run on an RTL copy
+# without the echo of a core reset fails on the checker's message
+RING_CROSSING_DIR = $(CHECK_SIM_DIR)/ring_crossing
+RING_CROSSING_BAD_DIR = $(CHECK_SIM_DIR)/ring_crossing_bad
+
+ring-crossing:
+	$(MAKE) sim TEST=reset_core SIM_DIR=$(RING_CROSSING_DIR)
+	! grep -q "ring crossing:" $(RING_CROSSING_DIR)/reset_core.log
+
+ring-crossing-bad:
+	rm -rf $(RING_CROSSING_BAD_DIR)
+	mkdir -p $(RING_CROSSING_BAD_DIR)
+	cp -r rtl $(RING_CROSSING_BAD_DIR)/
+	patch -s -p1 -d $(RING_CROSSING_BAD_DIR) < tests/cases/ring_echo_bad.patch
+	! $(MAKE) sim TEST=reset_core SIM_DIR=$(RING_CROSSING_BAD_DIR) \
+	  RTL_FILES="$(addprefix $(RING_CROSSING_BAD_DIR)/,$(RTL_FILES))" > $(RING_CROSSING_BAD_DIR)/make.log 2>&1
+	grep -q "ring crossing: the ring side sampled the held status bus" $(RING_CROSSING_BAD_DIR)/reset_core.log
+	@echo "failed as it must on the RTL copy without the echo"
+
+.PHONY: ring-crossing ring-crossing-bad
