@@ -462,6 +462,14 @@ its reply bytes in the same slots. Each reply byte depends only on the same
 byte of the request and on a sample of the register taken at the address
 byte, which allows the one-cycle latency.
 
+The configuration and status words cross between the domains on held buses,
+as described below. A held bus is never sampled within one ``ring_clk``
+period (10 ns) of its last load, in either direction. The handshake leaves
+more than one period of the sending clock and two periods of the receiving
+clock between a load and the sample that follows it, and the crossing paths
+are bounded to one ``clk`` period, so a sample outside that bound always
+takes a settled word.
+
 Two transfers cross between the domains, each as a request and acknowledge
 handshake on a held bus, repeated continuously:
 
@@ -999,6 +1007,11 @@ bits through the macro models.
      - long back-pressure on every channel
    * - random
      - random traffic with errors, seed 1
+
+In the project's simulator every run also checks the held-bus rule of
+section Register ring and clock-domain crossings at the four clock gates
+that load and sample the held buses. Sign-off's benches may use only the
+ports of the design, so its bench and mutant checks run without it.
 
 The twelve runs are also planned with ``WORDS_PER_CYCLE`` = 4, to show the
 error on both beats and the read-hit latency of 8 edges. They have not been

@@ -54,6 +54,29 @@ of the last round have no effect that the ports can show:
   The ring then took the held bus less than one ``ring_clk`` period after
   the core had reloaded it, 1,767 times in the run (never with the echo). A
   zero-delay simulation still captures one whole value, so no read shows it.
+  The project's simulator now checks that rule itself in every bench run
+  (specification, section Register ring and clock-domain crossings). A
+  checker bound to the four clock gates that load and sample the held buses
+  fails any sample within one ``ring_clk`` period of the last load. On an
+  RTL copy with the echo synchronizer's output held at 0, ``make sim
+  TEST=reset_core`` fails with "ring crossing: the ring side sampled the
+  held status bus (u_ring.status_hold) 5.800 ns after the core side loaded
+  it, less than one ring_clk period (10.000 ns), at 3628.300 ns", 1,708 such
+  samples in the run. The checker starts once both resets have acted and
+  counts each sample once; the difference from the trace's 1,767 was not
+  traced. The RTL passes all twelve runs with the checker, and so does the
+  revision (both ``eco/`` patches applied to copies). Counters added to a
+  copy of the checker found no status sample closer than 21.8 ns to its load
+  and no configuration sample closer than 12.2 ns in any of the RTL's runs.
+  Sign-off's design check refuses a bench that binds into the design
+  (``bench/inside``), so the checker is not among the bench files of
+  ``design.json``, and 13 stays a survivor of sign-off's mutant check. With
+  the three checker files added to those bench files, the function checks
+  on COMMIT (``signoff run signoff/gavle_l2.toml --only
+  lock,design,bench,coverage,mutants -j 4``) caught 13 in ``reset_core``
+  with the same message and 27 of 30 and 19 of 20 in all (survivors 20, 23,
+  29 and control survivor 95), but failed the design check on the two bind
+  statements.
 
 Coverage over all twelve runs (sign-off's coverage check, bench commit
 162e833): lines 99.8% (1226 of 1228), branches 99.5% (426 of 428).
