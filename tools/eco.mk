@@ -16,7 +16,11 @@ $(ECO_DIR)/base_ref.json: $(SYNTH_DIR)/synth.stamp
 
 # $(call eco_tool_rules,STAGE_DIR): synthesis and the elaborated reference of one stage's patched RTL
 define eco_tool_rules
-$(1)/synth/$(TOP).v: $(1)/src/patched $(SYNTH_DIR)/synth_choices.txt tools/synth.tcl
+# the patched RTL's content, so that a change of the bench alone redoes neither synthesis nor the reference
+$(1)/rtl.stamp: $(1)/src/patched
+	$$(call stamp,$$@,$$(patsubst rtl/%,$(1)/src/rtl/%,$(RTL_FILES)))
+
+$(1)/synth/$(TOP).v: $(1)/rtl.stamp $(SYNTH_DIR)/synth_choices.txt tools/synth.tcl
 	@mkdir -p $(1)/synth
 	printf '%s\n' $$(patsubst rtl/%,$(1)/src/rtl/%,$(RTL_FILES)) > $(1)/synth/files.f
 	timeout $(STAGE_TIMEOUT) $(SYNTH) tools/synth.tcl $(1)/synth $(1)/synth/files.f $(THREADS) \
@@ -24,7 +28,7 @@ $(1)/synth/$(TOP).v: $(1)/src/patched $(SYNTH_DIR)/synth_choices.txt tools/synth
 
 $(1)/synth/synth_registers.tsv: $(1)/synth/$(TOP).v ;
 
-$(1)/new_ref.json: $(1)/src/patched
+$(1)/new_ref.json: $(1)/rtl.stamp
 	$(SYNTH) ref --top $(TOP) $(REF_LIBS) --remove-port scan_out -o $(1)/new_ref.v --json $$@ \
 	  $$(patsubst rtl/%,$(1)/src/rtl/%,$(RTL_FILES)) > $(1)/new_ref.log 2>&1 || { tail -n 20 $(1)/new_ref.log; exit 1; }
 endef
