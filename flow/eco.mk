@@ -156,6 +156,7 @@ eco-targets-bad:
 	$(call eco_check_bad,moved.def,start_chains.tsv,base instances moved$(comma) more than 2)
 	$(call eco_check_bad,new_clock.def,new_chains.tsv,clocks no flip-flop of the start)
 	$(call eco_check_bad,new_chain.def,new_chain_chains.tsv,which the start does not have)
+	$(call eco_check_bad,new_order.def,new_order_chains.tsv,does not take its scan input from f2)
 
 # the stage proof on copies of the revision's netlist with one fault each must find a difference: a gate of
 # another function, and a clock-gate copy that reads the enable of another gate
@@ -197,6 +198,28 @@ ECO_SIGNOFF_CONFIG := signoff/gavle_l2-eco.toml
 eco-signoff: eco
 	$(MAKE) -k eco-checks; own=$$?; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; \
+	echo "make signoff-eco: own checks $$own, sign-off $$command"; \
 	test $$own -eq 0 -a $$command -eq 0
 
 .PHONY: eco eco-checks eco-signoff eco-targets eco-targets-bad eco-equiv-bad
+
+# the loads that the revision puts on the base's nets, with wires and slack before and after, for the closure
+# record: every net of the base that gains pins of new cells, measured on each layout with its own extracted
+# wires (sign-off's parasitics where a sign-off run has written them)
+ECO_LOADS_DIR := $(ECO_DIR)/loads
+eco_loads_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/SS.spef))
+
+eco-loads: $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def
+	@mkdir -p $(ECO_LOADS_DIR)
+	python3 scripts/eco_taps.py --start $(FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def --out $(ECO_LOADS_DIR)/taps.tsv
+	export LOADS_DB=$(FLOW_DIR)/final.odb LOADS_NETS=$(ECO_LOADS_DIR)/taps.tsv LOADS_OUT=$(ECO_LOADS_DIR)/base.txt \
+	  LOADS_SPEF=$(call eco_loads_spef,gavle_l2); \
+	  $(call pnr_run_in,$(ECO_LOADS_DIR)/base,flow/eco_loads.tcl,$(ECO_LOADS_DIR)/base.log,$(ECO_LOADS_DIR)/base.txt)
+	export LOADS_DB=$(ECO_FLOW_DIR)/final.odb LOADS_NETS=$(ECO_LOADS_DIR)/taps.tsv LOADS_OUT=$(ECO_LOADS_DIR)/revision.txt \
+	  LOADS_SPEF=$(call eco_loads_spef,gavle_l2-eco); \
+	  $(call pnr_run_in,$(ECO_LOADS_DIR)/revision,flow/eco_loads.tcl,$(ECO_LOADS_DIR)/revision.log,$(ECO_LOADS_DIR)/revision.txt)
+	python3 scripts/eco_loads.py --taps $(ECO_LOADS_DIR)/taps.tsv --before $(ECO_LOADS_DIR)/base.txt \
+	  --after $(ECO_LOADS_DIR)/revision.txt --patch-prefix $(ECO_PREFIX_1) --patch-prefix $(ECO_PREFIX_2) \
+	  --out $(ECO_LOADS_DIR)/loads.tsv --rst $(ECO_LOADS_DIR)/loads.rst --below 80
+
+.PHONY: eco-loads

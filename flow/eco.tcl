@@ -21,8 +21,65 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # start state
 set start_place [dict create]
+set start_nets [dict create]
 foreach inst [$block getInsts] {
   dict set start_place [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+
+# The start's timing on its own routed wires sets the targets of the change: paths through the patch end no
+# worse than the start's worst setup and hold slack, so that the change loses neither.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/start.spef
+read_spef -corner slow $flow_dir/start.spef
+read_spef -corner fast $flow_dir/start.spef
+set start_setup [sta::worst_slack -max]
+set start_hold [sta::worst_slack -min]
+puts [format "eco: the start's worst slack on its extracted wires: setup %.2f ps, hold %.2f ps" $start_setup $start_hold]
+
+# The budgets of the data ports follow the clock's mean arrival at the registers, which new flip-flops and
+# rerouted nets move by a fraction of a picosecond, and a register near the mean stands for it. Paths to and from
+# those ports therefore aim at their start's worst slack plus a margin that covers that step.
+set eco_port_margin 2.0
+proc port_paths {target} {
+  set inputs [get_ports -filter "direction == input" {mem_* xbar_*}]
+  set outputs [get_ports -filter "direction == output" {mem_* xbar_*}]
+  set ends [concat \
+    [find_timing_paths -path_delay max -from $inputs -group_path_count 500 -endpoint_path_count 1 -slack_max $target] \
+    [find_timing_paths -path_delay max -to $outputs -group_path_count 500 -endpoint_path_count 1 -slack_max $target]]
+  return $ends
+}
+proc port_worst {} {
+  set worst 1e9
+  foreach end [port_paths 1e6] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set start_port [port_worst]
+set port_target [expr {$start_port + $eco_port_margin}]
+puts [format "eco: the start's worst slack of the data ports' paths: %.2f ps, aimed at %.2f ps" $start_port $port_target]
+
+# setup slack at each base pin that the patch reads, before the patch
+set tap_slack [dict create]
+set patch_file [open $::env(ECO_PATCH)]
+set patch_text [read $patch_file]
+close $patch_file
+foreach {- inst_name pin} [regexp -all -inline {eco_pin_net \{([^\}]*)\} ([^\s\]]+)\]} $patch_text] {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [dict exists $tap_slack "$inst_name/$pin"]} {
+    continue
+  }
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  if {$sta_pin eq "" || $sta_pin eq "NULL"} {
+    error "eco: no timing pin for $inst_name/$pin"
+  }
+  dict set tap_slack "$inst_name/$pin" [get_property $sta_pin slack_max]
 }
 set touched_nets [dict create]
 set all_touched [dict create]
@@ -300,7 +357,94 @@ foreach net [$block getNets] {
 puts "eco: $swept dead gates removed"
 set new_insts [dict values $new_by_name]
 
-# new cells start at the centre of what they connect to
+# Taps on timing-critical nets of the base are isolated: a buffer beside the net's driver takes over every
+# pin of new cells on the net, so that the net carries one small input and a short stub in place of the patch's
+# pins and wires, and later sizing of the patch cells adds nothing to it.
+set eco_tap_slack 150
+set eco_tap_buffer BUFx2_ASAP7_75t_L
+set isolated {}
+dict for {driver slack} $tap_slack {
+  if {$slack >= $eco_tap_slack} {
+    continue
+  }
+  lassign [split $driver /] inst_name pin
+  set inst [$block findInst $inst_name]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set moved {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![dict exists $start_place [$load getName]]} {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved]} {
+    continue
+  }
+  set index [llength $isolated]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_tap_buffer] ${name_prefix}_tap_$index]
+  set stub [odb::dbNet_create $block ${name_prefix}_tap_net_$index]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $stub
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $stub
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  touch $net
+  touch $stub
+  lappend isolated $buffer
+  puts [format "eco: tap %s (start slack %.1f ps) isolated behind %s for %d pins" $driver $slack [$buffer getName] [llength $moved]]
+}
+puts "eco: [llength $isolated] taps isolated, [expr {[dict size $tap_slack] - [llength $isolated]}] taps with slack of $eco_tap_slack ps or more left as they are"
+
+# New cells start beside the nets that they read: at the centre of the drivers of their inputs, which for an
+# isolated tap is its buffer beside the base's driver. A cell that reads only new cells waits for them, and one
+# whose inputs are all constants or ports starts at the centre of every pin that it connects to.
+proc input_centre {inst strict} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set drivers 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      if {$driver eq $inst || [[$driver getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        continue
+      }
+      incr drivers
+      if {![$driver isPlaced]} {
+        if {$strict} {
+          return {}
+        }
+        continue
+      }
+      lassign [$driver getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$drivers == 0} {
+    return none
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 proc neighbours_centre {inst {fanout_limit 64}} {
   set sum_x 0
   set sum_y 0
@@ -330,19 +474,38 @@ proc neighbours_centre {inst {fanout_limit 64}} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Each pass places the cells whose input drivers are all placed; a pass that places none takes the cells with
+# some placed driver, and then those with any placed neighbour, so that loops among new cells resolve.
 set waiting $new_insts
-for {set pass 0} {$pass < 50 && [llength $waiting]} {incr pass} {
-  set later {}
-  foreach inst $waiting {
-    set centre [neighbours_centre $inst]
-    if {$centre eq ""} {
-      lappend later $inst
-      continue
+for {set pass 0} {$pass < 200 && [llength $waiting]} {incr pass} {
+  set placed 0
+  foreach mode {strict partial neighbours} {
+    set later {}
+    foreach inst $waiting {
+      if {$mode eq "neighbours"} {
+        set centre [neighbours_centre $inst]
+      } else {
+        set centre [input_centre $inst [expr {$mode eq "strict"}]]
+        if {$centre eq "none"} {
+          set centre [neighbours_centre $inst]
+        }
+      }
+      if {$centre eq ""} {
+        lappend later $inst
+        continue
+      }
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+      incr placed
     }
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
+    set waiting $later
+    if {$placed} {
+      break
+    }
   }
-  set waiting $later
+  if {!$placed} {
+    break
+  }
 }
 # a cell whose neighbours all sit on nets of high fan-out starts at the centre of those
 foreach inst $waiting {
@@ -353,6 +516,7 @@ foreach inst $waiting {
   $inst setLocation {*}$centre
   $inst setPlacementStatus PLACED
 }
+set new_insts [concat $new_insts $isolated]
 
 # clock and scan of new flops
 # Each joins the nearest leaf of its source's tree, and the scan chain behind the nearest flop of that tree.
@@ -534,44 +698,159 @@ hold_base LOCKED
 global_placement -incremental -skip_io -timing_driven -density $eco_place_density
 detailed_placement
 
-# Repairs size and buffer the patch alone. Cells of the base keep their masters and places, and their nets
-# may get buffers.
-proc repair_patch {setup_margin hold_margin} {
-  global block start_place
-  set base_insts {}
+# Repairs change only what the change touched. Every other cell and net is held by a do-not-touch mark for the
+# repair's length, and the marks that the start already had (its port buffers) stay.
+set start_marks [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set start_marks inst:[$inst getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set start_marks net:[$net getName] 1
+  }
+}
+
+proc hold_all_but {allowed} {
+  global block
   foreach inst [$block getInsts] {
-    if {[dict exists $start_place [$inst getName]]} {
-      lappend base_insts $inst
+    if {![dict exists $allowed [$inst getName]]} {
+      $inst setDoNotTouch 1
     }
   }
+  foreach net [$block getNets] {
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $allowed [[$iterm getInst] getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+proc release_all {} {
+  global block start_marks
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [dict exists $start_marks inst:[$inst getName]]
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [dict exists $start_marks net:[$net getName]]
+  }
+}
+
+# the cells that the start does not have
+proc new_cells {} {
+  global block start_place
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_place [$inst getName]]} {
+      dict set cells [$inst getName] 1
+    }
+  }
+  return $cells
+}
+
+# Cells on the worst path to each endpoint that misses a target. Since the target is the start's worst slack,
+# every such path is one that the change made: through the patch or a net that it routed again. Clock-tree
+# cells and flip-flops stay out.
+proc failing_path_cells {cells path_delay target {ends ""}} {
+  if {$ends eq ""} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $target -sort_by_slack]
+  }
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "" || $inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {$name eq ""} {
+        continue
+      }
+      set cell [get_property $inst ref_name]
+      if {[string match {ICG*} $cell] || [string match {clkbuf*} $name] || [string match {clkload*} $name]
+          || [string match {*DFF*} $cell] || [string match {SDF*} $cell] || [string match {fakeram*} $cell]} {
+        continue
+      }
+      dict set cells $name 1
+    }
+  }
+  return [list $cells [llength $ends]]
+}
+
+# New nets get the library's slew, capacitance and fan-out limits on estimated wires before the first route.
+proc repair_patch_design {} {
+  hold_all_but [new_cells]
+  estimate_parasitics -placement
+  repair_design
+  release_all
   hold_base LOCKED
-  set_dont_touch $base_insts
-  repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin
-  unset_dont_touch $base_insts
   detailed_placement
   hold_base PLACED
 }
 
-# On the routed layout the paths that still fail run mostly through the base, which the patch loads. Cells on
-# them may be sized, and only cells that changed size move to legal places.
-proc repair_failing {setup_margin hold_margin} {
+# On the routed layout with extracted wires, the paths that miss the start's worst slack are repaired: setup
+# by sizing and buffering their cells, hold by buffers. Only cells that changed size move to legal places.
+proc repair_touched {setup_target hold_target port_target} {
   global block start_place eco_failing_options
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  hold_base PLACED
-  repair_timing -setup -setup_margin $setup_margin {*}$eco_failing_options
-  # hold is mended by buffers alone: a slower threshold on a cell of the base slows its other paths too
-  set base_insts {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_place [$inst getName]]} {
-      lappend base_insts $inst
+  lassign [failing_path_cells [new_cells] max $setup_target] allowed setup_ends
+  hold_all_but $allowed
+  puts "eco: setup repair of $setup_ends endpoints under [format %.1f $setup_target] ps, [dict size $allowed] cells free"
+  repair_timing -setup -setup_margin $setup_target {*}$eco_failing_options
+  release_all
+  set ends [port_paths $port_target]
+  if {[llength $ends]} {
+    lassign [failing_path_cells [new_cells] max $port_target $ends] allowed port_ends
+    hold_all_but $allowed
+    puts "eco: setup repair of $port_ends data-port paths under [format %.1f $port_target] ps, [dict size $allowed] cells free"
+    repair_timing -setup -setup_margin $port_target {*}$eco_failing_options
+    release_all
+  }
+  lassign [failing_path_cells [new_cells] min $hold_target] allowed hold_ends
+  # hold is mended by buffers on the failing paths' nets alone: a slower threshold on a cell of the base slows
+  # its other paths too
+  hold_all_but $allowed
+  foreach name [dict keys $allowed] {
+    if {[dict exists $start_place $name]} {
+      [$block findInst $name] setDoNotTouch 1
     }
   }
-  set_dont_touch $base_insts
-  repair_timing -hold -hold_margin $hold_margin
-  unset_dont_touch $base_insts
+  puts "eco: hold repair of $hold_ends endpoints under [format %.1f $hold_target] ps"
+  repair_timing -hold -hold_margin $hold_target
+  release_all
+  # An endpoint that the repair leaves under the target (RSZ-0064) gets one buffer of its own before its pin,
+  # where its setup slack has room for it.
+  global eco_hold_buffer name_prefix hold_buffers
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_target]
+  foreach end $ends {
+    set pin [lindex [[$end path] pins] 0]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_target + 50} {
+      puts "eco: hold of [get_full_name $pin] left at [format %.2f [expr {[$end slack] * 1e12}]] ps, setup slack [format %.1f $setup_slack] ps"
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+    }
+    lassign [$inst getLocation] x y
+    set index [llength $hold_buffers]
+    set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name ${name_prefix}_hold_$index -net_name ${name_prefix}_hold_net_$index]
+    lappend hold_buffers $buffer
+    puts "eco: hold of [get_full_name $pin] at [format %.2f [expr {[$end slack] * 1e12}]] ps gets a buffer of its own"
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_place $name] && [dict exists $before $name]
@@ -583,22 +862,15 @@ proc repair_failing {setup_margin hold_margin} {
   hold_base PLACED
 }
 
-# timing repair of the patch
-# Placed, the patch is repaired with margins for the wires to come. Routed, hold is mended only where it
-# fails by more than a little, so that hold buffers do not load the base's setup paths.
-set eco_setup_margin 25
-set eco_hold_margin 2
+# the cell of a hold buffer that an endpoint gets of its own
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers {}
 # the tool layer may narrow the repairs on the routed layout to the cells of failing paths
 set eco_failing_options {}
 if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
   source $::env(ECO_REPAIR_SETTINGS)
 }
-estimate_parasitics -placement
-report_worst_slack -max > $report_dir/eco_placed_timing.rpt
-report_worst_slack -min >> $report_dir/eco_placed_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report_dir/eco_placed_timing.rpt
-repair_patch $eco_setup_margin $hold_margin
-repair_failing $eco_setup_margin $hold_margin
+repair_patch_design
 check_placement -verbose
 
 # Nets of cells that are new, resized or moved since the last route lose their wires, and the router takes
@@ -695,15 +967,33 @@ set round_start $start_place
 lassign [route_changes 1] moved resized rerouted
 report_routed 1
 
-# last misses, repaired on the routed layout with its extracted wires
-for {set round 2} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+# paths that the change made worse than the start's worst, repaired on the routed layout with its extracted
+# wires, a round at a time
+# The constraints are read again after each route, so that the data ports' budgets follow the changed tree.
+proc read_timing_again {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+read_timing_again
+for {set round 2} {$round <= 4} {incr round} {
+  set setup_now [sta::worst_slack -max]
+  set hold_now [sta::worst_slack -min]
+  set port_now [port_worst]
+  puts [format "eco: round %d starts at setup %.2f ps, hold %.2f ps, data ports %.2f ps (start %.2f, %.2f, %.2f)" \
+    $round $setup_now $hold_now $port_now $start_setup $start_hold $start_port]
+  if {$setup_now >= $start_setup && $hold_now >= $start_hold && $port_now >= $port_target} {
     break
   }
   global_route -start_incremental
-  repair_failing 0 $eco_hold_margin
+  repair_touched $start_setup $start_hold $port_target
   lassign [route_changes $round] moved resized rerouted
   report_routed $round
+  read_timing_again
+  # a round that changed nothing ends the repairs: the paths left hold only cells that stay
+  if {$rerouted == 0} {
+    puts "eco: round $round changed nothing, so the repairs end"
+    break
+  }
 }
 
 check_wires
@@ -769,6 +1059,8 @@ puts $report "dead gates removed: $swept"
 puts $report "registers added: [llength $new_registers]"
 puts $report "registers removed: [llength $removed_registers]"
 puts $report "nets routed again: [dict size $all_touched]"
-puts $report "worst setup slack: [format %.2f [sta::worst_slack -max]] ps"
-puts $report "worst hold slack: [format %.2f [sta::worst_slack -min]] ps"
+puts $report "taps isolated: [llength $isolated]"
+puts $report "worst setup slack: [format %.2f [sta::worst_slack -max]] ps (start [format %.2f $start_setup] ps)"
+puts $report "worst hold slack: [format %.2f [sta::worst_slack -min]] ps (start [format %.2f $start_hold] ps)"
+puts $report "worst setup slack of the data ports' paths: [format %.2f [port_worst]] ps (start [format %.2f $start_port] ps)"
 close $report

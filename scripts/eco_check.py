@@ -94,6 +94,23 @@ def main():
 
     start_clocked = clock_nets(start, start_nets)
     final_pin_net = {(instance, pin): net for net, pins in final_nets.items() for instance, pin in pins}
+
+    # The nets that a scan output reaches directly and through the non-inverting buffers that hold and setup
+    # repairs put on a chain link. Inverters do not count, since they would change the chain's polarity.
+    def reached(net, depth=4):
+        found = {net}
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                for instance, pin in final_nets.get(current, []):
+                    if pin == "A" and instance in final and final[instance][0].startswith("BUF"):
+                        out = final_pin_net.get((instance, "Y"))
+                        if out is not None and out not in found:
+                            found.add(out)
+                            following.append(out)
+            frontier = following
+        return found
     new_flops = [name for name in added if FLOP.match(final[name][0])]
     for flop in new_flops:
         net = final_pin_net.get((flop, "CLK"))
@@ -117,12 +134,13 @@ def main():
         scan_in = final_pin_net.get((flop, "SI"))
         if index > 0:
             previous = final_table[chain][index - 1]
-            if scan_in is None or final_pin_net.get((previous, "QN")) != scan_in:
+            previous_out = final_pin_net.get((previous, "QN"))
+            if scan_in is None or previous_out is None or scan_in not in reached(previous_out):
                 failures.append(f"new flip-flop {flop} does not take its scan input from {previous}")
         if index + 1 < len(final_table[chain]):
             following = final_table[chain][index + 1]
             if final_pin_net.get((flop, "QN")) is None or \
-                    final_pin_net.get((following, "SI")) != final_pin_net.get((flop, "QN")):
+                    final_pin_net.get((following, "SI")) not in reached(final_pin_net.get((flop, "QN"))):
                 failures.append(f"new flip-flop {flop} does not feed the scan input of {following}")
     print(f"new flip-flops: {len(new_flops)}, each checked for its clock leaf and its chain")
 

@@ -22,6 +22,17 @@ except = ["u_bank0.u_rcw.scrub_corrected$_DFFE_PP_", "u_bank1.u_rcw.scrub_correc
   "u_ring.status_hold[111]$_DFF_P_", "u_ring.status_hold[112]$_DFF_P_"]
 reason = "the late changes are an ECO on the routed base, which may add cells and move at most 500 of its own; the new flip-flops join existing leaves of the clock trees"
 
+# The late changes keep the base's setup and hold: the revision's worst slacks are at least the base's from the
+# release 1.0 run (make signoff from a clean checkout of 9e11cf5, base setup 0.044408 ns at func SS and hold
+# 0.019752 ns at func FF, as runs/signoff.csv gives them).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.044408
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.019752
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
