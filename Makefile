@@ -140,14 +140,19 @@ signoff-base: views pictures
 
 # both revisions from a clean checkout. The base goes to GDS first. Its own checks and whole sign-off run then go
 # beside the revision's layout and own checks (a layout session takes under 4 GB), and the revision's sign-off run
-# follows the base's, since each run plans its sessions for the whole machine's memory. The base's run, which has
-# the machine to itself only once the revision is built and checked, takes SIGNOFF_BESIDE_JOBS cores.
+# follows the base's, since each run plans its sessions for the whole machine's memory: a whole run beside a
+# timing run of the other revision took the machine to 36.9 GB in use of its 47 GB, so two whole runs do not fit
+# side by side. The base's run, which has the machine to itself only once the revision is built and checked,
+# takes SIGNOFF_BESIDE_JOBS cores. The machine's memory in use is sampled every 30 s (memory.txt).
 SIGNOFF_BESIDE_JOBS ?= 6
 SIGNOFF_LOG_DIR := build/signoff-logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@date -u +%s > $(SIGNOFF_LOG_DIR)/start
+	@rm -f $(SIGNOFF_LOG_DIR)/memory.txt $(SIGNOFF_LOG_DIR)/memory.stop
+	@( n=0; while [ ! -e $(SIGNOFF_LOG_DIR)/memory.stop ] && [ $$n -lt 1440 ]; do n=$$((n + 1)); \
+	  echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(SIGNOFF_LOG_DIR)/memory.txt; sleep 30; done ) &
 	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M UTC')"
 	$(MAKE) views pictures
 	( $(MAKE) -k eco-checks > $(SIGNOFF_LOG_DIR)/eco-checks.log 2>&1; echo $$? > $(SIGNOFF_LOG_DIR)/eco-checks.rc ) & \
@@ -157,8 +162,9 @@ signoff:
 	tail -n 15 $(SIGNOFF_LOG_DIR)/eco-checks.log; \
 	command=1; test -f $(ECO_DIR)/design.json && { \
 	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; }; \
-	start=$$(cat $(SIGNOFF_LOG_DIR)/start); now=$$(date -u +%s); \
-	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min" \
+	start=$$(cat $(SIGNOFF_LOG_DIR)/start); now=$$(date -u +%s); touch $(SIGNOFF_LOG_DIR)/memory.stop; \
+	peak=$$(sort -k2 -n $(SIGNOFF_LOG_DIR)/memory.txt | tail -n 1); \
+	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min; machine memory in use at most $${peak#* } MB (at $${peak% *} UTC)" \
 	  | tee $(SIGNOFF_LOG_DIR)/summary.txt; \
 	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0
 
