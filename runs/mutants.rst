@@ -72,11 +72,17 @@ of the last round have no effect that the ports can show:
   (``bench/inside``), so the checker is not among the bench files of
   ``design.json``, and 13 stays a survivor of sign-off's mutant check. With
   the three checker files added to those bench files, the function checks
-  on COMMIT (``signoff run signoff/gavle_l2.toml --only
+  on the bench files of a104472 (``signoff run signoff/gavle_l2.toml --only
   lock,design,bench,coverage,mutants -j 4``) caught 13 in ``reset_core``
   with the same message and 27 of 30 and 19 of 20 in all (survivors 20, 23,
   29 and control survivor 95), but failed the design check on the two bind
   statements.
+  Weaknesses of the checker: its bound of one ``ring_clk`` period is looser
+  than the handshake gives (the samples above); it checks a sample after a
+  load, not a load after a sample; it keeps its own copy of the ring's
+  reset path to know when both resets have acted; and it is bound to the
+  clock gate cell that the RTL's gates use (``ICGx1_ASAP7_75t_R``), so a
+  netlist with another cell there would not be checked.
 
 Coverage over all twelve runs (sign-off's coverage check, bench commit
 162e833): lines 99.8% (1226 of 1228), branches 99.5% (426 of 428).
