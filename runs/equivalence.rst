@@ -2,15 +2,17 @@
 Equivalence of both routed databases
 =====================================
 
-The two routed databases of release 1.0 are those that the release run
-built: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
-9e11cf5 with an empty build folder (record *Release run: sign-off of both
-revisions from one checkout*). The base is ``build/flow``; its final DEF is
-byte for byte that of the base of commit 3c68df8 (SHA-256 ``c8006a7b``).
-The revision is ``build/eco/flow``, which ``make eco`` builds on it with a
-first ECO stage of 39 patch cells (run record *Functional ECO with proofs
-over both whole cones*); its final DEF (SHA-256 ``368ee69d``) is byte for
-byte the one that ``make eco-checks`` built at c3884b4 and 18ba718. Each is
+The two routed databases of release 1.1 are those that the release 1.1 run
+built: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit a44c4d1 with an empty build folder (record *Release 1.1 run:
+sign-off of both revisions from one checkout*). The base is
+``build/flow``; its final DEF is byte for byte that of the base of commit
+3c68df8 and of release 1.0 (SHA-256 ``c8006a7b``). The revision is
+``build/eco/flow``, which ``make eco`` builds on it with the ECO script of
+a44c4d1 (record *Late changes without lost setup: cause and fix*); its
+first stage has the patch of 39 cells of release 1.0 (run record
+*Functional ECO with proofs over both whole cones*), and its second stage
+sets the scrub flags as release 1.1 states them. Each is
 compared with its RTL by two routes:
 
 - Sign-off's ``equiv`` (final netlist against the synthesized one) and
@@ -45,13 +47,14 @@ of a gate of another group.
 Base
 ====
 
-Sign-off's checks in the base's whole run of the release run, as printed:
+Sign-off's checks in the base's whole run of the release 1.1 run, as
+printed:
 
 .. code-block:: text
 
    signoff 1.6d: gavle_l2 (block, asap7)
-   PASS  equiv        6 of 6 items passed, 762 s
-   PASS  rtl          6 of 6 items passed, 1571 s
+   PASS  rtl          6 of 6 items passed, 1922 s
+   PASS  equiv        6 of 6 items passed, 2252 s
 
 Both compared only with ``scan_en`` and ``scan_mode`` at 0, and left the 16
 ``scan_out`` outputs out. Their items: port bits the same; 618 of 618
@@ -59,7 +62,7 @@ outputs proved equal; the next states, clocks, edges, resets and sets of
 27,138 of 27,138 registers; 2,242 of 2,242 macro inputs.
 
 The equivalence tool's own proof of the routed base (``make
-equiv-routed``, in the base's own checks of the release run) ended
+equiv-routed``, in the base's own checks of the release 1.1 run) ended
 equivalent. It compared 57,298 points, among them the 618 outputs and the
 2,242 macro input pins, and paired every one of the 27,138 flip-flops. The
 54 clock gates of the synthesized netlist and the 504 of the routed one
@@ -68,7 +71,7 @@ equivalent. It compared 57,298 points, among them the 618 outputs and the
 Revision
 ========
 
-.. list-table:: Proofs of the equivalence tool in the release run's ``make eco-checks``
+.. list-table:: Proofs of the equivalence tool in the release 1.1 run's ``make eco-checks``
    :header-rows: 1
    :widths: 34 22 22
 
@@ -80,27 +83,31 @@ Revision
      - 57,298, 27,138
    * - stage 2 (``make eco-equiv2``)
      - equivalent
-     - 57,320, 27,149
+     - 57,324, 27,151
    * - first XOR2x2 made an XNOR2x2 (``make eco-equiv-bad``)
      - not equivalent (exit status 1), differs at
-       ``u_scrub.error_word[0]``
+       ``u_scrub.corr_data_count[0]``
      - 618 outputs, 2,242 macro inputs
    * - clock-gate copy with another enable (``make eco-equiv-bad``)
      - not equivalent (exit status 1), points differ from
        ``u_bank0.u_rcw.g_line[0].data_q[256]`` on
      - 618 outputs, 2,242 macro inputs
 
-Stage 2's 27,149 registers are the base's 27,138 and the eleven flip-flops
-of the second change. Each proof took under a minute.
+Stage 2's 27,151 registers are the base's 27,138 and the thirteen
+flip-flops of the second change. Each proof took under a minute. In
+release 1.0 the second stage had eleven new flip-flops (57,320 points,
+27,149 registers), and the first bad case differed at
+``u_scrub.error_word[0]``; in release 1.1 the changed cell is
+``_101355_``.
 
-Sign-off's checks in the revision's whole run of the release run, as
+Sign-off's checks in the revision's whole run of the release 1.1 run, as
 printed:
 
 .. code-block:: text
 
    signoff 1.6d: gavle_l2-eco (block, asap7)
-   PASS  equiv        6 of 6 items passed, 1354 s
-   PASS  rtl          6 of 6 items passed, 1802 s
+   PASS  equiv        6 of 6 items passed, 963 s
+   PASS  rtl          6 of 6 items passed, 1020 s
 
 The first ECO stage of 6,268 copied cells (``make eco`` at ddc80a9) was
 proved in the same way by an earlier release run of ddc80a9: both stages
@@ -115,9 +122,9 @@ What this does not cover
   ``scan_out`` ports out, because the chains are stitched in the layout
   and the RTL drives ``scan_out`` with 0. The shift path is covered by the
   scan shift simulation instead. It passed on both routed netlists in the
-  own checks of the release run: the base's 16 chains, lengths 235 to
+  own checks of the release 1.1 run: the base's 16 chains, lengths 235 to
   1,794, and the revision's with the chain list that ``make eco`` writes,
-  16 chains, 2,053 shift cycles, lengths 240 to 1,797.
+  16 chains, 2,054 shift cycles, lengths 240 to 1,798.
 - Glitches on clocks and resets are not looked for, and the clock-domain
   crossings are judged by sign-off's ``crossings`` check, not by these
   proofs.
@@ -127,7 +134,7 @@ What this does not cover
   that.
 - These runs prove netlists. Whether the GDS matches the routed netlist is
   sign-off's ``lvs`` check, which passed in both whole runs of the release
-  run. It traced the GDS's metal and vias to the cells' pins and extracted
+  1.1 run. It traced the GDS's metal and vias to the cells' pins and extracted
   no device, because the kit has no LVS deck.
 
 Late change of 2944d95, before clock gates were read as enables (history)
