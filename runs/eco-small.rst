@@ -75,7 +75,7 @@ Stage 1, write-back cancel (``build/eco/stage1``):
    * - hold WNS
      - +10.7 ps
    * - equivalence with the netlist of the RTL with the first patch
-     - EQUIVALENT (eqcheck exit 0, register by register)
+     - equivalent (the equivalence tool's exit status 0, register by register)
 
 The worst setup path still ends at the enable of ``u_fill.u_wdata_gate``
 (-19.7 ps), as in the first pass, because the copied cones load the same
@@ -130,7 +130,7 @@ them were patched at their inputs.
    * - setup WNS, hold WNS at the end (script's report)
      - -19.9 ps, +10.7 ps
    * - equivalence with the netlist of the RTL with both patches
-     - EQUIVALENT (eqcheck exit 0, register by register)
+     - equivalent (the equivalence tool's exit status 0, register by register)
 
 ``make eco-targets`` on the revision against the base, checks alone:
 

@@ -184,3 +184,30 @@ the figure.
      - 132,755
      - 20,924
      - 76,098
+   * - ECO with start targets, tap isolation and confined repair (eco-setup)
+     - a44c4d1
+     - ECO stage 2, final
+     - +37.8
+     - +21.5
+     - flow
+     - 132,643
+     - -
+     - 76,098
+   * - release 1.1 run, base (signoff-release-1.1)
+     - a44c4d1
+     - sign-off, SIGNOFF PASS
+     - +44.4
+     - +19.8
+     - sign-off, whole run
+     - 132,440
+     - 20,896
+     - 76,098
+   * - release 1.1 run, revision (signoff-release-1.1)
+     - a44c4d1
+     - sign-off, SIGNOFF PASS
+     - +47.2
+     - +19.8
+     - sign-off, whole run
+     - 132,643
+     - 20,914
+     - 76,098

@@ -251,3 +251,17 @@ still rely on left-to-right evaluation, which both simulators follow but
 the language does not promise; a few resets still change on a falling
 ``clk`` edge, where nothing samples them; and the bench was traced at the
 1.0 ns clock period only.
+
+Release 1.1 run
+===============
+
+The release 1.1 run (``make signoff`` from a clean checkout of a44c4d1,
+record *Release 1.1 run: sign-off of both revisions from one checkout*)
+ran sign-off's mutant check in both whole runs. The base's draw caught 26
+of 30 over all modules and 19 of 20 in control logic, with survivors 13,
+20, 23, 29 and control survivor 95, as in release 1.0. The revision's draw,
+on the RTL with both late changes as release 1.1 states them, caught 27 of
+30 and 19 of 20, with survivors 20, 23, 29 and control survivor 96, the
+ones described above; no mutant of that draw lies in the scrub flag's new
+logic. Coverage of the revision: lines 99.8% (1,255 of 1,257), branches
+99.3% (438 of 441).

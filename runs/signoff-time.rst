@@ -128,3 +128,87 @@ hour for each mode, now side by side, and the DRC windows. Neither is a cause
 that the project's inputs can mend. On a machine of its own, the command's
 own estimate of this run is the hour of the audits, with DRC and the
 mutants beside them.
+
+The release 1.0 run
+===================
+
+The release run of 9e11cf5 (``runs/signoff-release.rst``) took 6 h 43 min,
+and its base's audits of the constraints took about 2 h 15 min for each
+mode. That record put the long audits down to the command. It was not the
+command: the same ``make signoff`` from a clean checkout of e355dda, on an
+otherwise idle 15-core machine, took 2 h 34 min in all, with the base's
+whole sign-off run in 81 min and the revision's in 62 min, and ended with
+the same verdicts, figures and final DEFs. During the release run other
+runs shared the machine (a continuous-integration run, function checks and
+layout runs of later commits), and the audits, which run one thread each,
+took the longest of their calls then. The release 1.1 run below was made
+with nothing else on the machine.
+
+The release 1.1 run
+===================
+
+The release run of a44c4d1 (``runs/signoff-release-1.1.rst``) had the
+machine to itself from its start at 00:37 UTC to its end at 05:49 UTC,
+5 h 12 min in all. Its parts,
+read from its logs and from the times of each call's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - minutes
+   * - synthesis, the base layout to GDS, views and pictures
+     - 00:37
+     - 00:56
+     - 19
+   * - the revision's ECO stages and own checks, beside the base's run
+     - 00:56
+     - 01:16
+     - 20
+   * - the base's own checks and whole sign-off run, six jobs
+     - 00:56
+     - 03:18
+     - 142
+   * - in it: audits of the constraints, func and shift at SS
+     - 01:40, 01:41
+     - 03:17, 03:13
+     - 97, 92
+   * - in it: DRC, 154 windows
+     - 01:17
+     - 03:12
+     - 115
+   * - the revision's whole sign-off run, eight jobs
+     - 03:18
+     - 05:49
+     - 151
+   * - in it: audits of the constraints, func and shift at SS
+     - 03:42, 03:53
+     - 05:49, 05:49
+     - 127, 116
+   * - in it: DRC, 154 windows
+     - 03:38
+     - 05:28
+     - 110
+
+The machine's memory in use peaked at 38.8 GB of its 47 GB at 03:35
+(``memory.txt`` of the run, sampled every 30 s), while the revision's six
+timing sessions ran; during the base's run, with the revision's ECO and
+own checks beside it, the peak was 29.1 GB.
+
+With nothing else on the machine, each audit took 92 to 127 minutes, not
+the 2 h 15 min of the release 1.0 run, so the long audits of that run came
+from the other runs that shared the machine, as the repeat of e355dda
+showed. They still set the end of each whole run: each starts about 25
+minutes into its run, after the timing sessions, and runs on one thread
+for one and a half to two hours while the other checks end beside it. The
+revision's audits took longer than the base's; its DRC windows and
+gate-level simulations ran beside them at eight jobs, against six in the
+base's run, which was not measured as a cause. The two whole runs still
+run one after the other: the revision's run alone reached 38.8 GB, the
+base's 29.1 GB, and a whole run beside a timing run of the other revision
+had reached 36.9 GB, so two whole runs side by side would not be expected
+to fit in the machine's 47 GB. That was not tried.
+The 5 h 12 min are therefore two audits in a row plus the build, about
+five hours as aimed at.
