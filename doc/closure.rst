@@ -10,14 +10,16 @@ are of the base layout of 3c68df8 (``build/flow``), made by
 ``make closure-base`` at de1c3d5. That layout has the fixed outline, a copy of each
 clock gate with more than 64 registers for every group of nearby registers
 (450 copies), repairs that aim at +25 ps setup and +20 ps hold, and
-decoupling cells in the fill. The revision's figures are of the layout that
-``make eco`` builds at commit 18ba718 (``build/eco/flow``), made by ``make
-closure-eco`` at 18ba718. The release run of both revisions (``make
-signoff`` in a clean checkout of 9e11cf5, record *Release run: sign-off of
-both revisions from one checkout*) built both layouts again byte for byte
-(final DEFs ``c8006a7b`` and ``368ee69d``) and signed both off.
+decoupling cells in the fill. The revision's figures are of the layout of
+release 1.1 (section Late-change revision of release 1.1), made by ``make
+closure-eco`` on the build of its release run; the revision of release 1.0
+(``make closure-eco`` at 18ba718) stays in a section of its own as history.
+The release runs of 9e11cf5 and a44c4d1 built the base again byte for byte
+(final DEF ``c8006a7b``) and signed it off.
 Timing figures in this note are the flow's own, at SS with the flow's
-extracted parasitics and the 5% derates of the constraints, not sign-off's.
+extracted parasitics and the 5% derates of the constraints, not sign-off's,
+except in the table of section Timing of both revisions by mode and
+corner, which is the sign-off command's.
 
 Congestion
 ==========
@@ -339,8 +341,217 @@ gates are no longer among the worst 100. The enables gained from the
 copies of the clock gates (run record Closure of the base with room for
 the ECO).
 
-Late-change revision
-====================
+Late-change revision of release 1.1
+===================================
+
+The revision of release 1.1 is the base with both late changes built as an
+ECO on its routed database by the ECO script of a44c4d1 (record *Late
+changes without lost setup: cause and fix*). Its layout is the one that the
+release 1.1 run built (``make signoff`` in a clean checkout of a44c4d1,
+record *Release 1.1 run: sign-off of both revisions from one checkout*), on
+a base whose final DEF is byte for byte that of 3c68df8, so the base
+figures of this note hold for it. Each stage times its start on its own
+extracted wires and repairs, after each route, only the paths that miss
+the start's worst slack.
+
+.. list-table:: ECO stages of release 1.1 (the ECO script's change reports, ``reports/eco_changes.rpt`` of each stage)
+   :header-rows: 1
+
+   * - stage
+     - cells added
+     - base cells moved, resized
+     - dead gates removed
+     - taps isolated
+     - nets routed again
+     - setup, hold at the end (start), flow
+   * - first (write-back cancel)
+     - 100 (68 of the patch, 30 tap buffers, 2 of repair)
+     - 3, 6
+     - 9
+     - 30
+     - 181
+     - +37.79, +21.42 ps (+37.25, +20.96)
+   * - second (scrub flags)
+     - 149, 13 of them flip-flops
+     - 0, 1
+     - 33
+     - 17
+     - 329
+     - +37.79, +21.45 ps (+37.41, +21.43)
+
+``make eco-targets`` in the same run counted 3 base instances moved
+against the limit of 500, 7 resized, 46 removed and 249 added, and the
+revision has 132,643 standard cells, 203 more than the base (release 1.0's
+revision: 11 moved, 38 resized, 360 added, 132,755 cells). The detailed
+router of every routing round of both stages ended with no violations.
+
+Timing of both revisions by mode and corner
+-------------------------------------------
+
+The sign-off command's worst setup and hold slack of each mode and corner,
+from the whole run of each revision in the release 1.1 run (the figures
+``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of each
+run's report, in ps). The revision's goals, at least the base's +44.408 ps
+of setup and +19.752 ps of hold, passed in its ``goals`` check.
+
+.. list-table:: Worst slack by mode and corner, release 1.1 run
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, base
+     - setup, revision
+     - hold, base
+     - hold, revision
+   * - ``func``
+     - SS
+     - +44.408
+     - +47.152
+     - +43.853
+     - +44.616
+   * - ``func``
+     - TT
+     - +168.489
+     - +168.392
+     - +30.830
+     - +30.790
+   * - ``func``
+     - FF
+     - +228.762
+     - +229.036
+     - +19.752
+     - +19.757
+   * - ``shift``
+     - SS
+     - +449.178
+     - +449.265
+     - +43.853
+     - +44.616
+   * - ``shift``
+     - TT
+     - +465.808
+     - +465.809
+     - +30.830
+     - +30.790
+   * - ``shift``
+     - FF
+     - +472.427
+     - +472.506
+     - +19.752
+     - +19.757
+
+The base's worst setup path runs from ``mem_fill_valid`` to
+``u_fill.beat_data[194]``; the revision's from
+``u_bank0.u_lookup.s3_flipped[70]`` to the write data of
+``u_bank0.u_tag.u_macro``, and its paths from ``mem_fill_valid`` to
+``u_fill.beat_data`` start at +48.0 ps. The worst hold path of both runs is
+``u_bank1.u_rcw.scrub_data[36]`` to ``u_bank1.u_data0.u_macro`` at FF,
+which neither ECO stage touched; the revision's figure there is 0.005 ps
+above the base's, so its hold goal is met by the base's own path. Release
+1.0's revision had +26.6 ps of
+setup at func SS and +19.8 ps of hold in its whole run (per-corner figures
+of that run are not in the records).
+
+Congestion and threshold-voltage mix
+------------------------------------
+
+``make closure-eco`` on the build of the release 1.1 run (at a44c4d1) ran
+the same scripts with the same settings as for the base. The global route
+of the revision's final placement puts 450 overflowing tracks on 430 gcell
+edges (434 gcell layers), all of them with free tracks under the full
+capacity, against 385 on 361 for the base; M6 holds 400 of them. The
+tightest area is the base's, (99.2, 225.7) to (101.5, 228.0) um, at 106%
+of what detailed routing can fill, and the six windows of 10 um with most
+overflow lie over and beside ``u_bank0.u_tag`` and over ``u_bank0``'s
+check and data macros. The total global wire length is
+2,006,428 um on 135,291 nets, against 2,003,757 um on 135,088. The detailed
+router of every routing round of both ECO stages ended with no violations.
+
+.. list-table:: Standard cells by threshold voltage, base and release 1.1 revision
+   :header-rows: 1
+
+   * - Vt
+     - base
+     - revision
+   * - RVT
+     - 94,301 (71.2%)
+     - 94,420 (71.2%)
+   * - LVT
+     - 23,361 (17.6%)
+     - 23,432 (17.7%)
+   * - SLVT
+     - 14,778 (11.2%)
+     - 14,791 (11.2%)
+   * - all
+     - 132,440
+     - 132,643
+
+The revision has 13 SLVT cells more than the base, where release 1.0's
+revision had 163 more.
+Its 100 worst setup paths at SS (one per endpoint) lie at 37.4 to 54.8 ps
+in the flow's timing, against 37.3 to 54.8 ps on the base and 15.7 to
+45.7 ps for release 1.0's revision, and pass 851 standard cells, of which
+454 (53.3%) are SLVT, against 10.9% of the other 131,792.
+
+.. list-table:: Start and end of the 100 worst setup paths at SS, release 1.1 revision
+   :header-rows: 1
+
+   * - from
+     - to
+     - paths
+   * - ``u_fill.current_tracker``
+     - ``u_fill.mem_req_wdata``
+     - 44
+   * - ``u_fill.victim_state``
+     - ``u_fill.mem_req_wdata``
+     - 28
+   * - ``u_bank0.u_lookup.s3_flipped``
+     - write data of ``u_bank0.u_tag.u_macro``
+     - 8
+   * - ``mem_fill_valid``
+     - ``u_fill.beat_data``
+     - 7
+   * - ``u_bank1.u_lookup.s3_flipped``
+     - write data of ``u_bank1.u_tag.u_macro``
+     - 6
+   * - ``xbar_req_valid``
+     - ``u_port.skid``
+     - 4
+   * - ``u_bank0.u_tag.u_macro``
+     - ``u_hazard.scrub_tag_valid``
+     - 1
+   * - ``u_fill.victim_state``
+     - enable of ``u_fill.u_wdata_gate`` (copy ``u_icg_leaf2``)
+     - 1
+   * - ``u_bank0.u_rcw.g_line.flipped_q``
+     - ``u_hazard.scrub_state``
+     - 1
+
+These are the base's kinds of worst path, with two single paths more; the
+paths from the S5 tracker register of
+bank 1 to the copies of ``u_fill.u_wdata_gate``, which were the three worst
+of release 1.0's revision, are not among them.
+
+.. figure:: ../runs/congestion-eco.png
+   :width: 400
+
+   Demand over free tracks on the fullest layer of each gcell (0.57 um),
+   revision of release 1.1 (``make closure-eco`` on the build of the
+   release 1.1 run at a44c4d1). Gcells over 100% are drawn 1 um larger so
+   that they show.
+
+``make eco-loads`` on the same build (sign-off's SS parasitics of both
+whole runs) lists 205 base nets that gain pins of new cells, 167 of them
+pins of patch cells or their tap buffers. The worst setup slack at their
+drivers is 47.1 ps on the base and 47.2 ps on the revision. The slack at a
+driver counts every path through it, the patch's new paths included, so 15
+of these nets end under 80 ps, none under the base's worst.
+
+Late-change revision of release 1.0
+===================================
+
+This section is kept as history: it describes the revision of release
+1.0, which release 1.1 replaces.
 
 The revision is the base with both late changes built as an ECO on its
 routed database. Its layout is the one that ``make eco`` builds at 18ba718
@@ -494,12 +705,9 @@ As on the base, 0.2% of the die is fuller than that limit.
      - M6 14, M3 1, M7 1
      - none
 
-.. figure:: ../runs/congestion-eco.png
-   :width: 400
-
-   Demand over free tracks on the fullest layer of each gcell (0.57 um),
-   revision built by ``make eco`` at 18ba718, ``make closure-eco`` at
-   18ba718. Gcells over 100% are drawn 1 um larger so that they show.
+The congestion map of this revision (``make closure-eco`` at 18ba718) is
+no longer in ``runs/``; ``runs/congestion-eco.png`` now shows the revision
+of release 1.1.
 
 Threshold-voltage mix
 ---------------------

@@ -11,22 +11,30 @@ trees, so everything below holds for both unless a table gives each its own
 figure. The port behaviour is specified in the *Gavle-L2 interface*, and
 the floorplan in the *Gavle-L2 specification*, section Floorplan.
 
-Figures name the run that made them. Both revisions of release 1.0 are
-the layouts that the release run built: ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 9e11cf5 (record
-*Release run: sign-off of both revisions from one checkout*). "The base" is
-the base layout; its final DEF is byte for byte that of the base of commit
-3c68df8, so the figures that earlier runs of that layout gave hold for it.
-"The late change" is the layout that ``make eco`` builds on that base, whose
-first ECO stage has a patch of 39 cells (run record *Functional ECO with
-proofs over both whole cones*); its final DEF is byte for byte the one that
-``make eco`` built at 18ba718, where ``make eco-checks`` and ``make handoff``
-gave the figures below that the release run does not print.
+Figures name the run that made them. Both revisions of release 1.1 are
+the layouts that the release 1.1 run built: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit a44c4d1 (record
+*Release 1.1 run: sign-off of both revisions from one checkout*). "The
+base" is the base layout; its final DEF is byte for byte that of the base
+of commit 3c68df8 and of release 1.0, so the figures that earlier runs of
+that layout gave hold for it. "The late change" is the layout that ``make
+eco`` builds on that base with the ECO script of a44c4d1 (record *Late
+changes without lost setup: cause and fix*); ``make eco-checks`` and
+``make handoff`` on the release run's build gave the figures below that
+the sign-off runs do not print.
 
 Both are signed off: the release run's whole sign-off run of each ended
 SIGNOFF PASS, and both sets of own checks passed. The figures of the two
 runs are in ``runs/signoff.csv``.
 
+The late change of release 1.0 (``make eco`` at 18ba718 and 9e11cf5) had
+a ``clk`` reference register of
+``u_bank0.u_rcw.g_line[0].data_q[508]$_DFF_P_``, a minimum period of
+984.3 ps in its SS view and 666.7 ps in its FF view, clock-to-output arcs
+to ``xbar_rsp_valid`` of 648.7 and 624.1 ps at SS and 355.0 and 344.6 ps at
+FF, ``clk`` insertion of 353.2 to 404.7 ps at SS (skew 51.5 ps), and
+eleven new flip-flops (three in chain 0, three in chain 1 and five in
+chain 15). It is kept here as history only.
 Earlier editions of these notes described the late change as built by
 ``make eco`` at 2944d95, whose first stage copied 6,268 cells (139,725
 standard cells). It is kept here as history only. Where its figures
@@ -70,7 +78,7 @@ Each clock drives its own tree inside the slice. The chip sees the tree as
 insertion delay between the clock pin and the slice's registers. The clock
 tree check measured these trees with extracted wires and without derates,
 on the base in the own checks of its whole run (``make clock-tree``) and on
-the late change in ``make eco-checks`` at 18ba718. Macros and clock gates
+the late change in ``make eco-checks``, both in the release 1.1 run. Macros and clock gates
 are included.
 The figures are those of the rising edge.
 
@@ -88,26 +96,26 @@ The figures are those of the rising edge.
      - SS
      - 353.2 to 404.6
      - 51.3
-     - 353.2 to 404.7
-     - 51.5
+     - 353.2 to 404.6
+     - 51.4
    * - ``clk``
      - FF
      - 206.3 to 236.3
      - 30.0
-     - 206.3 to 236.3
+     - 206.3 to 236.4
      - 30.0
    * - ``ring_clk``
      - SS
      - 172.9 to 184.7
      - 11.8
-     - 173.4 to 186.0
-     - 12.6
+     - 173.5 to 185.9
+     - 12.4
    * - ``ring_clk``
      - FF
      - 99.0 to 108.1
      - 9.1
-     - 99.2 to 108.2
-     - 9.0
+     - 99.3 to 108.2
+     - 8.9
 
 The Liberty views carry this insertion as clock tree path arcs of the clock
 pin, and every clock-to-output arc runs from the clock pin, insertion
@@ -253,12 +261,10 @@ The Liberty views give what the slice itself uses of each budget. For
 example, ``make handoff-check`` read the clock-to-output arc of
 ``xbar_rsp_valid`` from each view alone in OpenROAD, with a 20 ps clock slew
 and 10 fF, as part of ``make handoff``. Both sets below were written by
-``make handoff`` at 18ba718 in the work tree of the late change, without
-uncommitted changes, and the README of each set names that commit. The
-base's figures are the same as those that ``make handoff`` gave at 613dfc2.
-``make handoff`` at 9e11cf5, on copies of the release run's synthesis and
-layout folders, wrote both sets again with the same figures (it rebuilt
-the revision's layout on the way, to the same final DEF).
+``make handoff`` on the build of the release 1.1 run, in its clean
+checkout of a44c4d1, and the README of each set names that commit. The
+base's figures are the same as those that ``make handoff`` gave at 613dfc2,
+18ba718 and 9e11cf5.
 
 .. list-table::
    :header-rows: 1
@@ -273,22 +279,22 @@ the revision's layout on the way, to the same final DEF).
      - 648.8
      - 355.0
      - 648.7
-     - 355.0
+     - 354.9
    * - ``clk`` to ``xbar_rsp_valid``, early
      - 624.2
      - 344.7
-     - 624.1
+     - 624.0
      - 344.6
    * - minimum period of ``clk``
      - 962.8
      - 655.2
-     - 984.3
-     - 666.7
+     - 962.6
+     - 659.9
 
 The minimum period of every view is under the 1,000 ps of ``clk``. The late
-change's SS view leaves 15.7 ps, against 37.2 ps in the base. Its setup at
-sign-off was judged by its own whole run in the release run
-(``runs/signoff-release.rst``).
+change's SS view leaves 37.4 ps, against 37.2 ps in the base (15.7 ps in
+release 1.0's late change). Its setup at sign-off was judged by its own
+whole run in the release 1.1 run (``runs/signoff-release-1.1.rst``).
 
 
 Register ring
@@ -332,13 +338,14 @@ below are the chain lists of the two routed layouts (``scan_chains.tsv`` of
 the flow and of ``make eco``). The scan shift simulation (``make
 scan-shift``) shifted through every chain of each routed netlist at these
 lengths: the base's in the own checks of its whole run (16 chains, lengths
-235 to 1,794), and the late change's in ``make eco-checks`` at 18ba718
-with the chain list that ``make eco`` writes (16 chains, 2,053 shift
-cycles, lengths 240 to 1,797). Both passed. The chain list of the earlier late-change layout of
-07ba79e left out two of the new flip-flops, so its shift simulation failed
-on chains 1 and 15. That fault is mended, and the list now holds all eleven
-new flip-flops: three in chain 0, three in chain 1 and five in chain 15.
-Chains 2 to 14 are the same as the base's.
+235 to 1,794), and the late change's in ``make eco-checks`` with the chain
+list that ``make eco`` writes (16 chains, 2,054 shift cycles, lengths 240
+to 1,798), both in the release 1.1 run. Both passed. The chain list of the
+earlier late-change layout of 07ba79e left out two of the new flip-flops,
+so its shift simulation failed on chains 1 and 15. That fault is mended,
+and the list holds all thirteen new flip-flops: five in chain 0, two in
+chain 1, one in chain 2 and five in chain 15. Chains 3 to 14 are the same
+as the base's.
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +356,22 @@ Chains 2 to 14 are the same as the base's.
      - late change
    * - 0
      - 1,793
-     - 1,796
+     - 1,798
    * - 1
      - 1,794
-     - 1,797
-   * - 2 to 14
-     - 1,793 or 1,794 each, 23,316 together
+     - 1,796
+   * - 2
+     - 1,793
+     - 1,794
+   * - 3 to 14
+     - 1,793 or 1,794 each, 21,523 together
      - as the base
    * - 15 (``ring_clk``)
      - 235
      - 240
    * - all
      - 27,138
-     - 27,149
+     - 27,151
 
 Every stage of a chain inverts its data, because ``SDFHx1`` has only an
 inverted output, so test patterns must take the chains from the routed
@@ -433,12 +443,12 @@ assumptions:
 - The drop is static, at the typical corner (0.70 V), with the kit's layer
   resistances.
 
-The whole sign-off run of the base gave 158.3 mW at the typical corner on
+The whole sign-off run of the base in the release 1.1 run gave 158.3 mW at the typical corner on
 the workload run, 125.4 mW of it in the macros, and a drop of 1.78%
 (12.5 mV) on VDD and 2.03% (14.2 mV) on VSS, both at bank 0's check macros
 (``u_bank0.u_check0`` and ``u_bank0.u_check1``). The late change has the
-same grid. Its whole run in the release run gave
-158.4 mW on the workload run and a drop of 1.78% on VDD and 2.04% on VSS.
+same grid. Its whole run in the release 1.1 run gave 158.4 mW on the
+workload run and a drop of 1.78% on VDD and 2.03% on VSS.
 
 The drops of the chip grid and the slice grid add. The chip must therefore
 deliver the supply at the bump sites above and hold the drop from its
