@@ -904,10 +904,12 @@ The paths from the S5 tracker register of bank 1, which the base had taken
 out of the worst 100, are back as 40 of them, and the enables of the
 copies of ``u_fill.u_wdata_gate`` are the three worst endpoints. 63 of the
 100 endpoints are also among the base's worst 100. The delay that the
-patch's new loads on base nets add to these paths was not measured.
+patch's new loads on base nets add to these paths was measured later, on
+this revision's layouts: it cost none of the lost setup (record *Late
+changes without lost setup: cause and fix*).
 
 These figures are the flow's own. The sign-off command's timing of this
-revision, from its whole run in the release run, is +26.6 ps of setup
+revision, from its whole run in the release 1.0 run, is +26.6 ps of setup
 at func SS and +19.8 ps of hold at FF; that run ended SIGNOFF PASS.
 
 The earlier revision, the layout of ``make eco`` at 2944d95, copied 6,268
