@@ -121,7 +121,7 @@ The Liberty views carry this insertion as clock tree path arcs of the clock
 pin, and every clock-to-output arc runs from the clock pin, insertion
 included. The chip must therefore time the slice with propagated clocks. An
 ideal clock makes the timer take the insertion out of the arcs again. The
-base's SS view, read in OpenROAD by hand with the settings of
+base's SS view, read in a one-off OpenROAD session with the settings of
 ``make handoff-check`` but an ideal clock, gave 246.0 ps (late) from
 ``clk`` to ``xbar_rsp_valid``, where the check with its propagated clock
 reads 648.8 ps.
@@ -465,7 +465,7 @@ layout into ``build/handoff/gavle_l2/`` and ``build/handoff/gavle_l2-eco/``.
 Each set has a generated ``README.rst`` and a ``manifest.tsv`` with the
 size, the SHA-256 and the flow stage of every file. The target also runs
 the Liberty check above, which fails if a fast view is not faster than its
-slow view.
+slow view, and the read-back below.
 
 .. list-table::
    :header-rows: 1
@@ -503,25 +503,269 @@ slow view.
 
 The setup, hold, pulse-width and period checks of the Liberty views include
 the slice's derates (5% on cells and wires, 10% on the SRAMs). Their clock
-tree path and clock-to-output arcs do not. A trial write of the SS view of
-the earlier base layout of 07ba79e with the derates removed (by hand, not
-part of ``make handoff``) gave the same clock-to-output arc to
-``xbar_rsp_valid`` (671.3 ps) and a minimum period of 932.0 ps in place of
-996.9 ps. The view scripts are unchanged since, and the trial was not
-repeated on the base of 3c68df8. The chip's own derates therefore apply to
-those arcs.
-The views leave out exceptions with ``-through`` or ``-to``, so they may be
-tighter than the slice's own timing. The ``shift`` mode has no Liberty view
-and is timed from the netlist, the SPEF and ``gavle_l2_shift.sdc``. On the
-layouts of 07ba79e each SDC view was read in OpenROAD with its routed
-netlist, its SPEF and the kit's SS or FF Liberty, by hand and outside
-``make handoff``, and gave no warning about the constraints. That reading
-has not been repeated on the views of 3c68df8. Sign-off's ``sdc`` check,
-which reads the project's constraints and not these views, passed on the
-base in its whole run. The SRAMs have typical timing only, which every
-corner takes with a derate of 10%, so every figure of these views that rests
-on an SRAM is an estimate. The equivalence of each routed netlist with its
-RTL is recorded in *Equivalence of both routed databases*.
+tree path and clock-to-output arcs do not, so the chip's own derates apply to
+those arcs. On the base of the release 1.1 build of a44c4d1, the routed
+netlist with its SPEF and ``gavle_l2_func.sdc`` at SS gave 656.1 ps (late)
+from ``clk`` to ``xbar_rsp_valid`` with the derates set to 1 and 688.9 ps
+with the view's derates, with the input transition of ``clk`` set to 20 ps,
+against the SS view's arc of 648.8 ps. That reading came from a one-off
+session like the read-back's below and is not part of ``make handoff``. The
+Liberty views leave out
+exceptions with ``-through`` or ``-to``, so they may be tighter than the
+slice's own timing. The SDC views keep every exception of the constraints
+(three ``set_max_delay`` and three ``set_false_path`` in each mode). The
+``shift`` mode has no Liberty view and is timed from the netlist, the SPEF
+and ``gavle_l2_shift.sdc``. In the ``func`` views ``scan_mode`` is held at 0,
+which holds every ``scan_out`` pin, so the Liberty views have no arc to
+``scan_out`` and the netlist has no timed path to it in that mode.
+Sign-off's ``sdc`` check, which reads the project's constraints and not these
+views, passed on the base in its whole run. The SRAMs have typical timing
+only, which every corner takes with a derate of 10%, so every figure of these
+views that rests on an SRAM is an estimate. The equivalence of each routed
+netlist with its RTL is recorded in *Equivalence of both routed databases*.
+
+
+Read-back of the views
+----------------------
+
+``make handoff`` reads each collected set back on the layout that it comes
+from (``make handoff-readback``), in three parts:
+
+- Timing. For each revision, mode and corner (SS, FF), one session of the
+  place-and-route tool reads the set's routed netlist, its SPEF and the mode's
+  SDC view with the kit's Liberty of that corner, and writes the worst setup
+  and hold slack, the worst slack to the outputs and between registers, the
+  clock arrival at each reference register and the worst slack of each port
+  group. Any warning or error while the SDC view is read fails the check.
+  Each figure must lie within the tolerance below of the sign-off figure of
+  the same layout, mode and corner (``setup_slack_MODE_CORNER_ns`` and
+  ``hold_slack_MODE_CORNER_ns`` in the sign-off report, whose final DEF must
+  have the SHA-256 of the layout's and whose GDS that of the set). A figure
+  file older than its set fails too. ``READBACK_REPORT_gavle_l2`` and
+  ``READBACK_REPORT_gavle_l2-eco`` name other reports.
+- Liberty. Each view at SS and FF is read as one cell of a chip, with the
+  external delays of section Port timing in the ``func`` mode, a
+  ``BUFx2_ASAP7_75t_R`` on each input, 10 fF on each output, a 20 ps clock
+  slew, the clock uncertainties and 5% derates. Every delay counts from the
+  reference register's clock arrival that the timing session read at the same
+  corner. Every port group must meet its budget, and time where the netlist
+  times it. The minimum period must lie within 0.5 ps of the period less the
+  netlist's worst setup between registers at the same corner, and at SS within
+  1 ps of the period less the worst setup of the flow's own last timing report
+  (``route_summary.rpt`` of the base, the last ``eco_route_timing_*.rpt`` of
+  the late change), which is the slow corner's.
+- Abstract. Each LEF is compared with the final DEF of its layout: size, every
+  pin with its direction, use, layer and shapes, and the supply pins on M9
+  alone.
+
+The timing and Liberty sessions run one at a time and write figure files
+under ``build/readback/``. ``make handoff-readback-check`` reads only those
+files, the sign-off reports and the flow's reports, and fails where one of
+them is missing, so it can run after both sign-off runs have ended.
+``make handoff-readback-sessions-gavle_l2`` runs the sessions of one revision.
+
+The figures below are those of ``make handoff`` on the release 1.1 build of
+a44c4d1, against the sign-off reports of that build's whole runs (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 14 14 14 14
+
+   * - revision
+     - mode
+     - corner
+     - setup, read-back
+     - setup, sign-off
+     - hold, read-back
+     - hold, sign-off
+   * - base
+     - ``func``
+     - SS
+     - 37.252
+     - 44.408
+     - 44.042
+     - 43.853
+   * - base
+     - ``func``
+     - FF
+     - 230.842
+     - 228.762
+     - 20.958
+     - 19.752
+   * - base
+     - ``shift``
+     - SS
+     - 449.007
+     - 449.178
+     - 44.042
+     - 43.853
+   * - base
+     - ``shift``
+     - FF
+     - 472.325
+     - 472.427
+     - 20.958
+     - 19.752
+   * - late change
+     - ``func``
+     - SS
+     - 37.412
+     - 47.152
+     - 44.055
+     - 44.616
+   * - late change
+     - ``func``
+     - FF
+     - 230.813
+     - 229.036
+     - 21.498
+     - 19.757
+   * - late change
+     - ``shift``
+     - SS
+     - 449.007
+     - 449.265
+     - 44.055
+     - 44.616
+   * - late change
+     - ``shift``
+     - FF
+     - 472.436
+     - 472.506
+     - 21.498
+     - 19.757
+
+No SDC view gave a warning. The tolerance is 1 ps, except where the
+parasitics differ on the path that binds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - tolerance
+     - reason
+   * - any other
+     - 1.0 ps
+     - sign-off resolves each reference register with one corner loaded, the
+       views name the register that the flow chose with both, and figures are
+       rounded to 1 fs
+   * - ``func`` setup at SS
+     - 12.0 ps
+     - the views' worst path ends on ``u_bank0.u_tag.u_macro/wd_in[243]``,
+       7 to 10 ps slower on the views' parasitics than on sign-off's
+   * - ``func`` setup at FF
+     - 3.0 ps
+     - an input path into a clock gate's enable, about 2 ps faster on the
+       views' parasitics
+   * - hold at FF, both modes
+     - 2.5 ps
+     - sign-off's worst hold ends on a data macro's write data pin
+       (``u_bank1.u_data0.u_macro/wd_in[36]`` of the base), which has more
+       slack on the views' parasitics, so the views' worst is a register path
+       1.2 to 1.7 ps above sign-off's figure
+
+Sign-off extracts the final DEF again with OpenROAD's extractor, while the SPEF
+views come from the final stage, which extracts with the place-and-route
+tool's own extractor and the same rules. The same session on the base, with
+the SPEF of a sign-off run limited to the slack check (``signoff run
+--only slack`` on the same final DEF, stopped once it had extracted) in place
+of the view's, read 44.799 ps setup and 44.206 ps hold at SS and 229.401 ps
+and 19.423 ps at FF in the ``func`` mode, within 0.7 ps of sign-off. That
+reading came from a one-off session and is not part of ``make handoff``. The
+view's hold at FF is 1.2 ps (base) and 1.7 ps (late change) more than
+sign-off's, so a chip that times the slice from the SPEF view should keep that
+much hold margin at the slice's ports. The late change was not read with
+sign-off's parasitics.
+
+The worst slack to the outputs is printed and not held. The place-and-route
+tool's timer counts an output delay with a reference register from that
+register's early arrival for setup and its late arrival for hold, with the
+clock reconvergence credit, where OpenROAD, and so sign-off, takes the late
+arrival for setup and the early one for hold. On the base at SS in the
+``func`` mode, OpenROAD read 105.3 ps (setup) and 100.9 ps (hold) to the
+outputs from the same views, where the read-back reads 67.1 ps and 62.4 ps
+and sign-off 122.8 ps and 99.7 ps. The read-back's figures are the more
+pessimistic. No output path is the worst path of any mode and corner.
+
+The Liberty views met every port budget. The smallest slack of each view
+against its budgets, and its minimum period, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 20 20 12 12 12
+
+   * - revision
+     - corner
+     - setup, view (netlist)
+     - hold, view (netlist)
+     - minimum period
+     - period less the netlist's worst setup between registers
+     - period less the flow's worst setup
+   * - base
+     - SS
+     - 39.3, ``mem_in`` (45.1)
+     - 41.7, ``mem_out`` (62.4)
+     - 962.8
+     - 962.748
+     - 962.37
+   * - base
+     - FF
+     - 230.2, ``mem_in`` (230.8)
+     - 19.7, ``mem_out`` (26.4)
+     - 655.2
+     - 655.152
+     -
+   * - late change
+     - SS
+     - 42.3, ``mem_in`` (48.1)
+     - 41.7, ``mem_out`` (62.3)
+     - 962.6
+     - 962.588
+     - 962.21
+   * - late change
+     - FF
+     - 230.2, ``mem_in`` (230.8)
+     - 19.7, ``mem_out`` (26.3)
+     - 659.9
+     - 659.896
+     -
+
+On the ``clk`` port groups the views read 0.6 to 7.3 ps less setup slack than
+the netlist, and on the ``ring_clk`` inputs up to 15.4 ps less. On the inputs
+they read more hold slack than the netlist: 8.2 ps on the ``clk`` inputs and
+18.6 ps on the ``ring_clk`` inputs at SS, and 1.3 ps and 5.3 ps at FF. The
+chip should keep that margin on inputs that come from short wires.
+
+Both abstracts agreed with their final DEFs: 218.484 by 348.3 um, 1,277 pins
+(1,221 pin shapes on M4, 54 on M5) with the same layer and place, and
+``VDD`` and ``VSS`` each on 20 M9 straps.
+
+Each part of the read-back fails on a bad input (``make
+handoff-readback-bad``, from the inputs in ``tests/cases/readback_bad``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result
+   * - base ``func`` SDC view with ``clk`` created as ``core_clk``
+     - over 2,000 warnings while the view is read (clock ``clk`` not
+       found), and no figure file
+   * - base LEF with ``xbar_rsp_valid`` moved by 0.096 um
+     - one failure: the pin's shapes differ from the DEF's
+   * - base SS view with every clock-to-output value of ``xbar_rsp_valid``
+       300 ps later
+     - one failure: ``xbar_out`` misses its budget by 72.7 ps
+   * - sign-off report with ``func`` setup at SS 20 ps better
+     - the read-back's 37.252 ps lies 27.2 ps from the altered 64.408 ps
+   * - figure file of ``shift`` at FF removed
+     - the check fails on the missing file
+
+Each timing session took 3.8 to 6.7 s and at most 0.96 GB, and each Liberty
+session under 0.2 s and 53 MB, with 4 threads. The twelve sessions and the
+check took 37 s in ``make handoff``.
 
 
 What the chip must hold

@@ -89,7 +89,124 @@ $(HANDOFF_DIR)/$(TOP)/manifest.tsv: $(call handoff_views,$(FLOW_DIR)) $(HANDOFF_
 $(HANDOFF_DIR)/$(TOP)-eco/manifest.tsv: $(call handoff_views,$(ECO_FLOW_DIR)) $(HANDOFF_README)
 	$(call handoff_collect,$(TOP)-eco)
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv) handoff-check
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv) handoff-check handoff-readback
 	cat $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv) | cut -f 1,2
 
 .PHONY: handoff handoff-check handoff-check-bad
+
+# read-back of each collected set on the layout that it comes from
+# Timing sessions read the routed netlist, its parasitics and one mode's SDC view at one corner, and write one
+# figure file each. Liberty sessions read one view as a cell of the chip with the port budgets of the functional mode,
+# measured from the reference registers' clock arrival that the netlist gave at the same corner. The
+# sessions run one at a time, so that the machine holds one session's memory, and each records its time and peak
+# memory beside its figures. The check reads only these files, the sets' manifests, the layouts' final DEFs and reports,
+# and the sign-off reports of both revisions, so that it can run once both sign-off runs have ended.
+READBACK_DIR := build/readback
+READBACK_MODES := func shift
+READBACK_CORNERS := SS FF
+READBACK_TOOL := $(PNR)
+READBACK_REPORT_$(TOP) ?= build/signoff/$(TOP)/report.json
+READBACK_REPORT_$(TOP)-eco ?= build/signoff/$(TOP)-eco/report.json
+# the flow's own last timing report of each layout, with its worst setup over both corners
+READBACK_FLOW_TIMING_$(TOP) ?= $(FLOW_DIR)/reports/route_summary.rpt
+READBACK_FLOW_TIMING_$(TOP)-eco ?= $(lastword $(sort $(wildcard $(ECO_FLOW_DIR)/reports/eco_route_timing_*.rpt)))
+
+readback_sessions = $(foreach revision,$(HANDOFF_REVISIONS),\
+  $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(revision)/timing_$(mode)_$(corner).txt)) \
+  $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(revision)/liberty_$(corner).txt))
+
+# each session's wall time and peak memory
+$(readback_sessions): private PNR = /usr/bin/time -f '%e s, %M kB' -o $@.usage $(READBACK_TOOL)
+
+# $(call readback_timing,REVISION,MODE,CORNER,SDC,FIGURES,LOG)
+readback_timing = export READBACK_KIND=timing READBACK_SET=$(HANDOFF_DIR)/$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) \
+  READBACK_SDC=$(4) READBACK_FIGURES=$(5); $(call pnr_run_in,$(READBACK_DIR)/$(1),flow/readback.tcl,$(6),$(5))
+
+# $(call readback_liberty,REVISION,CORNER,LIBERTY,FIGURES,LOG)
+readback_liberty = export READBACK_KIND=liberty READBACK_CORNER=$(2) READBACK_LIBERTY=$(3) \
+  READBACK_LEF=$(HANDOFF_DIR)/$(1)/$(TOP).lef READBACK_REFERENCE=$(READBACK_DIR)/$(1)/timing_func_$(2).txt \
+  READBACK_FIGURES=$(4); $(call pnr_run_in,$(READBACK_DIR)/$(1),flow/readback.tcl,$(5),$(4))
+
+define readback_rules
+$(READBACK_DIR)/$(1)/timing_%.txt: $(HANDOFF_DIR)/$(1)/manifest.tsv flow/readback.tcl flow/settings.tcl
+	$$(call readback_timing,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$(strip \
+	  $(HANDOFF_DIR)/$(1)/$(TOP)_$$(word 1,$$(subst _, ,$$*)).sdc),$$@,$(READBACK_DIR)/$(1)/timing_$$*.log)
+
+$(READBACK_DIR)/$(1)/liberty_%.txt: $(HANDOFF_DIR)/$(1)/manifest.tsv $(READBACK_DIR)/$(1)/timing_func_%.txt flow/readback.tcl
+	$$(call readback_liberty,$(1),$$*,$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.lib,$$@,$(READBACK_DIR)/$(1)/liberty_$$*.log)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call readback_rules,$(revision))))
+
+# all sessions, or those of one revision (handoff-readback-sessions-gavle_l2), one at a time
+handoff-readback-sessions: $(readback_sessions)
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-readback-sessions-$(revision): \
+  $(filter $(READBACK_DIR)/$(revision)/%,$(readback_sessions))))
+.NOTPARALLEL: handoff-readback-sessions $(addprefix handoff-readback-sessions-,$(HANDOFF_REVISIONS))
+
+# the abstract against the final DEF of its layout
+# $(call readback_lef,LEF,DEF)
+readback_lef = python3 scripts/readback_lef.py --lef $(1) --def $(2)
+
+handoff-readback-lef: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv)
+	$(call readback_lef,$(HANDOFF_DIR)/$(TOP)/$(TOP).lef,$(FLOW_DIR)/final.def)
+	$(call readback_lef,$(HANDOFF_DIR)/$(TOP)-eco/$(TOP).lef,$(ECO_FLOW_DIR)/final.def)
+
+# the figures against sign-off and the budgets; a missing report, figure or log fails it
+# $(call readback_revision,REVISION,LAYOUT): the check's arguments for one revision
+readback_revision = --revision $(1) $(HANDOFF_DIR)/$(1) $(READBACK_DIR)/$(1) $(2)/final.def $(READBACK_REPORT_$(1)) \
+  $(or $(READBACK_FLOW_TIMING_$(1)),missing)
+
+handoff-readback-check:
+	python3 scripts/readback_check.py $(call readback_revision,$(TOP),$(FLOW_DIR)) \
+	  $(call readback_revision,$(TOP)-eco,$(ECO_FLOW_DIR))
+
+handoff-readback: handoff-readback-sessions handoff-readback-lef
+	$(MAKE) handoff-readback-check
+	@for usage in $(addsuffix .usage,$(readback_sessions)); do echo "$$usage: $$(cat $$usage)"; done
+
+# each read-back on a bad input must fail, each for its own reason: an SDC view with its clock renamed, a LEF with
+# one pin moved, a Liberty view with one output arc beyond its budget, a sign-off figure that the read-back does not
+# match, and a figure file missing
+READBACK_BAD_DIR := $(READBACK_DIR)/bad
+bad_revision = --revision $(TOP) $(HANDOFF_DIR)/$(TOP) $(READBACK_BAD_DIR)/$(TOP) $(FLOW_DIR)/final.def $(1) \
+  $(READBACK_FLOW_TIMING_$(TOP))
+
+handoff-readback-bad: $(READBACK_DIR)/$(TOP)/liberty_SS.txt $(READBACK_DIR)/$(TOP)/timing_func_SS.txt \
+  $(HANDOFF_DIR)/$(TOP)/manifest.tsv
+	rm -rf $(READBACK_BAD_DIR)
+	mkdir -p $(READBACK_BAD_DIR)/$(TOP)
+	cp $(READBACK_DIR)/$(TOP)/*.txt $(READBACK_DIR)/$(TOP)/*.log $(READBACK_BAD_DIR)/$(TOP)/
+	sed -f tests/cases/readback_bad/clock_renamed.sed $(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc > $(READBACK_BAD_DIR)/renamed.sdc
+	! cmp -s $(READBACK_BAD_DIR)/renamed.sdc $(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc
+	export READBACK_KIND=timing READBACK_SET=$(HANDOFF_DIR)/$(TOP) READBACK_MODE=func READBACK_CORNER=SS \
+	  READBACK_SDC=$(READBACK_BAD_DIR)/renamed.sdc READBACK_FIGURES=$(READBACK_BAD_DIR)/$(TOP)/timing_func_SS.txt; \
+	  rm -f $$READBACK_FIGURES; $(call pnr_try,flow/readback.tcl,$(READBACK_BAD_DIR)/$(TOP)/timing_func_SS.log); \
+	  ! python3 scripts/readback_check.py --only timing $(call bad_revision,$(READBACK_REPORT_$(TOP))) > $(READBACK_BAD_DIR)/renamed.txt
+	grep '^FAIL' $(READBACK_BAD_DIR)/renamed.txt
+	grep -q '^FAIL $(TOP) func SS: on the constraints: .*clk' $(READBACK_BAD_DIR)/renamed.txt
+	python3 tests/cases/readback_bad/pin_moved.py $(HANDOFF_DIR)/$(TOP)/$(TOP).lef > $(READBACK_BAD_DIR)/moved.lef
+	! $(call readback_lef,$(READBACK_BAD_DIR)/moved.lef,$(FLOW_DIR)/final.def) > $(READBACK_BAD_DIR)/moved.txt
+	grep '^FAIL' $(READBACK_BAD_DIR)/moved.txt
+	test "$$(grep -c '^FAIL' $(READBACK_BAD_DIR)/moved.txt)" -eq 1
+	grep -q '^FAIL pin xbar_rsp_valid: shapes differ' $(READBACK_BAD_DIR)/moved.txt
+	cp $(READBACK_DIR)/$(TOP)/*.txt $(READBACK_DIR)/$(TOP)/*.log $(READBACK_BAD_DIR)/$(TOP)/
+	python3 tests/cases/readback_bad/arc_late.py $(HANDOFF_DIR)/$(TOP)/$(TOP)_SS.lib > $(READBACK_BAD_DIR)/late.lib
+	export READBACK_KIND=liberty READBACK_CORNER=SS READBACK_LIBERTY=$(READBACK_BAD_DIR)/late.lib \
+	  READBACK_LEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).lef READBACK_REFERENCE=$(READBACK_DIR)/$(TOP)/timing_func_SS.txt \
+	  READBACK_FIGURES=$(READBACK_BAD_DIR)/$(TOP)/liberty_SS.txt; rm -f $$READBACK_FIGURES; \
+	  $(call pnr_try,flow/readback.tcl,$(READBACK_BAD_DIR)/$(TOP)/liberty_SS.log)
+	! python3 scripts/readback_check.py --only liberty $(call bad_revision,$(READBACK_REPORT_$(TOP))) > $(READBACK_BAD_DIR)/late.txt
+	grep '^FAIL' $(READBACK_BAD_DIR)/late.txt
+	test "$$(grep -c '^FAIL' $(READBACK_BAD_DIR)/late.txt)" -eq 1
+	grep -q '^FAIL $(TOP) SS setup_xbar_out: the view.s arcs miss the budget' $(READBACK_BAD_DIR)/late.txt
+	cp $(READBACK_DIR)/$(TOP)/*.txt $(READBACK_DIR)/$(TOP)/*.log $(READBACK_BAD_DIR)/$(TOP)/
+	python3 tests/cases/readback_bad/report_shifted.py $(READBACK_REPORT_$(TOP)) > $(READBACK_BAD_DIR)/report.json
+	! python3 scripts/readback_check.py --only timing $(call bad_revision,$(READBACK_BAD_DIR)/report.json) > $(READBACK_BAD_DIR)/shifted.txt
+	grep '^FAIL' $(READBACK_BAD_DIR)/shifted.txt
+	grep -q '^FAIL $(TOP) func SS setup: read-back' $(READBACK_BAD_DIR)/shifted.txt
+	rm $(READBACK_BAD_DIR)/$(TOP)/timing_shift_FF.txt
+	! python3 scripts/readback_check.py $(call bad_revision,$(READBACK_REPORT_$(TOP))) > $(READBACK_BAD_DIR)/missing.txt
+	grep '^FAIL' $(READBACK_BAD_DIR)/missing.txt
+	grep -q '^FAIL $(TOP): .*timing_shift_FF.txt' $(READBACK_BAD_DIR)/missing.txt
+
+.PHONY: handoff-readback handoff-readback-sessions $(addprefix handoff-readback-sessions-,$(HANDOFF_REVISIONS)) handoff-readback-lef handoff-readback-check handoff-readback-bad
