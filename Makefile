@@ -143,7 +143,10 @@ signoff-base: views pictures
 # follows the base's, since each run plans its sessions for the whole machine's memory: a whole run beside a
 # timing run of the other revision took the machine to 36.9 GB in use of its 47 GB, so two whole runs do not fit
 # side by side. The base's run, which has the machine to itself only once the revision is built and checked,
-# takes SIGNOFF_BESIDE_JOBS cores. The machine's memory in use is sampled every 30 s (memory.txt).
+# takes SIGNOFF_BESIDE_JOBS cores. Once both runs have ended, the hand-off views of both revisions are collected and
+# read back on their layouts against both runs' reports (make handoff), and each read-back meets its bad input
+# (make handoff-readback-bad). The machine's memory in use is sampled every 30 s (memory.txt).
+# A release run: make signoff SIGNOFF_FLAGS="--release --record".
 SIGNOFF_BESIDE_JOBS ?= 6
 SIGNOFF_LOG_DIR := build/signoff-logs
 
@@ -162,10 +165,13 @@ signoff:
 	tail -n 15 $(SIGNOFF_LOG_DIR)/eco-checks.log; \
 	command=1; test -f $(ECO_DIR)/design.json && { \
 	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; }; \
+	$(MAKE) -k handoff handoff-readback-bad > $(SIGNOFF_LOG_DIR)/handoff.log 2>&1; handoff=$$?; \
+	echo "make signoff: the hand-off views and their read-back ended with $$handoff ($(SIGNOFF_LOG_DIR)/handoff.log):"; \
+	grep -E '^(FAIL|read-back)' $(SIGNOFF_LOG_DIR)/handoff.log | tail -n 40; tail -n 5 $(SIGNOFF_LOG_DIR)/handoff.log; \
 	start=$$(cat $(SIGNOFF_LOG_DIR)/start); now=$$(date -u +%s); touch $(SIGNOFF_LOG_DIR)/memory.stop; \
 	peak=$$(sort -k2 -n $(SIGNOFF_LOG_DIR)/memory.txt | tail -n 1); \
-	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min; machine memory in use at most $${peak#* } MB (at $${peak% *} UTC)" \
+	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command, hand-off read-back $$handoff; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min; machine memory in use at most $${peak#* } MB (at $${peak% *} UTC)" \
 	  | tee $(SIGNOFF_LOG_DIR)/summary.txt; \
-	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0
+	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0 -a $$handoff -eq 0
 
 .PHONY: signoff signoff-base own-checks targets targets-bad cell-plan cell-plan-bad
