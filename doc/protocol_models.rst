@@ -314,17 +314,85 @@ victim buffer entries are scalarsets, and a tracker drops its id, write data
 and fill data with its first beat, as a buffer drops its tracker number once
 the tracker is freed.
 
-Switches, each switched off by one run that must fail, except the entry
-reservation (see the counterexamples):
+Switches, each switched off by one run that must fail:
 ``FILL_CLAIM_STALL`` (a fill grant holds S1 in the next cycle),
 ``FILL_AFTER_S3_WRITE_HIT`` (no fill grant while S3 holds a write hit),
 ``FILL_HOLD`` (S1 holds while a cancelled grant or a complete buffer of a
 freed tracker waits), ``BUFFER_RESERVES_WAY`` (a busy fill buffer reserves
 its way in S2 and counts in the S1 way check), ``REUSE_AFTER_SECOND_BEAT``
 (the memory takes no command for a tracker number whose fill has only its
-first beat), ``VICTIM_ENTRY_RESERVED`` (a granted victim read reserves the
+first beat), ``VICTIM_ENTRY_RESERVED`` (a granted victim read reserves a
 victim buffer entry; switched off, it takes any empty entry in S5 and has no
-second try) and ``VICTIM_READ_BEFORE_S1`` (a waiting victim read holds S1).
+second try, see below) and ``VICTIM_READ_BEFORE_S1`` (a waiting victim read
+holds S1).
+
+Victim buffer entries
+---------------------
+
+The entry reservation matters only when a granted victim read and another
+victim compete for the last empty entry of the bank's victim buffer. That
+needs a full buffer, a tracker that fell back to a victim read, and a second
+claim on the entry that the first command frees, so with two entries four
+dirty misses must be outstanding at once. ``pipeline_as_built_victim_entries``
+holds them in one set, at the size of one bank's fill and victim path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - size
+     - value
+   * - sets, ways, lines of the set
+     - 1, 4, 8
+   * - fill trackers, fill buffers, victim buffer entries
+     - 4, 2, 2
+   * - crossbar ids
+     - 1
+   * - scrubber
+     - no
+
+Every way starts with a dirty line of its own (``DIRTY_START``), as after
+the writes that open the bench case, and memory holds the version before
+each line's last write. One id is enough, because a write miss is
+acknowledged from S5 while its tracker stays active, so three write misses
+and a fourth miss of either kind hold four trackers while the memory takes
+no command. The memory takes a ready command whenever it chooses, which
+covers ``mem_req_ready`` held low for any time. A bank has 6 fill trackers,
+but with one set of 4 ways at most 4 are active, and the same configuration
+with 6 trackers gave the same 2,923,053 states (run by hand, 208 seconds on
+four threads while other jobs shared the machine).
+
+The configuration leaves out, besides what the as-built configurations
+leave out:
+
+* every other set, so no miss of another set competes for trackers, fill
+  buffers or the arbiter
+* the scrubber
+* more than one crossbar id, so a read miss holds the id until its
+  command is taken and its first fill beat arrives, and of four misses
+  behind held commands only the last can be a read (the bench case of four
+  read misses has four ids)
+* lines that were never cached: every way starts valid and dirty, so the
+  first four misses all have dirty victims
+* liveness (deadlock is covered by the stuttering check)
+
+The passing run is generated with ``--scalarset-schedules off``, which
+drops the permutations of scalarset values that rumur keeps only to print
+traces. With them the run did not finish in 300 seconds on four threads
+(over 820,000 states, run by hand). The run that must fail keeps them, so
+that its trace names each line and way the same throughout. On one thread
+it reaches its counterexample after 61,510 states in 65 seconds with them
+and in 9 seconds without (runs by hand).
+
+With ``VICTIM_ENTRY_RESERVED`` switched off a granted victim read reserves
+nothing. Its line takes an empty entry in S5 as a miss's own victim does,
+so an empty entry counts as free for a grant only when no such arrival
+takes it in the same cycle, and when none is left the check ``victim read
+finds no victim buffer entry reserved`` fails. The model has no second try.
+The RTL has one: ``l2_hazard`` sends a tracker whose line no entry took back
+to victim read, for a line read in the miss's own S3 and for a victim read
+alike. With the reservation a victim read always finds its entry, so the
+second try is used only by a miss's own victim.
 
 
 Results
@@ -474,8 +542,10 @@ them when its stall is off and absent when it is on. Without the fill hold a
 write hit on the held line breaks the writer count first, so
 ``pipeline_as_built_no_fill_hold`` lists 100 counterexamples as well, among
 which the hit on the reserved way must be. The as-built runs that must fail
-keep one id and no scrubber, and ``pipeline_as_built_victim_read_after_s1``
-also has 3 lines a set (see below). Generating and
+keep one id and no scrubber, ``pipeline_as_built_victim_read_after_s1``
+also has 3 lines a set (see below), and
+``pipeline_as_built_no_entry_reservation`` has the size of
+``pipeline_as_built_victim_entries``. Generating and
 compiling a verifier takes 9 seconds for the message model and 19 for the
 pipeline model, and ``make model`` took 9 minutes 19 seconds in all before
 the as-built runs were added. Those were run one at a time with the recipe
@@ -710,13 +780,89 @@ demand request passes S1 in the cycle of a victim read. A scrub read can,
 and ``pipeline_as_built_scrub`` with the stall switched off fails with the
 same check after 3,288,470 states in 205 seconds (run by hand, one thread).
 
-``VICTIM_ENTRY_RESERVED`` has no failing run. A miss whose victim reaches S5
-after a victim read was granted can take the entry only if three trackers
-hold dirty misses at once, with six distinct lines (3 sets, or 4 lines a
-set). The run with 3 sets, 3 trackers and one id found no counterexample in
-the 233 seconds it was given (over 2.7 million states), so the check
-``victim read finds no victim buffer entry reserved`` has not been seen to
-fail.
+Victim read against a later miss's victim (``pipeline_as_built_no_entry_reservation``,
+section Victim buffer entries). Lines A to D start dirty in ways 0 to 3 of
+the set, and E to H are four other lines of it::
+
+  cycle 1   write E in S1; in S2 (cycle 2) it misses and takes way 0 (A)
+  cycle 5   A leaves S5 into entry 0; E is acknowledged and its command
+            is ready
+  cycle 11  write F (S1 in cycle 7, way 1) puts B into entry 1
+  cycle 17  write G (S1 in cycle 13, way 2) finds both entries full in S5,
+            and its tracker falls back to a victim read of C
+  cycle 19  read H in S1; in S2 (cycle 20) it misses and takes way 3 (D)
+  cycle 20  the memory has taken E's command, which frees entry 0; G's
+            victim read is granted while H is in S2
+  cycle 23  D leaves S5 and takes entry 0
+  cycle 24  G's victim read reaches S5 with both entries full
+            -> victim read finds no victim buffer entry reserved
+
+With the reservation G's read reserves entry 0 in cycle 20, D finds no
+entry in cycle 23 and H's tracker falls back to a victim read, and C fills
+entry 0 in cycle 24. H can also be a write, and two trackers that both fell
+back can claim the freed entry with reads granted in consecutive cycles,
+which is the sequence of the ``backpressure`` case of four dirty read
+misses behind ``mem_req_ready`` held low. The shortest counterexample is the
+one above.
+
+Bench run ``backpressure``, its last case of each bank: four dirty lines in
+one set, then three write misses of the set behind ``mem_req_ready`` held
+low, 40 cycles, and a read miss of the set. The memory takes the first
+command OFFSET cycles (0 to 7, one trial each) after the read is issued and
+then pauses 12 cycles after each command. Every dirty line must reach
+memory once with its own data, every miss must be sent once, and all eight
+lines must read back. In the RTL the victim read is granted in the cycle
+after the first command's second beat frees entry 0, and it reaches S5 four
+cycles later. At offsets 1, 2 and 3 the read miss is in S2, S3 and S4 at the
+grant (S2 as in the trace above) and its victim leaves S5 3, 2 and 1 cycles
+after it. At offsets 5 to 7 the fourth victim has fallen back as well and
+the two reads are granted back to back. Offsets 0 and 4 reach neither.
+
+The bench sees no difference at the ports when only the reservation is
+removed, because the RTL then reads the line a second time. The run was made
+on the RTL and on two copies of it, each with a patch from ``tests/cases/``:
+``make victim-arrival-variant`` runs ``backpressure`` on the copy without the
+reservation and ends when it passes, and ``make victim-arrival-bad`` runs it
+on the copy without the reservation and the second try and passes only when
+the run fails with a victim write-back that carries another line's data. The
+second target was seen to fail when given the first copy's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - RTL
+     - ``backpressure``
+     - the new case
+   * - as designed
+     - passed (90,036 cycles)
+     - every trial passes
+   * - ``victim_no_reservation.patch``: no entry reserved
+     - passed (81,355 cycles)
+     - every trial passes; the victim read of offsets 1 to 3 reached S5
+       with both entries full and its line was read again once the second
+       command had freed entry 1
+   * - ``victim_no_second_try.patch``: no entry reserved and no second try
+       (the model's rule switched off)
+     - failed (25 checks, the bench's limit)
+     - bank 0 fails at offsets 1 to 3 and 5 to 7 and passes at 0 and 4,
+       and bank 1 fails at offset 1, after which the bench's limit of 25
+       failed checks ends the run; memory receives another line's data as
+       the victim, and the RTL's assertion that a dirty command finds its
+       victim buffered fails
+
+The new case alone also fails on a copy with control mutant 109 of the
+sign-off draw at 18ba718, which reserves entry 0 of bank 1 whether or not
+it is empty (bank 1 fails at offsets 0 to 3 before the bench's limit ends
+the run, bank 0 passes). The whole ``backpressure`` run on the second copy
+fails earlier already, in
+its part with dirty victims of every way of both banks. The column of the
+new case is from a copy of the bench in ``build/`` whose run calls only
+that case (16 trials), with the settings that ``backpressure`` has when the
+case starts. The second try on the first copy was seen in a display of
+victim read grants and S5 arrivals added to a copy of the RTL in
+``build/`` and not kept. Before the case was added, ``backpressure`` ran
+84,279 cycles, and every note of the cases before it is unchanged.
 
 
 Decisions for the specification
@@ -821,9 +967,9 @@ The as-built configurations also leave out:
 * three lines a set in a passing run, so a demand request never meets a
   victim read in S1 there (with one id and no scrubber that run passed
   9.3 million states in 400 seconds on two threads without finishing)
-* three trackers, so a victim read never competes with a later miss's
-  victim for the victim buffer entry, and the entry reservation is not
-  checked
+* more than one victim buffer entry and more than two fill trackers, but
+  for the victim buffer configuration, which has one set and no scrubber
+  (section Victim buffer entries)
 * the second bank, whose fills share the two fill buffers
 * the memory's choice of which ready command to take, which is left free
   in place of the round robin, and the two beats of a write-back-and-read

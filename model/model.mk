@@ -14,6 +14,7 @@ model_pass := \
   pipeline_as_built:pipeline:SCRUBBER=false \
   pipeline_as_built_one_id:pipeline:IDS=1,SCRUBBER=false,CHECK_LIVENESS=true \
   pipeline_as_built_scrub:pipeline:IDS=1,SCRUB_ONCE=true \
+  pipeline_as_built_victim_entries:pipeline:SETS=1,WAYS=4,TAGS=8,TRACKERS=4,IDS=1,VICTIM_ENTRIES=2,SCRUBBER=false,DIRTY_START=true \
   pipeline_cancel:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true \
   pipeline_cancel_fill:pipeline_scrub_cancel:SCRUB_ONCE=true,AGE_LIMIT=3,CROSSBAR_WRITES=false,CHECK_LIVENESS=true \
   pipeline_cancel_one_tracker:pipeline_scrub_cancel:IDS=1,TRACKERS=1,SCRUB_ONCE=true,CHECK_LIVENESS=true
@@ -37,6 +38,7 @@ model_fail := \
   pipeline_as_built_no_buffer_way:pipeline:IDS=1,SCRUBBER=false,BUFFER_RESERVES_WAY=false \
   pipeline_as_built_early_reuse:pipeline:IDS=1,SCRUBBER=false,REUSE_AFTER_SECOND_BEAT=false \
   pipeline_as_built_victim_read_after_s1:pipeline:TAGS=3,IDS=1,SCRUBBER=false,VICTIM_READ_BEFORE_S1=false \
+  pipeline_as_built_no_entry_reservation:pipeline:SETS=1,WAYS=4,TAGS=8,TRACKERS=4,IDS=1,VICTIM_ENTRIES=2,SCRUBBER=false,DIRTY_START=true,VICTIM_ENTRY_RESERVED=false \
   pipeline_cancel_not_in_check:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_IN_CHECK=false \
   pipeline_cancel_write_keeps_write_back:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_PENDING_BY_WRITE=false \
   pipeline_cancel_by_read:pipeline_scrub_cancel:IDS=1,SCRUB_ONCE=true,CANCEL_BY_WRITE_ONLY=false \
@@ -62,6 +64,7 @@ model_expect_pipeline_as_built_no_fill_hold := hit on a way that a fill reserves
 model_expect_pipeline_as_built_no_buffer_way := invariant "one writer per line" failed
 model_expect_pipeline_as_built_early_reuse := command reuses a tracker number whose fill is still arriving
 model_expect_pipeline_as_built_victim_read_after_s1 := two data macro accesses in one cycle
+model_expect_pipeline_as_built_no_entry_reservation := victim read finds no victim buffer entry reserved
 model_expect_pipeline_cancel_not_in_check := invariant "one writer per line" failed
 model_expect_pipeline_cancel_write_keeps_write_back := invariant "one writer per line" failed
 model_expect_pipeline_cancel_by_read := invariant "no correction is lost" failed
@@ -81,6 +84,10 @@ model_flags_pipeline_no_victim_stall := --max-errors 100
 
 # without the fill hold, a write hit on the held line breaks the writer count first
 model_flags_pipeline_as_built_no_fill_hold := --max-errors 100
+
+# eight lines of one set spend most of the time in the permutations kept for traces, which a
+# passing run does not print
+model_flags_pipeline_as_built_victim_entries := --scalarset-schedules off
 
 # the late change in which a demand write or a fill cancels a pending scrub write-back is a
 # patch on the pipeline model, applied to a copy

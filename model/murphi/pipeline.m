@@ -38,6 +38,9 @@ const
   VICTIM_ENTRY_RESERVED: true;
   VICTIM_READ_BEFORE_S1: true;
 
+  -- cut-down start for the victim buffer: every way of every set holds a dirty line of its own
+  DIRTY_START: false;
+
 type
   Set: scalarset(SETS);
   Way: scalarset(WAYS);
@@ -624,6 +627,8 @@ begin
 end;
 
 startstate
+var
+  placed: boolean;
 begin
   for s: Set do
     for w: Way do
@@ -639,6 +644,27 @@ begin
       accepted[s][t] := memory[s][t];
     end;
   end;
+
+  -- dirty start: each way takes a line that no other way holds, and memory keeps the version
+  -- before the line's last write
+  if DIRTY_START then
+    for s: Set do
+      for w: Way do
+        placed := false;
+        for t: Tag do
+          if !placed & !cached(s, t) then
+            placed := true;
+            tags[s][w].valid := true;
+            tags[s][w].dirty := true;
+            tags[s][w].tag := t;
+            lines[s][w] := accepted[s][t];
+            memory[s][t].version := 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   for i: Stage do
     clear_slot(i);
   end;
@@ -1271,7 +1297,9 @@ ruleset scrub_error: boolean; tag_error: boolean do
     end;
 
     -- victim buffer and fallback read
-    arrival := demand(pipe[5].kind) & pipe[5].victim;
+    -- an arrival takes an empty entry: a miss's own victim, or without the reservation a
+    -- fallback read as well
+    arrival := (demand(pipe[5].kind) & pipe[5].victim) | (pipe[5].kind = VICTIM & !VICTIM_ENTRY_RESERVED);
     empty_entries := 0;
     for e: VictimIndex do
       if entries[e].state = E_EMPTY then
