@@ -3610,6 +3610,12 @@ module gavle_l2_tb;
     // last, so that the random traffic above stays as it was
     victim_reserve_case(0);
     victim_reserve_case(1);
+    for (int offset = 0; offset < 8; offset++) begin
+      victim_arrival_case(0, offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      victim_arrival_case(1, offset);
+    end
     $display("note backpressure: mem_fill_ready low under a fill for %0d cycles, xbar_req_ready low under a request for %0d cycles",
              fill_ready_low_cycles, req_ready_low_cycles);
   endtask
@@ -3771,6 +3777,56 @@ module gavle_l2_tb;
     end
     read(miss);
     read(later);
+    wait_idle();
+  endtask
+
+  // a fourth dirty miss of a set whose victim reaches S5 after a victim read was granted
+  // Three dirty write misses of one set wait behind mem_req_ready low: two victims fill both entries of
+  // the bank's victim buffer and the third is read again later. A read miss of the set then passes S1,
+  // and the memory takes the first command OFFSET cycles after the read is issued and pauses. The
+  // third victim's read is granted as soon as the first command frees its entry. At offsets 1 to 3 the
+  // read miss is in S2 to S4 at that grant, so the fourth victim leaves S5 before the read's line; at 5
+  // to 7 it has fallen back too and two reads are granted back to back. Every victim must reach memory
+  // once, with its own data.
+  task automatic victim_arrival_case(int bank, int offset);
+    line_t dirty [4];
+    line_t miss [4];
+
+    note($sformatf("victim arrival case of bank %0d at offset %0d: four dirty misses of set %0d", bank, offset, 60 + bank));
+    for (int index = 0; index < 4; index++) begin
+      dirty[index] = fresh_line(60 + bank, bank);
+      write(dirty[index], random_line(), '1);
+    end
+    wait_idle();
+    mem_ready_mode = 3;
+    cycles(2);
+    for (int index = 0; index < 3; index++) begin
+      miss[index] = fresh_line(60 + bank, bank);
+      write(miss[index], random_line(), '1);
+    end
+    cycles(40);
+    miss[3] = fresh_line(60 + bank, bank);
+    read(miss[3]);
+    cycles(offset);
+    mem_stretch_left = 0;
+    mem_ready_mode = 4;
+    wait_idle();
+    mem_ready_mode = 0;
+    foreach (dirty[index]) begin
+      if (victims_of(dirty[index]) != 1) begin
+        fail($sformatf("victim arrival case of bank %0d at offset %0d: %0d write-backs of dirty line %h, expected 1",
+                       bank, offset, victims_of(dirty[index]), dirty[index]));
+      end
+    end
+    foreach (miss[index]) begin
+      expect_commands(miss[index], 1, $sformatf("victim arrival case of bank %0d at offset %0d", bank, offset));
+    end
+    foreach (dirty[index]) begin
+      read(dirty[index]);
+    end
+    foreach (miss[index]) begin
+      read(miss[index]);
+    end
     wait_idle();
   endtask
 
