@@ -85,3 +85,33 @@ ring-crossing-bad:
 	@echo "failed as it must on the RTL copy without the echo"
 
 .PHONY: ring-crossing ring-crossing-bad
+
+# the bench run backpressure on RTL copies of the fill and victim unit: without the victim buffer entry
+# reservation and without the second read of a victim, which is the reservation switched off in the
+# pipeline model, the run must fail with a victim write-back that carries another line's data; without
+# the reservation alone it passes, since the tracker then reads its victim again (a comparison, not a
+# check)
+VICTIM_ARRIVAL_BAD_DIR = $(CHECK_SIM_DIR)/victim_no_second_try
+VICTIM_ARRIVAL_VARIANT_DIR = $(CHECK_SIM_DIR)/victim_no_reservation
+
+victim-arrival-bad:
+	rm -rf $(VICTIM_ARRIVAL_BAD_DIR)
+	mkdir -p $(VICTIM_ARRIVAL_BAD_DIR)
+	cp -r rtl $(VICTIM_ARRIVAL_BAD_DIR)/
+	patch -s -p1 -d $(VICTIM_ARRIVAL_BAD_DIR) < tests/cases/victim_no_second_try.patch
+	! $(MAKE) sim TEST=backpressure SIM_DIR=$(VICTIM_ARRIVAL_BAD_DIR) \
+	  RTL_FILES="$(addprefix $(VICTIM_ARRIVAL_BAD_DIR)/,$(RTL_FILES))" > $(VICTIM_ARRIVAL_BAD_DIR)/make.log 2>&1
+	grep -m 1 "^BENCH FAIL backpressure: victim line [0-9a-f]* data [0-9a-f]* matches no value the line held" \
+	  $(VICTIM_ARRIVAL_BAD_DIR)/backpressure.log | cut -c 1-80
+	@echo "failed as it must on the RTL copy without the reservation and the second read"
+
+victim-arrival-variant:
+	rm -rf $(VICTIM_ARRIVAL_VARIANT_DIR)
+	mkdir -p $(VICTIM_ARRIVAL_VARIANT_DIR)
+	cp -r rtl $(VICTIM_ARRIVAL_VARIANT_DIR)/
+	patch -s -p1 -d $(VICTIM_ARRIVAL_VARIANT_DIR) < tests/cases/victim_no_reservation.patch
+	$(MAKE) sim TEST=backpressure SIM_DIR=$(VICTIM_ARRIVAL_VARIANT_DIR) \
+	  RTL_FILES="$(addprefix $(VICTIM_ARRIVAL_VARIANT_DIR)/,$(RTL_FILES))" > $(VICTIM_ARRIVAL_VARIANT_DIR)/make.log 2>&1
+	@echo "the bench passes on the RTL copy without the reservation alone"
+
+.PHONY: victim-arrival-bad victim-arrival-variant
