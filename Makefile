@@ -73,12 +73,16 @@ ci-layout: ci-early equiv-rtl flow-checks flow-checks-bad equiv-layout equiv-bad
 
 # a failing part stops neither the other part nor the other checks, and fails the target at the end
 ci:
-	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 1)) THREADS=$(CI_THREADS) ci-function ci-layout ci-crossing
+	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 1)) THREADS=$(CI_THREADS) ci-function ci-layout ci-crossing ci-victim
 
 # the held-bus rule of the ring's crossings in the project's simulator, which sign-off's bench may not check
 ci-crossing: ring-crossing ring-crossing-bad
 
-.PHONY: help bench ci ci-function ci-layout ci-crossing ci-early flow-checks flow-checks-bad equiv-bad
+# the bench run backpressure on the RTL copy without the victim buffer entry reservation and its second
+# read, which is the pipeline model's counterexample, must fail
+ci-victim: victim-arrival-bad
+
+.PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad
 
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
 # With the routed database at about 200 MB, the sign-off command runs up to five timing sessions side by side.
