@@ -150,7 +150,8 @@ signoff-base: views pictures
 # takes SIGNOFF_BESIDE_JOBS cores. Once both runs have ended, the hand-off views of both revisions are collected and
 # read back on their layouts against both runs' reports (make handoff), and each read-back meets its bad input
 # (make handoff-readback-bad). The machine's memory in use is sampled every 30 s (memory.txt).
-# A release run: make signoff SIGNOFF_FLAGS="--release --record".
+# A release run: make signoff SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv; the
+# sign-off command takes --record only in a run of its own.
 SIGNOFF_BESIDE_JOBS ?= 6
 SIGNOFF_LOG_DIR := build/signoff-logs
 
