@@ -211,3 +211,21 @@ the figure.
      - 132,643
      - 20,914
      - 76,098
+   * - release 1.2 run with the release bars, base (signoff-release-1.2)
+     - f53d422
+     - sign-off, SIGNOFF PASS (--release)
+     - +44.4
+     - +19.8
+     - sign-off, whole run
+     - 132,440
+     - 20,896
+     - 76,098
+   * - release 1.2 run with the release bars, revision (signoff-release-1.2)
+     - f53d422
+     - sign-off, SIGNOFF PASS (--release)
+     - +47.2
+     - +19.8
+     - sign-off, whole run
+     - 132,643
+     - 20,914
+     - 76,098
