@@ -565,7 +565,9 @@ them is missing, so it can run after both sign-off runs have ended.
 ``make handoff-readback-sessions-gavle_l2`` runs the sessions of one revision.
 
 The figures below are those of ``make handoff`` on the release 1.1 build of
-a44c4d1, against the sign-off reports of that build's whole runs (ps).
+a44c4d1, against the sign-off reports of that build's whole runs (ps). The
+release 1.2 run (``make signoff SIGNOFF_FLAGS=--release`` at f53d422) read
+back the same figures from its own build, to the fs.
 
 .. list-table::
    :header-rows: 1
