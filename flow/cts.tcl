@@ -94,6 +94,7 @@ if {[copy_clock_gates $gate_group_size] > 0} {
 }
 
 # clock tree
+run_steps before_cts
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   {*}$clock_tree_options
@@ -104,7 +105,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+run_steps before_cts_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+run_steps after_cts_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,7 +11,9 @@ buffer_ports -inputs -outputs
 # Later repairs rebuild cones of logic and could take a port's buffer into them, which leaves the port on logic.
 set_dont_touch [get_cells {input* output*}]
 repair_design
+run_steps before_detail_repair
 repair_timing -setup -setup_margin $setup_margin
+run_steps after_detail_repair
 
 # legal placement
 detailed_placement

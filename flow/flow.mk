@@ -12,7 +12,11 @@ include tools/tools.mk
 
 # layout stages in order, each reading the database of the one before
 FLOW_STAGES := floorplan pins taps pdn scan_swap place scan_stitch detail cts global_route route fill final
-FLOW_COMMON := flow/settings.tcl constraints/func.sdc tools/tools.mk
+# the functional constraints and a settings file of another level built from this flow, given to each stage
+FLOW_SDC ?= constraints/func.sdc
+FLOW_SETTINGS ?=
+export FLOW_SDC FLOW_SETTINGS
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/tools.mk $(FLOW_SETTINGS)
 flow_before_pins := floorplan
 flow_before_taps := pins
 flow_before_pdn := taps
@@ -67,7 +71,7 @@ flow-final: $(FLOW_DIR)/final.gds
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
 
-$(VIEW_DIR)/func.sdc: constraints/func.sdc
+$(VIEW_DIR)/func.sdc: $(FLOW_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -118,3 +122,13 @@ flow-check-bad:
 	  --netlist tests/cases/floorplan_bad/netlist.v --settings flow/settings.tcl \
 	  --chains tests/cases/floorplan_bad/scan_chains.tsv
 .PHONY: flow-check-bad
+
+# setup slack by path class on one stage's database: make stage-slack SLACK_STAGE=detail
+SLACK_STAGE ?= detail
+
+$(FLOW_DIR)/reports/stage_slack_%.tsv: $(FLOW_DIR)/%.odb flow/stage_slack.tcl
+	export SLACK_STAGE=$*; $(call pnr_run,flow/stage_slack.tcl,$(FLOW_DIR)/logs/stage_slack_$*.log,$@)
+
+stage-slack: $(FLOW_DIR)/reports/stage_slack_$(SLACK_STAGE).tsv
+	cat $<
+.PHONY: stage-slack

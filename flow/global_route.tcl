@@ -8,6 +8,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+run_steps after_global_route_repair
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

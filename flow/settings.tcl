@@ -9,6 +9,9 @@ if {[info exists ::env(FLOW_NETLIST)]} {
   set netlist $::env(FLOW_NETLIST)
 }
 set func_sdc constraints/func.sdc
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set func_sdc $::env(FLOW_SDC)
+}
 
 # libraries
 set lib_dir $platform/lib/NLDM
@@ -205,3 +208,16 @@ set s1_path_from {u_port.head_*}
 set s1_path_to {u_bank*.u_lookup.s2_*}
 set s2_path_from {u_bank*.u_tag.u_macro}
 set s2_path_to {u_bank*.u_lookup.s3_*}
+
+# steps that a level built from this flow adds at named points of the stages, as procedures step_POINT
+proc run_steps {point} {
+  if {[llength [info procs ::step_$point]]} {
+    puts "flow: steps at $point"
+    ::step_$point
+  }
+}
+
+# settings of another level built from this flow (a speed grade) override the ones above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
