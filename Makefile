@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/gavle_l2.toml
 include flow/eco.mk
 include flow/pictures.mk
 include flow/handoff.mk
+include flow/grade.mk
 
 help:
 	@echo "make ci       the checks that run on every landing"

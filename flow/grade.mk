@@ -1,0 +1,49 @@
+# the 1.1 GHz speed grade, level gavle_l2-1100
+# The grade is the frozen RTL and the base's synthesized netlist, laid out by the same stages as the base in a
+# folder of its own, with the core clock at 909 ps (constraints/gavle_l2-1100) and the grade's settings, which
+# override the base's (flow/gavle_l2-1100.tcl). Each target below runs make again with the grade's folder,
+# constraints and settings, so every layout, view and check rule of the base serves the grade unchanged.
+GRADE := gavle_l2-1100
+GRADE_DIR := build/$(GRADE)
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SDC := constraints/$(GRADE)/func.sdc
+GRADE_SETTINGS := flow/$(GRADE).tcl
+GRADE_VARS := FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
+  EQUIV_DIR=$(GRADE_DIR)/equiv
+
+# the grade's design description for sign-off: the base's, with the core clock at 909 ps
+$(GRADE_DIR)/design.json: design.json
+	@mkdir -p $(GRADE_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  [c.update(period_ns=0.909, target_ns=0.909) for c in d["clocks"] if c["port"] == "clk"]; \
+	  json.dump(d, open("$@", "w"), indent=2)'
+
+# placement: synthesis and layout through detailed placement, with the picture of the placed design
+flow-1100-place: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
+	$(MAKE) $(GRADE_VARS) flow-detail flow-image
+
+# every stage to GDS and the hand-off views
+flow-1100: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
+	$(MAKE) $(GRADE_VARS) flow-final views
+
+# lock, design and bench checks of the grade, which CI runs
+ci-1100-function: $(GRADE_DIR)/design.json
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-1100
+
+# early sign-off run of the grade's placed design, and the floorplan and scan check of its placement
+ci-1100-layout: $(GRADE_DIR)/design.json
+	$(MAKE) $(GRADE_VARS) flow-detail
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/detail.def -j $(CI_EARLY_JOBS) --out build/signoff/early-1100
+	$(MAKE) $(GRADE_VARS) flow-check
+
+# the grade's whole sign-off run; SIGNOFF_FLAGS=--record writes its rows of runs/signoff.csv
+signoff-1100-run: $(GRADE_DIR)/design.json
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS)
+
+.PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-layout signoff-1100-run
+
+# setup slack by path class on one of the grade's stages: make stage-slack-1100 SLACK_STAGE=detail
+stage-slack-1100:
+	$(MAKE) $(GRADE_VARS) stage-slack
+.PHONY: stage-slack-1100
