@@ -144,7 +144,7 @@ foreach bank {0 1} {
       -location [list $stack_x($index) $check_y($bank)] -orientation $facing($index)
   }
   place_macro -macro_name [[dict get $macros $bank tag] getName] \
-    -location [list $tag_x $tag_y($bank)] -orientation MY
+    -location [list $tag_x $tag_y($bank)] -orientation $tag_facing
 }
 dict for {bank kinds} $macros {
   dict for {kind inst} $kinds {

@@ -131,6 +131,8 @@ set pair_gap 1.08
 set tag_channel 16.0
 set west_zone_share 0.5
 set middle_band_min 20.0
+# orientation of the tag macros, whose pins lie on one vertical edge: MY puts them on the east edge
+set tag_facing MY
 
 # pins
 set pin_layer_side M4
