@@ -2,12 +2,15 @@
 # The grade keeps the base's outline, pins, power grid and starting utilization. What it changes, and the report
 # of the grade's first placed run that shows why (runs/grade-1100-first-place.rst), stands below.
 
-# memory-port output stage against the east edge
+# memory-port output stage at its pins
 # In the first placed run the registers of mem_req_wdata, mem_req_line and mem_req_victim_line lay across the
 # whole middle band (x from 71 to 215 um), and the victim line select reached them through a chain of eleven
-# inverters and buffers (about 250 ps). They go to the east side zone, beside the memory port's pins.
-set east_stage_pattern {u_fill.mem_req_*}
-set east_stage_box {193.9 1.08 217.404 347.22}
+# inverters and buffers (about 250 ps). A region over the east side zone (first attempt) held them at the edge but
+# not at their own pins: the global placement left them at the region's ends, up to 300 um from their pins, and the
+# outputs missed their budget by 49 ps. Each register that drives a port of its own name now stands beside its
+# pin, held there while the global placement pulls its logic to it, and is free again for legalization and repair.
+set pin_stage_pattern {u_fill.mem_req_*}
+set pin_stage_gap 2.0
 
 # threshold of registers and clock gates
 # Scan flops and clock gates are kept from the repairs (the dont-use list), so these keep the threshold that the
@@ -17,25 +20,49 @@ set east_stage_box {193.9 1.08 217.404 347.22}
 set register_vt_window 60
 set slvt_share_cap 0.30
 
-proc place_group_in_box {name pattern box} {
+proc place_at_pins {pattern gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set placed {}
+  set next_x [dict create]
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
+    set name [$inst getName]
+    # instance names may escape the brackets of a bus bit
+    if {![string match $pattern $name] || ![regexp {^u_fill\.([a-z_]+)(?:\\?\[([0-9]+)\\?\])?} $name -> port bit]} {
+      continue
     }
+    if {$bit ne ""} {
+      set port "$port\[$bit\]"
+    }
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set box [$term getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$pin_x < [$core xMax]} {
+      error "pin $port is not on the east edge"
+    }
+    set row [expr {int(($pin_y - [$core yMin]) / $row_height)}]
+    set width [[$inst getMaster] getWidth]
+    if {![dict exists $next_x $row]} {
+      dict set next_x $row [expr {[$core xMax] - round($gap * $dbu)}]
+    }
+    set x [expr {[dict get $next_x $row] - $width}]
+    dict set next_x $row $x
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
   }
-  if {$count == 0} {
-    error "region $name: no instance matches $pattern"
+  if {[llength $placed] == 0} {
+    error "no register of $pattern drives a port of its own name"
   }
-  puts "region $name: $count instances ($pattern) in $box um"
+  puts "pin stage: [llength $placed] registers ($pattern) held beside their pins"
+  return $placed
 }
 
 proc slvt_share {} {
@@ -102,13 +129,29 @@ proc swap_register_vt {window cap} {
 }
 
 proc step_before_place {} {
-  global east_stage_pattern east_stage_box
-  place_group_in_box east_stage $east_stage_pattern $east_stage_box
+  global pin_stage_pattern pin_stage_gap pin_stage_cells
+  set pin_stage_cells [place_at_pins $pin_stage_pattern $pin_stage_gap]
+}
+
+proc step_after_place {} {
+  global pin_stage_cells
+  foreach inst $pin_stage_cells {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc step_before_detail_repair {} {
   global register_vt_window slvt_share_cap
   swap_register_vt $register_vt_window $slvt_share_cap
+}
+
+# a second pass after the repair, which has moved the worst path of some endpoints to other startpoints, and a
+# repair after it
+proc step_after_detail_repair {} {
+  global register_vt_window slvt_share_cap setup_margin
+  if {[swap_register_vt $register_vt_window $slvt_share_cap] > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
 }
 
 proc step_before_cts_repair {} {
