@@ -1,8 +1,19 @@
 source flow/settings.tcl
-set report_dir $flow_dir/reports/closure
+# the final stage by default, with its extracted parasitics; a placed stage (CLOSURE_STAGE) with estimated ones
+set stage final
+if {[info exists ::env(CLOSURE_STAGE)] && $::env(CLOSURE_STAGE) ne ""} {
+  set stage $::env(CLOSURE_STAGE)
+}
+if {$stage eq "final"} {
+  set report_dir $flow_dir/reports/closure
+  load_stage final 1
+  read_spef $flow_dir/views/$design.spef
+} else {
+  set report_dir $flow_dir/reports/closure_$stage
+  load_stage $stage [expr {$stage ni {place scan_stitch detail}}]
+  estimate_parasitics -placement
+}
 file mkdir $report_dir
-load_stage final 1
-read_spef $flow_dir/views/$design.spef
 set block [ord::get_db_block]
 
 # worst setup paths at the slow corner, one per endpoint

@@ -132,3 +132,19 @@ $(FLOW_DIR)/reports/stage_slack_%.tsv: $(FLOW_DIR)/%.odb flow/stage_slack.tcl
 stage-slack: $(FLOW_DIR)/reports/stage_slack_$(SLACK_STAGE).tsv
 	cat $<
 .PHONY: stage-slack
+
+# congestion map and placement by unit of one placed stage: make stage-pictures SLACK_STAGE=detail
+$(FLOW_DIR)/reports/closure_%/gcells.tsv: $(FLOW_DIR)/%.odb flow/closure_report.tcl
+	export CLOSURE_STAGE=$*; $(call pnr_run,flow/closure_report.tcl,$(FLOW_DIR)/logs/closure_$*.log,$@)
+
+$(FLOW_DIR)/reports/closure_%/congestion.png: $(FLOW_DIR)/reports/closure_%/gcells.tsv scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py congestion --def $(FLOW_DIR)/$*.def --gcells $< --height $(PICTURE_HEIGHT) \
+	  --out $@
+
+$(FLOW_DIR)/reports/closure_%/placement.png: $(FLOW_DIR)/%.odb scripts/layout_picture.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/layout_picture.py placement --def $(FLOW_DIR)/$*.def --netlist $(FLOW_DIR)/$*.v \
+	  --height $(PICTURE_HEIGHT) --out $@
+
+stage-pictures: $(FLOW_DIR)/reports/closure_$(SLACK_STAGE)/congestion.png $(FLOW_DIR)/reports/closure_$(SLACK_STAGE)/placement.png
+.PHONY: stage-pictures

@@ -47,3 +47,8 @@ signoff-1100-run: $(GRADE_DIR)/design.json
 stage-slack-1100:
 	$(MAKE) $(GRADE_VARS) stage-slack
 .PHONY: stage-slack-1100
+
+# congestion map and placement by unit of one of the grade's stages: make stage-pictures-1100 SLACK_STAGE=detail
+stage-pictures-1100:
+	$(MAKE) $(GRADE_VARS) stage-pictures
+.PHONY: stage-pictures-1100
