@@ -146,5 +146,6 @@ $(FLOW_DIR)/reports/closure_%/placement.png: $(FLOW_DIR)/%.odb scripts/layout_pi
 	$(PYTHON_EXE) scripts/layout_picture.py placement --def $(FLOW_DIR)/$*.def --netlist $(FLOW_DIR)/$*.v \
 	  --height $(PICTURE_HEIGHT) --out $@
 
+.PRECIOUS: $(FLOW_DIR)/reports/closure_%/gcells.tsv
 stage-pictures: $(FLOW_DIR)/reports/closure_$(SLACK_STAGE)/congestion.png $(FLOW_DIR)/reports/closure_$(SLACK_STAGE)/placement.png
 .PHONY: stage-pictures
