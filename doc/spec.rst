@@ -29,6 +29,9 @@ Names
      - ``gavle_l2``, one flat level
    * - late-change revision
      - ``gavle_l2-eco``, with the same limits
+   * - speed grade 1.1 GHz
+     - ``gavle_l2-1100``, ``clk`` at 909 ps, in the same slot of the chip
+       (section Speed grade 1.1 GHz)
    * - clocks
      - ``clk`` (1.0 ns), ``ring_clk`` (10 ns, asynchronous to ``clk``)
    * - modes
@@ -1092,3 +1095,340 @@ tree, repairs timing on the new cells first and then on the cells of failing
 paths, and routes the changed nets again. Sign-off proves the result
 equivalent to the synthesized changed RTL and compares it with the base
 under its frozen items.
+
+
+Speed grade 1.1 GHz
+===================
+
+The slice has a second speed grade, the level ``gavle_l2-1100``: the same
+slice with ``clk`` at 909 ps (1.1 GHz) and every other target of
+``gavle_l2``, in the same slot of the chip. The released base ``gavle_l2``
+and its late-change revision ``gavle_l2-eco`` stay as released, and the late
+changes are not carried to the grade in its first release. The grade is laid
+out from the base's synthesized netlist of the frozen RTL by the base's
+stages, in a build folder of its own (``build/gavle_l2-1100``), with the
+constraints of ``constraints/gavle_l2-1100``, the settings of
+``flow/gavle_l2-1100.tcl`` read after the base's, and its own sign-off
+configuration and limits (``signoff/gavle_l2-1100.toml`` and its limits
+file). ``make flow-1100-place`` builds it to detailed placement and ``make
+flow-1100`` to GDS and the hand-off views.
+
+Clocks and port budgets
+-----------------------
+
+The grade's ``func`` mode is the base's with ``clk`` at 909 ps. The
+crossbar and the memory controller run on the same clock as the slice, so
+the two ports keep their share of the cycle: 364 ps outside at the crossbar
+port (40%) and 455 ps at the memory port (50%). The ring and scan shift stay
+at 100 MHz, and the grade's ``shift`` mode is the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base, ``gavle_l2``
+     - grade, ``gavle_l2-1100``
+   * - ``clk`` in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - setup corner
+     - SS (0.63 V, 100 C), 5% OCV
+     - the same
+   * - uncertainty
+     - 30 ps setup, 8 ps hold, hold also at FF
+     - the same
+   * - ``ring_clk``; both clocks in ``shift``
+     - 10 ns (100 MHz)
+     - the same
+   * - clock period less setup uncertainty
+     - 970 ps
+     - 879 ps
+   * - crossbar port (``xbar_*``, and ``scan_in`` and ``scan_out`` of
+       chains 0 to 14 in ``func``): outside, inside after the uncertainty
+     - 400 ps (40%), 570 ps
+     - 364 ps (40%), 515 ps
+   * - memory port (``mem_*``): outside, inside after the uncertainty
+     - 500 ps (50%), 470 ps
+     - 455 ps (50%), 424 ps
+   * - ring ports, chain 15 in ``func``, scan ports in ``shift``: outside,
+       inside after the uncertainty
+     - 4 ns, 5,970 ps
+     - the same
+   * - crossings between ``clk`` and ``ring_clk``, each direction
+     - bounded to one ``clk`` period, 1,000 ps
+     - bounded to one ``clk`` period, 909 ps
+   * - ``rst_n`` and ``ring_rst_n``
+     - wire bounded to 500 ps
+     - the same
+   * - macro clock to output, setup and hold, with 10% derate (estimates)
+     - 240 ps, 55 ps
+     - the same
+
+The port budgets add up to the cycle: 364 + 515 + 30 ps and 455 + 424 + 30
+ps both make 909 ps. The outside delays are 40% and 50% of 909 ps rounded
+to whole picoseconds. The held buses between the clock domains keep their
+bound of one ``clk`` period at their destination, so the handshake of
+section Register ring and clock-domain crossings holds unchanged. Hold does
+not depend on the period, and the minimum outside delays stay 0, so the
+hold budgets are the base's. The constraints are
+``constraints/gavle_l2-1100/func.sdc`` and
+``constraints/gavle_l2-1100/shift.sdc``, and the grade's limits give the
+same clocks and ports to sign-off.
+
+Macro power and static IR drop
+------------------------------
+
+The macros' power is the base's figure scaled with the clock (1,000 over
+909 ps, a factor of 1.10), and the grade's limits give it to sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - macro
+     - count
+     - at 1.0 GHz (mW each)
+     - at 1.1 GHz (mW each)
+   * - ``fakeram_256x128``
+     - 8
+     - 5
+     - 5.5
+   * - ``fakeram7_64x256``
+     - 2
+     - 5
+     - 5.5
+   * - ``fakeram_256x64``
+     - 8
+     - 3
+     - 3.3
+   * - all 18
+     -
+     - 74
+     - 81.4
+
+Static IR drop must stay within 3% per rail, as in the base. The estimate
+below scales the base's measured drop of each rail by the same factor of
+1.10. It scales the whole drop, the cells' share as well as the macros',
+and takes the cells' activity per cycle of the workload run as unchanged.
+The base's figures are those of its whole sign-off run in the release 1.1
+run (run record *Release 1.1 run: sign-off of both revisions from one
+checkout*). They are the same as in the release 1.0 run (run record
+*Release run: sign-off of both revisions from one checkout*), which located
+the worst drop at ``u_bank0.u_check0`` (VDD) and ``u_bank0.u_check1``
+(VSS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - rail
+     - base, measured
+     - grade, estimate
+     - limit
+   * - VDD
+     - 1.78%
+     - 1.96%, about 2.0%
+     - 3%
+   * - VSS
+     - 2.03%
+     - 2.23%, about 2.2%
+     - 3%
+
+The estimate leaves 1.04 and 0.77 percentage points under the limit. The
+M8 and M9 meshes are the base's (section What is fixed and what may
+change). The grade's whole sign-off run measures the drop of its own layout
+in its ``ir`` check.
+
+Clock trees
+-----------
+
+The grade's routed clock trees are measured as the base's (section Clocks,
+resets and test): with extracted wires, without the OCV derates, at every
+clock pin of a register, clock gate or macro, at SS and FF. The insertion
+limit of ``clk`` is the crossbar output budget, 909 ps less 364 ps outside
+and the 30 ps uncertainty. The skew limit of ``clk`` is a tenth of the
+period, taken unrounded as 90.9 ps. ``ring_clk`` keeps the base's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 27 27
+
+   * - clock
+     - insertion delay, limit (ps)
+     - skew, limit (ps)
+     - base's tree at SS: insertion, skew (ps)
+     - base's tree at FF: insertion, skew (ps)
+   * - ``clk``
+     - at most 515
+     - at most 90.9
+     - 353.2 to 404.6, 51.3
+     - 206.3 to 236.3, 30.0
+   * - ``ring_clk``
+     - at most 1,000
+     - at most 1,000
+     - 172.9 to 184.7, 11.8
+     - 99.0 to 108.1, 9.1
+
+The base's figures are those of its own clock-tree check in the release 1.1
+run (run record *Release 1.1 run: sign-off of both revisions from one
+checkout*; *Gavle-L2 integration notes*, section Clocks). Against the
+grade's limits the base's ``clk`` tree leaves 110.4 ps of insertion and
+39.6 ps of skew at SS. It also lies within the memory port's inside budget
+at 909 ps (424 ps) by 19.4 ps. The base's insertion limit of 470 ps equals
+1,000 ps less 500 ps and the uncertainty, the memory port's inside budget,
+although section Clocks, resets and test names the crossbar port; the grade
+takes the crossbar output budget as that rule states it.
+
+The grade's tree is built by the base's clock-tree stage. A skew plan, a
+later clock on a group of registers, is used only where the stage report of
+the grade's own layout shows room in the stage after those registers, and
+the skew stays within 90.9 ps. The S4 registers take no late clock (section
+Stage budgets at 909 ps).
+
+Stage budgets at 909 ps
+-----------------------
+
+At 909 ps a path between registers of ``clk`` loses 91 ps of slack against
+1.0 GHz, a path from or to the crossbar port 55 ps (570 to 515 ps inside)
+and one from or to the memory port 46 ps (470 to 424 ps inside). The base's
+100 worst setup paths at SS (one per endpoint) lie at +37.3 to +54.8 ps in
+the flow's timing on the base layout of 3c68df8 (*Gavle-L2 closure note*,
+section Threshold-voltage mix). The base's SS Liberty view of the release
+1.1 build has a minimum period of 962.8 ps between registers, 53.8 ps over
+909 ps (*Gavle-L2 integration notes*, section Port timing). Every endpoint
+within about 116 ps of slack at 1.0 GHz, the 91 ps and the flow's repair
+margin of 25 ps, needs work in the grade's layout.
+
+The table gives the worst stages. The figures at 909 ps are those at 1.0
+GHz less the loss above, on the paths as the base's layout built them. They
+are estimates, and every path that ends at a tag macro rests on the kit's
+typical-only macro timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - stage, path
+     - worst slack at 1.0 GHz (ps)
+     - at 909 ps (ps)
+     - run of the 1.0 GHz figure
+   * - S3 tag write: ``u_bank0.u_lookup.s3_flipped`` to the write data of
+       ``u_bank0.u_tag.u_macro`` (bank 1: +47.7)
+     - +37.3
+     - about -54 (-53.7)
+     - base layout of 3c68df8, flow's timing (*Gavle-L2 closure note*,
+       section Threshold-voltage mix)
+   * - victim line select into ``mem_req_wdata``: ``u_fill.current_tracker``
+       and ``u_fill.victim_state`` to ``u_fill.mem_req_wdata``
+     - +40.6 and +42.4
+     - about -50 (-50.4 and -48.6)
+     - the same
+   * - fill data capture: ``mem_fill_valid`` to ``u_fill.beat_data`` (424 ps
+       inside)
+     - +48.4 (flow); +44.4 (sign-off)
+     - about +2 (+2.4) in the flow's timing, 22.6 ps short of the repair
+       margin; about -2 (-1.6) at sign-off
+     - the same; sign-off: the base's whole run in the release 1.1 run, its
+       worst path at ``func`` SS (*Gavle-L2 closure note*, section Timing
+       of both revisions by mode and corner)
+   * - ``xbar_req_valid`` into the port's skid register ``u_port.skid``
+       (515 ps inside)
+     - +49.5
+     - about -6 (-5.5)
+     - base layout of 3c68df8, flow's timing
+   * - S2 tag path into the hazard trackers: ``u_bank0.u_tag.u_macro`` to
+       ``u_hazard.scrub_tag_valid``
+     - one path among the 100 worst of the release 1.1 revision (+37.4 to
+       +54.8); not among the base's 100 worst (above +54.8)
+     - about -36 or worse on the revision's layout (-53.6 to -36.2); above
+       -36.2 on the base's
+     - revision of release 1.1, flow's timing (*Gavle-L2 closure note*,
+       section Congestion and threshold-voltage mix); base layout of
+       3c68df8
+   * - S5 flags: ``u_bank0.u_rcw.g_line.flipped_q`` to
+       ``u_hazard.scrub_state``
+     - one path among the 100 worst of the release 1.1 revision (+37.4 to
+       +54.8); not among the base's 100 worst
+     - -53.6 to -36.2 on the revision's layout; above -36.2 on the base's
+     - the same
+
+The victim select also reaches the enables of the copies of
+``u_fill.u_wdata_gate`` (+52.7 ps on the base, about -38 ps at 909 ps).
+S4 correction is fixed at one cycle by the architecture. No S4 path is
+among the 100 worst of the base or of the release 1.1 revision, so its
+worst slack at 1.0 GHz lies above +54.8 ps in the flow's timing and at 909
+ps above about -36 ps. The S4 registers take no late clock: it would delay
+every S5 path that starts at them, the S5 flags among them, which have no
+room at 909 ps, and the reference register of the base's port delays is an
+S4 line register (``u_bank0.u_rcw.g_line[0].data_q[494]``, *Gavle-L2
+integration notes*, section Port timing).
+
+The grade's own first placed run gives the full table by stage at 909 ps:
+for each class of path its worst slack, its endpoints short of zero and of
+the repair margin, and its worst path, from ``make stage-slack-1100
+SLACK_STAGE=detail`` (``flow/stage_slack.tcl``) on the layout of ``make
+flow-1100-place``. It stands in the run record of the grade's first placed
+run. The slack of the grade's routed layout at SS and FF comes from its
+whole sign-off run.
+
+What is fixed and what may change
+---------------------------------
+
+The grade's abstract must fit the base's slot of the chip, so the grade
+keeps the base's physical frame. A ``[frozen]`` table in the grade's
+limits compares its layout with the base's final DEF (the DEF of the
+release runs, SHA-256 ``c8006a7b``) in the sign-off check ``frozen``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fixed
+     - as in the base
+   * - outline
+     - die 218.484 x 348.300 um, core 216.324 x 346.140 um (section
+       Floorplan), held by ``frozen`` and by the die area goal of 75,000 to
+       76,100 um2
+   * - pins, pin order and ports
+     - the base's pins and their order along each edge, and the same
+       ports, held by ``frozen``
+   * - M8, M9 and V8 wiring
+     - the base's power meshes and their vias, held by ``frozen``
+   * - placement grid
+     - the base's rows (0.27 um) and sites (0.054 um)
+   * - starting utilization
+     - at most 48% of the same core. The grade starts from a netlist no
+       larger than the base's: it uses the base's synthesized netlist,
+       which fills 48.003% (section Floorplan), and the floorplan stops
+       above 48% as in the base
+   * - RTL and testbench
+     - the frozen RTL; a change only as given below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - may change
+     - condition
+   * - macro places and orientation
+     - with a reason from a report, written in ``flow/gavle_l2-1100.tcl``.
+       The grid below M8 connects to each macro where it stands; the M8 and
+       M9 meshes do not move
+   * - placement
+     - regions and bounds of the standard cells
+   * - sizing and threshold voltage
+     - SLVT up to 35% of all cells (the base uses 11.2%, release 1.1 run)
+   * - buffering
+     - as the repairs need
+   * - clock tree
+     - within the limits of section Clock trees; a skew plan only where the
+       report shows room in the stage after, and none on S4
+
+An RTL change is made only where a report shows that the layout cannot
+close a path. It stands as a patch applied to a copy of the frozen RTL, as
+the late changes do, and gives back the area that it adds, so that the
+netlist stays no larger than the base's and the starting utilization within
+48%. It keeps every outcome and order of the *Gavle-L2 interface* and the
+read-hit latency of at most 8 cycles (7 now, so at most one stage more on
+that path), and the testbench passes on it unchanged.
