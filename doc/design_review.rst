@@ -7,10 +7,14 @@ Each case in rows R1 to R13 and S1 to S6 was worked through the plan step by
 step and showed a fault, and its fix now stands in the *Gavle-L2
 specification*. Rows R1 to R13 come from the first review and rows S1 to S6
 from a second one. Row C1 reviews the later change to how tags are written,
-and rows C2 to C8 come from a review of the changed plan.
+and rows C2 to C8 come from a review of the changed plan. Rows G1 to G4, in
+section Speed grade 1.1 GHz, come from the review of the budgets of the
+speed grade ``gavle_l2-1100`` (``clk`` at 909 ps) against the requirements
+and the base's reports; none of the runs and checks that cover them has run
+yet.
 The last column names the coverage: a testbench run, the code proof
 (``model/ols_codes.py``), the Murphi models (``make model``) or the layout
-run.
+run, and in rows G1 to G4 a layout run, check or sign-off run of the grade.
 
 At RTL freeze (RTL of commit 40be890) these had run and passed: the code
 proof; all twelve testbench runs on the RTL; the same runs on the synthesized
@@ -468,3 +472,106 @@ recorded in *Revision testbench and mutants* in runs/.
        revision's outcomes in place of the base rules, and the revision's
        build copies ``doc/`` with ``rtl/`` and ``tb/``.
      - ``make build/eco/src/patched`` from an empty build folder
+
+
+Speed grade 1.1 GHz
+===================
+
+The plan of the speed grade ``gavle_l2-1100`` was reviewed once against the
+requirements and the 1.0 GHz design's reports, for its budgets. Rows G1 to
+G4 give the cases that showed a fault, and their fixes stand in the
+*Gavle-L2 specification*, section Speed grade 1.1 GHz. The figures of the
+base come from the runs that the specification names there.
+
+None of the runs and checks in the last column has run yet, so no row is
+closed. The grade's first placed run, its clock-tree check, its floorplan
+check and its whole sign-off run will each give the result of its row.
+``make own-checks-1100`` is not yet a target of the Makefile, and
+``scripts/check_clock_tree.py`` holds the base's limits of ``clk`` alone
+(470 ps of insertion, 100 ps of skew), so G2 has no check until the grade's
+limits are in it. The run record of the grade's first placed run is not yet
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The plan's budget table showed 79 ps of room on S2 and left out S3.
+       At 909 ps every path between registers loses 91 ps. The S3 tag write,
+       +37.3 ps at 1.0 GHz on the base, comes to about -54 ps, the S2 tag
+       path into the hazard trackers is among the 100 worst paths of the
+       release 1.1 revision, and the base's SS view has a minimum period of
+       962.8 ps between registers, 53.8 ps over 909 ps.
+     - high
+     - The specification gives each worst stage's slack at 1.0 GHz and at
+       909 ps. Every endpoint within about 116 ps of slack at 1.0 GHz (91
+       ps and the flow's repair margin of 25 ps) needs work. The grade's
+       first placed run gives the full table by stage with its endpoint
+       counts.
+     - the run record of the grade's first placed run at 909 ps (``make
+       flow-1100-place``, then ``make stage-slack-1100``), with the table
+       by stage and the endpoints of each stage short of zero and of the
+       repair margin. Not run.
+   * - G2
+     - A late clock of 60 ps on the S4 correction registers was to borrow
+       from S5. S5 carries the word flags across the die:
+       ``u_bank0.u_rcw.g_line.flipped_q`` to ``u_hazard.scrub_state`` is
+       one of the 100 worst paths of the release 1.1 revision (+37.4 to
+       +54.8 ps), so with the late clock it would come to about -96 to -114
+       ps at 909 ps. The S4 line registers also hold the reference register
+       of the base's port delays, and the base's 51.3 ps of ``clk`` skew
+       leaves 39.6 ps under the grade's 90.9 ps, less than the late clock.
+     - high
+     - No late clock on S4. A skew plan is used only where the stage report
+       shows room in the stage after, and the skew of ``clk`` stays within
+       90.9 ps.
+     - the grade's clock-tree check, ``scripts/check_clock_tree.py`` with
+       the grade's limits (``clk`` insertion at most 515 ps, skew at most
+       90.9 ps) on its routed trees at SS and FF, run by ``make
+       own-checks-1100``; its setup slack by stage at SS (``make
+       stage-slack-1100`` on the routed layout) and its worst slack at SS
+       and FF in its whole sign-off run. The stage report reads SS only, so
+       slack by stage at FF has no report. Not run.
+   * - G3
+     - The base's netlist fills 48.003% of the fixed core. One more
+       pipeline stage of 256 flip-flops (about 74 um2) gives 48.10%, and a
+       synthesis at 909 ps adds area too, so the grade would break the 48%
+       starting utilization in the same outline.
+     - high
+     - The grade starts from the base's synthesized netlist, no larger than
+       itself, and buys its speed after placement: sizing, threshold
+       voltage up to the 35% SLVT limit, buffering, placement bounds and the
+       clock tree. An RTL change gives back the area that it adds.
+     - the grade's floorplan check: its floorplan (``flow/floorplan.tcl``)
+       reports the starting utilization and stops above 48%, and ``make
+       flow-check`` in ``make ci-1100-layout`` holds the placed grade to it;
+       the cell plan (``make cell-plan``) of any patched netlist against the
+       base's 99,576 cells. Not run.
+   * - G4
+     - The locked limits fixed only the die area. A die of 200 x 378 um, or
+       the base's die with its memory pins reordered, passed every target
+       but would not fit the chip's slot.
+     - medium
+     - A ``[frozen]`` table in the grade's locked limits, against the base's
+       final DEF, keeps the pins, pin order, outline, ports and the M8, M9
+       and V8 layers.
+     - sign-off check ``frozen`` of ``gavle_l2-1100``, in the grade's whole
+       sign-off run (``make signoff-1100-run``). Not run.
+
+The review found these budgets to hold: the port budgets (364 + 515 + 30 ps
+and 455 + 424 + 30 ps make 909 ps), hold at FF, which does not depend on
+the period, the base's ``clk`` tree (404.6 ps of insertion and 51.3 ps of
+skew at SS) against 515 and 90.9 ps, the static IR drop (about 2.0 and
+2.2% on VDD and VSS against 3%) and the SLVT limit (11.2% used by the
+base). The testbench checks most outcomes against bounds rather than exact
+cycles, but some of its cases count cycles, for example the command beats
+of two dirty misses held by ``mem_req_ready``, which it expects in four
+consecutive cycles. Whether every such case still passes with a stage
+added to a path was not examined; an RTL change must pass the testbench
+unchanged, which would show it.
