@@ -128,6 +128,64 @@ proc swap_register_vt {window cap} {
   return $swapped
 }
 
+# threshold of the logic on the worst paths
+# After the tree and after global routing the worst paths of the second attempt still held RVT and LVT cells (the
+# tag code's XOR gates on the S3 tag write, nine LVT and one RVT of 26 cells at global route), while the design
+# used 15% SLVT of the 35% allowed. Every cell on a path within path_vt_window ps of zero takes SLVT, and the
+# setup and hold repairs run again.
+set path_vt_window 25
+
+proc swap_path_vt {window cap} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200000 -endpoint_path_count 1 \
+    -slack_max $window -sort_by_slack]
+  set seen [dict create]
+  set swapped 0
+  set share [slvt_share]
+  set step [expr {1.0 / [llength [$block getInsts]]}]
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      if {[dict exists $seen $inst_name]} {
+        continue
+      }
+      dict set seen $inst_name 1
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} {
+        continue
+      }
+      set master [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$master eq "NULL"} {
+        continue
+      }
+      if {$share >= $cap} {
+        puts "path threshold: SLVT share [format %.1f%% [expr {100 * $share}]] reached, swap stopped"
+        return $swapped
+      }
+      $inst swapMaster $master
+      incr swapped
+      set share [expr {$share + $step}]
+    }
+  }
+  puts "path threshold: $swapped cells to SLVT on [llength $path_ends] endpoints within $window ps,\
+    SLVT share [format %.1f%% [expr {100 * [slvt_share]}]]"
+  return $swapped
+}
+
+proc repair_after_vt {} {
+  global path_vt_window slvt_share_cap setup_margin hold_margin
+  if {[swap_path_vt $path_vt_window $slvt_share_cap] > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
 proc step_before_place {} {
   global pin_stage_pattern pin_stage_gap pin_stage_cells
   set pin_stage_cells [place_at_pins $pin_stage_pattern $pin_stage_gap]
@@ -157,4 +215,12 @@ proc step_after_detail_repair {} {
 proc step_before_cts_repair {} {
   global register_vt_window slvt_share_cap
   swap_register_vt $register_vt_window $slvt_share_cap
+}
+
+proc step_after_cts_repair {} {
+  repair_after_vt
+}
+
+proc step_after_global_route_repair {} {
+  repair_after_vt
 }
