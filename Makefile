@@ -12,8 +12,8 @@ SIGNOFF_CONFIG := signoff/gavle_l2.toml
 
 include flow/eco.mk
 include flow/pictures.mk
-include flow/handoff.mk
 include flow/grade.mk
+include flow/handoff.mk
 
 help:
 	@echo "make ci       the checks that run on every landing"

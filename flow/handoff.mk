@@ -1,22 +1,37 @@
-# hand-off views of both revisions, each set collected with a manifest under build/handoff
-# The layouts, GDS, LEF, Liberty and parasitics come from flow.mk and eco.mk; this adds the constraints of each
-# mode, the check of the Liberty views and the collection.
+# hand-off views of both revisions and of the speed grade, each set collected with a manifest under build/handoff
+# The layouts, GDS, LEF, Liberty and parasitics come from flow.mk, eco.mk and, for the speed grade, from make run
+# again with the grade's variables (grade.mk); this adds the constraints of each mode, the check of the Liberty views
+# and the collection.
 HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_REVISIONS := $(TOP) $(TOP)-eco
+HANDOFF_SETS := $(HANDOFF_REVISIONS) $(GRADE)
 HANDOFF_README := flow/handoff_readme.rst
 
 handoff_layout_$(TOP) := $(FLOW_DIR)
 handoff_layout_$(TOP)-eco := $(ECO_FLOW_DIR)
+handoff_layout_$(GRADE) := $(GRADE_FLOW_DIR)
 handoff_final_$(TOP) := final stage (flow/final.tcl)
 handoff_final_$(TOP)-eco := final stage (flow/final.tcl) after the ECO script (flow/eco.tcl)
+handoff_final_$(GRADE) := final stage (flow/final.tcl) with the settings of the speed grade ($(GRADE_SETTINGS))
+handoff_level_$(TOP) := the revision ``$(TOP)``,
+handoff_level_$(TOP)-eco := the revision ``$(TOP)-eco``,
+handoff_level_$(GRADE) := the 1.1 GHz speed grade ``$(GRADE)``, with ``clk`` at 909 ps,
+handoff_constraints_$(TOP) := constraints
+handoff_constraints_$(TOP)-eco := constraints
+handoff_constraints_$(GRADE) := $(patsubst %/,%,$(dir $(GRADE_SDC)))
 
 # constraints of each mode, read after the tree as the flow reads them
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef constraints/%.sdc flow/views.tcl
-	export VIEW_MODE=$*; $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_$*.log,$@)
+# Each level's modes stand beside its functional constraints: constraints/ for the base, constraints/gavle_l2-1100/
+# for the speed grade, whose make gives FLOW_SDC.
+VIEW_SDC_DIR := $(patsubst %/,%,$(dir $(FLOW_SDC)))
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef $(VIEW_SDC_DIR)/%.sdc flow/views.tcl
+	export VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_DIR)/$*.sdc; $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/logs/views_$*.log,$@)
 
 $(ECO_VIEW_DIR)/$(TOP)_%.sdc: $(ECO_FLOW_DIR)/final.odb $(ECO_VIEW_DIR)/$(TOP).spef constraints/%.sdc flow/views.tcl
-	export VIEW_MODE=$*; $(call pnr_run_in,$(ECO_FLOW_DIR),flow/views.tcl,$(ECO_FLOW_DIR)/logs/views_$*.log,$@)
+	export VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc; \
+	  $(call pnr_run_in,$(ECO_FLOW_DIR),flow/views.tcl,$(ECO_FLOW_DIR)/logs/views_$*.log,$@)
 
 # clock-to-output of xbar_rsp_valid in each Liberty view, read alone by OpenROAD
 # $(call view_arc,LAYOUT,CORNER,LIBERTY): the report of one view
@@ -30,6 +45,9 @@ $(FLOW_DIR)/reports/view_arc_%.rpt: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP).
 $(ECO_FLOW_DIR)/reports/view_arc_%.rpt: $(ECO_VIEW_DIR)/$(TOP)_%.lib $(ECO_VIEW_DIR)/$(TOP).lef flow/views.tcl
 	$(call view_arc,$(ECO_FLOW_DIR),$*,$<)
 
+$(GRADE_FLOW_DIR)/reports/view_arc_%.rpt: $(GRADE_FLOW_DIR)/views/$(TOP)_%.lib $(GRADE_FLOW_DIR)/views/$(TOP).lef flow/views.tcl
+	$(call view_arc,$(GRADE_FLOW_DIR),$*,$<)
+
 # The fast view must give the shorter clock-to-output, late and early, and the shorter clock period. A view written
 # with both corners loaded took its clock period from the slow corner.
 # $(call view_arc_compare,SLOW_REPORT,FAST_REPORT)
@@ -41,9 +59,10 @@ view_arc_compare = awk '{ delay[NR == FNR ? "slow" : "fast", $$4] = $$5; print }
         print "view check: the fast view is not faster than the slow one in " part[2]; failed = 1 } } \
     exit failed }' $(1) $(2)
 
-handoff-check: $(foreach layout,$(FLOW_DIR) $(ECO_FLOW_DIR),$(foreach corner,SS FF,$(layout)/reports/view_arc_$(corner).rpt))
+handoff-check: $(foreach set,$(HANDOFF_SETS),$(foreach corner,SS FF,$(handoff_layout_$(set))/reports/view_arc_$(corner).rpt))
 	$(call view_arc_compare,$(FLOW_DIR)/reports/view_arc_SS.rpt,$(FLOW_DIR)/reports/view_arc_FF.rpt)
 	$(call view_arc_compare,$(ECO_FLOW_DIR)/reports/view_arc_SS.rpt,$(ECO_FLOW_DIR)/reports/view_arc_FF.rpt)
+	$(call view_arc_compare,$(GRADE_FLOW_DIR)/reports/view_arc_SS.rpt,$(GRADE_FLOW_DIR)/reports/view_arc_FF.rpt)
 
 # the same comparison with the slow view standing in for the fast one must fail
 handoff-check-bad: $(FLOW_DIR)/reports/view_arc_SS.rpt
@@ -68,11 +87,11 @@ $(call handoff_add,$(HANDOFF_DIR)/$(1),$(handoff_layout_$(1))/views/$(TOP)_$(cor
 $(foreach corner,$(VIEW_CORNERS),
 $(call handoff_add,$(HANDOFF_DIR)/$(1),$(handoff_layout_$(1))/views/$(TOP).spef,$(TOP)_$(corner).spef,$(handoff_final_$(1)): extract_parasitics with the single rule set of the kit and the same file at every corner))
 $(foreach mode,$(HANDOFF_MODES),
-$(call handoff_add,$(HANDOFF_DIR)/$(1),$(handoff_layout_$(1))/views/$(TOP)_$(mode).sdc,$(TOP)_$(mode).sdc,views (flow/views.tcl): constraints/$(mode).sdc read after the tree))
+$(call handoff_add,$(HANDOFF_DIR)/$(1),$(handoff_layout_$(1))/views/$(TOP)_$(mode).sdc,$(TOP)_$(mode).sdc,views (flow/views.tcl): $(handoff_constraints_$(1))/$(mode).sdc read after the tree))
 commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
   if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then commit="$$commit with uncommitted changes"; fi; \
-  sed -e 's|@REVISION@|$(1)|g' -e 's|@LAYOUT@|$(handoff_layout_$(1))|g' -e "s|@COMMIT@|$$commit|g" \
-    $(HANDOFF_README) > $(HANDOFF_DIR)/$(1).readme
+  sed -e 's|@LEVEL@|$(handoff_level_$(1))|g' -e 's|@LAYOUT@|$(handoff_layout_$(1))|g' -e "s|@COMMIT@|$$commit|g" \
+    -e 's|@CONSTRAINTS@|$(handoff_constraints_$(1))|g' $(HANDOFF_README) > $(HANDOFF_DIR)/$(1).readme
 $(call handoff_add,$(HANDOFF_DIR)/$(1),$(HANDOFF_DIR)/$(1).readme,README.rst,generated from $(HANDOFF_README) by make handoff)
 rm $(HANDOFF_DIR)/$(1).readme
 mv $(HANDOFF_DIR)/$(1)/manifest.part $(HANDOFF_DIR)/$(1)/manifest.tsv
@@ -89,8 +108,22 @@ $(HANDOFF_DIR)/$(TOP)/manifest.tsv: $(call handoff_views,$(FLOW_DIR)) $(HANDOFF_
 $(HANDOFF_DIR)/$(TOP)-eco/manifest.tsv: $(call handoff_views,$(ECO_FLOW_DIR)) $(HANDOFF_README)
 	$(call handoff_collect,$(TOP)-eco)
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv) handoff-check handoff-readback
-	cat $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv) | cut -f 1,2
+# The speed grade's views are built by make run again with the grade's variables, which also builds the grade's
+# layout where it is out of date. The stamp changes only when a view does, so the set is collected again only then.
+# These rules stand only in the base's make: in the grade's, its own view rules build the same files.
+ifneq ($(FLOW_DIR),$(GRADE_FLOW_DIR))
+$(GRADE_FLOW_DIR)/handoff.stamp: FORCE
+	$(MAKE) $(GRADE_VARS) $(call handoff_views,$(GRADE_FLOW_DIR))
+	$(call stamp,$@,$(call handoff_views,$(GRADE_FLOW_DIR)))
+
+$(call handoff_views,$(GRADE_FLOW_DIR)): $(GRADE_FLOW_DIR)/handoff.stamp ;
+
+$(HANDOFF_DIR)/$(GRADE)/manifest.tsv: $(call handoff_views,$(GRADE_FLOW_DIR)) $(HANDOFF_README)
+	$(call handoff_collect,$(GRADE))
+endif
+
+handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)/manifest.tsv) handoff-check handoff-readback
+	cat $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)/manifest.tsv) | cut -f 1,2
 
 .PHONY: handoff handoff-check handoff-check-bad
 

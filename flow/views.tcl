@@ -55,7 +55,7 @@ if {[info exists ::env(VIEW_CHECK)]} {
   report_checks -path_delay min_max -to [get_ports q] -digits 1
   puts $listing
 
-# constraints of one mode as the flow reads them after the tree
+# constraints of one mode of the layout's level as the flow reads them after the tree
 # Port delays then refer to a register near the mean clock arrival, which the wires of the extraction set.
 } elseif {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
@@ -63,7 +63,7 @@ if {[info exists ::env(VIEW_CHECK)]} {
   read_db $flow_dir/final.odb
   read_spef $view_dir/$design.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_sdc $view_dir/${design}_$mode.sdc
 
