@@ -133,18 +133,34 @@ handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)/manifest.tsv) hando
 # measured from the reference registers' clock arrival that the netlist gave at the same corner. The
 # sessions run one at a time, so that the machine holds one session's memory, and each records its time and peak
 # memory beside its figures. The check reads only these files, the sets' manifests, the layouts' final DEFs and reports,
-# and the sign-off reports of both revisions, so that it can run once both sign-off runs have ended.
+# and the sign-off reports of the three levels, so that it can run once their sign-off runs have ended.
 READBACK_DIR := build/readback
 READBACK_MODES := func shift
 READBACK_CORNERS := SS FF
 READBACK_TOOL := $(PNR)
+# each level's whole sign-off run writes its report here (signoff-1100-run for the speed grade); a missing one fails
 READBACK_REPORT_$(TOP) ?= build/signoff/$(TOP)/report.json
 READBACK_REPORT_$(TOP)-eco ?= build/signoff/$(TOP)-eco/report.json
+READBACK_REPORT_$(GRADE) ?= build/signoff/$(GRADE)/report.json
 # the flow's own last timing report of each layout, with its worst setup over both corners
 READBACK_FLOW_TIMING_$(TOP) ?= $(FLOW_DIR)/reports/route_summary.rpt
 READBACK_FLOW_TIMING_$(TOP)-eco ?= $(lastword $(sort $(wildcard $(ECO_FLOW_DIR)/reports/eco_route_timing_*.rpt)))
+READBACK_FLOW_TIMING_$(GRADE) ?= $(GRADE_FLOW_DIR)/reports/route_summary.rpt
 
-readback_sessions = $(foreach revision,$(HANDOFF_REVISIONS),\
+# each level's core clock period and port budgets of the functional mode (ps): the specification's for the base and
+# the revision, and the speed grade's own, 40% and 50% of its 909 ps cycle at the crossbar and memory ports
+readback_period_$(TOP) := 1000
+readback_budgets_$(TOP) := xbar 400 mem 500 ring 4000
+readback_period_$(TOP)-eco := $(readback_period_$(TOP))
+readback_budgets_$(TOP)-eco := $(readback_budgets_$(TOP))
+readback_period_$(GRADE) := 909
+readback_budgets_$(GRADE) := xbar 364 mem 455 ring 4000
+# $(call readback_level_env,SET) and $(call readback_level_args,SET): the Liberty session's environment and the
+# check's arguments for one level
+readback_level_env = READBACK_PERIOD=$(readback_period_$(1)) READBACK_BUDGETS='$(readback_budgets_$(1))'
+readback_level_args = --budgets $(1) $(readback_period_$(1)) $(filter-out xbar mem ring,$(readback_budgets_$(1)))
+
+readback_sessions = $(foreach revision,$(HANDOFF_SETS),\
   $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(revision)/timing_$(mode)_$(corner).txt)) \
   $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/$(revision)/liberty_$(corner).txt))
 
@@ -156,7 +172,7 @@ readback_timing = export READBACK_KIND=timing READBACK_SET=$(HANDOFF_DIR)/$(1) R
   READBACK_SDC=$(4) READBACK_FIGURES=$(5); $(call pnr_run_in,$(READBACK_DIR)/$(1),flow/readback.tcl,$(6),$(5))
 
 # $(call readback_liberty,REVISION,CORNER,LIBERTY,FIGURES,LOG)
-readback_liberty = export READBACK_KIND=liberty READBACK_CORNER=$(2) READBACK_LIBERTY=$(3) \
+readback_liberty = export READBACK_KIND=liberty READBACK_CORNER=$(2) READBACK_LIBERTY=$(3) $(call readback_level_env,$(1)) \
   READBACK_LEF=$(HANDOFF_DIR)/$(1)/$(TOP).lef READBACK_REFERENCE=$(READBACK_DIR)/$(1)/timing_func_$(2).txt \
   READBACK_FIGURES=$(4); $(call pnr_run_in,$(READBACK_DIR)/$(1),flow/readback.tcl,$(5),$(4))
 
@@ -168,21 +184,29 @@ $(READBACK_DIR)/$(1)/timing_%.txt: $(HANDOFF_DIR)/$(1)/manifest.tsv flow/readbac
 $(READBACK_DIR)/$(1)/liberty_%.txt: $(HANDOFF_DIR)/$(1)/manifest.tsv $(READBACK_DIR)/$(1)/timing_func_%.txt flow/readback.tcl
 	$$(call readback_liberty,$(1),$$*,$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.lib,$$@,$(READBACK_DIR)/$(1)/liberty_$$*.log)
 endef
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call readback_rules,$(revision))))
+$(foreach revision,$(HANDOFF_SETS),$(eval $(call readback_rules,$(revision))))
 
-# all sessions, or those of one revision (handoff-readback-sessions-gavle_l2), one at a time
+# all sessions, or those of one set (handoff-readback-sessions-gavle_l2), one at a time
 handoff-readback-sessions: $(readback_sessions)
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-readback-sessions-$(revision): \
+$(foreach revision,$(HANDOFF_SETS),$(eval handoff-readback-sessions-$(revision): \
   $(filter $(READBACK_DIR)/$(revision)/%,$(readback_sessions))))
-.NOTPARALLEL: handoff-readback-sessions $(addprefix handoff-readback-sessions-,$(HANDOFF_REVISIONS))
+.NOTPARALLEL: handoff-readback-sessions $(addprefix handoff-readback-sessions-,$(HANDOFF_SETS))
 
 # the abstract against the final DEF of its layout
 # $(call readback_lef,LEF,DEF)
 readback_lef = python3 scripts/readback_lef.py --lef $(1) --def $(2)
 
-handoff-readback-lef: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.tsv)
+# the speed grade's abstract against the base's abstract and final DEF: same outline and the same pins with the same
+# shapes, so in the same order along each edge, so that the grade fits the base's slot of the chip
+# $(call readback_slot,LEF)
+readback_slot = python3 scripts/readback_lef.py --lef $(1) --slot-lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+  --slot-def $(FLOW_DIR)/final.def
+
+handoff-readback-lef: $(foreach revision,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(revision)/manifest.tsv)
 	$(call readback_lef,$(HANDOFF_DIR)/$(TOP)/$(TOP).lef,$(FLOW_DIR)/final.def)
 	$(call readback_lef,$(HANDOFF_DIR)/$(TOP)-eco/$(TOP).lef,$(ECO_FLOW_DIR)/final.def)
+	$(call readback_lef,$(HANDOFF_DIR)/$(GRADE)/$(TOP).lef,$(GRADE_FLOW_DIR)/final.def)
+	$(call readback_slot,$(HANDOFF_DIR)/$(GRADE)/$(TOP).lef)
 
 # the figures against sign-off and the budgets; a missing report, figure or log fails it
 # $(call readback_revision,REVISION,LAYOUT): the check's arguments for one revision
@@ -190,8 +214,8 @@ readback_revision = --revision $(1) $(HANDOFF_DIR)/$(1) $(READBACK_DIR)/$(1) $(2
   $(or $(READBACK_FLOW_TIMING_$(1)),missing)
 
 handoff-readback-check:
-	python3 scripts/readback_check.py $(call readback_revision,$(TOP),$(FLOW_DIR)) \
-	  $(call readback_revision,$(TOP)-eco,$(ECO_FLOW_DIR))
+	python3 scripts/readback_check.py $(foreach set,$(HANDOFF_SETS),$(call readback_revision,$(set),$(handoff_layout_$(set))) \
+	  $(call readback_level_args,$(set)))
 
 handoff-readback: handoff-readback-sessions handoff-readback-lef
 	$(MAKE) handoff-readback-check
@@ -202,7 +226,7 @@ handoff-readback: handoff-readback-sessions handoff-readback-lef
 # match, and a figure file missing
 READBACK_BAD_DIR := $(READBACK_DIR)/bad
 bad_revision = --revision $(TOP) $(HANDOFF_DIR)/$(TOP) $(READBACK_BAD_DIR)/$(TOP) $(FLOW_DIR)/final.def $(1) \
-  $(READBACK_FLOW_TIMING_$(TOP))
+  $(READBACK_FLOW_TIMING_$(TOP)) $(call readback_level_args,$(TOP))
 
 handoff-readback-bad: $(READBACK_DIR)/$(TOP)/liberty_SS.txt $(READBACK_DIR)/$(TOP)/timing_func_SS.txt \
   $(HANDOFF_DIR)/$(TOP)/manifest.tsv
@@ -224,7 +248,7 @@ handoff-readback-bad: $(READBACK_DIR)/$(TOP)/liberty_SS.txt $(READBACK_DIR)/$(TO
 	grep -q '^FAIL pin xbar_rsp_valid: shapes differ' $(READBACK_BAD_DIR)/moved.txt
 	cp $(READBACK_DIR)/$(TOP)/*.txt $(READBACK_DIR)/$(TOP)/*.log $(READBACK_BAD_DIR)/$(TOP)/
 	python3 tests/cases/readback_bad/arc_late.py $(HANDOFF_DIR)/$(TOP)/$(TOP)_SS.lib > $(READBACK_BAD_DIR)/late.lib
-	export READBACK_KIND=liberty READBACK_CORNER=SS READBACK_LIBERTY=$(READBACK_BAD_DIR)/late.lib \
+	export READBACK_KIND=liberty READBACK_CORNER=SS READBACK_LIBERTY=$(READBACK_BAD_DIR)/late.lib $(call readback_level_env,$(TOP)) \
 	  READBACK_LEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).lef READBACK_REFERENCE=$(READBACK_DIR)/$(TOP)/timing_func_SS.txt \
 	  READBACK_FIGURES=$(READBACK_BAD_DIR)/$(TOP)/liberty_SS.txt; rm -f $$READBACK_FIGURES; \
 	  $(call pnr_try,flow/readback.tcl,$(READBACK_BAD_DIR)/$(TOP)/liberty_SS.log)

@@ -123,14 +123,24 @@ if {$kind eq "timing"} {
   write_figures $figure_file $figures
   report_checks -path_delay min_max -digits 3
 
-# one Liberty view as a cell of the chip, with the external delays of the functional mode (Gavle-L2 integration
-# notes, section Port timing)
+# one Liberty view as a cell of the chip, with the core clock's period and the external delays of the functional
+# mode of the view's level (Gavle-L2 integration notes, section Port timing)
 # The chip's registers are balanced against the slice's tree, so every external delay counts from the reference
 # register's clock arrival, which the netlist's reading at the same corner gives: late for the setup side of an
 # input and early for that of an output, the other way round for hold.
 } elseif {$kind eq "liberty"} {
   set liberty $::env(READBACK_LIBERTY)
   set reference [read_figures $::env(READBACK_REFERENCE)]
+  set period $::env(READBACK_PERIOD)
+  set level_budgets $::env(READBACK_BUDGETS)
+  if {![string is double -strict $period]} {
+    error "READBACK_PERIOD '$period' is not a period in ps"
+  }
+  foreach key {xbar mem ring} {
+    if {![dict exists $level_budgets $key] || ![string is double -strict [dict get $level_budgets $key]]} {
+      error "no $key budget in READBACK_BUDGETS '$level_budgets'"
+    }
+  }
   read_lef $tech_lef
   read_lef $::env(READBACK_LEF)
   foreach lib [corner_libs $corner] {
@@ -168,7 +178,7 @@ if {$kind eq "timing"} {
   read_verilog $wrapper
   link_design liberty_check
 
-  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
   set_propagated_clock [all_clocks]
   set_input_transition 20 [get_ports {clk ring_clk}]
@@ -189,9 +199,13 @@ if {$kind eq "timing"} {
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
 
+  set xbar [dict get $level_budgets xbar]
+  set mem [dict get $level_budgets mem]
+  set ring [dict get $level_budgets ring]
+  # the core chains keep the crossbar's budget, and the ring's chain the ring's
   set budgets [list \
-    xbar_in clk 400 xbar_out clk 400 mem_in clk 500 mem_out clk 500 ring_in ring_clk 4000 ring_out ring_clk 4000 \
-    scan_in_core clk 400 scan_out_core clk 400 scan_in_ring ring_clk 4000 scan_out_ring ring_clk 4000]
+    xbar_in clk $xbar xbar_out clk $xbar mem_in clk $mem mem_out clk $mem ring_in ring_clk $ring ring_out ring_clk $ring \
+    scan_in_core clk $xbar scan_out_core clk $xbar scan_in_ring ring_clk $ring scan_out_ring ring_clk $ring]
   foreach {group clock delay} $budgets {
     set early [dict get $reference reference_${clock}_early]
     set late [dict get $reference reference_${clock}_late]
@@ -205,12 +219,13 @@ if {$kind eq "timing"} {
     }
   }
 
-  set figures [port_group_slacks $port_groups]
+  set figures [list period_clk $period budget_xbar $xbar budget_mem $mem budget_ring $ring]
+  lappend figures {*}[port_group_slacks $port_groups]
   with_output_to_variable listing {report_check_types -min_period -verbose}
-  if {![regexp {(-?[0-9.]+)\s+min period} $listing -> period]} {
+  if {![regexp {(-?[0-9.]+)\s+min period} $listing -> minimum]} {
     error "no min period check in $liberty"
   }
-  lappend figures minimum_period [format %.1f [expr {abs($period)}]]
+  lappend figures minimum_period [format %.1f [expr {abs($minimum)}]]
   write_figures $figure_file $figures
   puts $listing
   report_checks -path_delay min_max -digits 3

@@ -10,7 +10,6 @@ import sys
 TOP = "gavle_l2"
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
-PERIOD_PS = {"clk": 1000.0}
 
 # Largest difference (ps) between the read-back of the views and sign-off's figure for the same layout, mode and
 # corner. Both read the same netlist, Liberty and constraints. Sign-off extracts the final DEF again with OpenROAD's
@@ -146,7 +145,11 @@ def check_timing(revision, handoff_set, folder, layout_def, report_path):
                 print(f"{mode:6} {corner:6} {check:13} {readback:10.3f} {signoff:10.3f} {readback - signoff:10.3f} {'(not held)':>9}")
 
 
-def check_liberty(revision, folder, flow_timing):
+def check_liberty(revision, folder, flow_timing, budgets):
+    """budgets: the level's core clock period and crossbar, memory and ring budgets (ps)."""
+    if budgets is None:
+        raise KeyError(f"no period and port budgets given for {revision}")
+    clock_period = budgets["period_clk"]
     flow_setup = None
     with open(flow_timing) as handle:
         for line in handle:
@@ -161,7 +164,13 @@ def check_liberty(revision, folder, flow_timing):
         figures = read_figures(path)
         netlist_path = os.path.join(folder, f"timing_func_{corner}.txt")
         netlist = read_figures(netlist_path)
-        print(f"{revision} {corner}: port groups, slack against the port budgets (ps)")
+        # the session must have read the view with this level's period and budgets
+        for key, expected in budgets.items():
+            used = number(figures, key, path)
+            if used != expected:
+                fail(f"{revision} {corner}: {path} was read with {key} {used:g} ps, the level's is {expected:g} ps")
+        print(f"{revision} {corner}: port groups, slack against the port budgets (ps), period {clock_period:g}, "
+              f"crossbar {budgets['budget_xbar']:g}, memory {budgets['budget_mem']:g}, ring {budgets['budget_ring']:g}")
         print(f"{'group':14} {'setup, view':>12} {'setup, netlist':>15} {'hold, view':>11} {'hold, netlist':>14}")
         for group in PORT_GROUPS:
             row = []
@@ -178,15 +187,15 @@ def check_liberty(revision, folder, flow_timing):
             print(f"{group:14} {row[0]:>12} {row[1]:>15} {row[2]:>11} {row[3]:>14}")
         period = number(figures, "minimum_period", path)
         internal = number(netlist, "internal_setup", netlist_path)
-        expected = PERIOD_PS["clk"] - internal
+        expected = clock_period - internal
         print(f"{revision} {corner}: minimum period {period:.1f} ps; period less the netlist's worst "
               f"register-to-register setup {expected:.3f} ps")
-        if period > PERIOD_PS["clk"]:
-            fail(f"{revision} {corner}: minimum period {period:.1f} ps over the period")
+        if period > clock_period:
+            fail(f"{revision} {corner}: minimum period {period:.1f} ps over the period of {clock_period:g} ps")
         if abs(period - expected) > PERIOD_TOLERANCE_PS:
             fail(f"{revision} {corner}: minimum period {period:.1f} ps, expected {expected:.3f} ps")
         if corner == "SS":
-            from_flow = PERIOD_PS["clk"] - flow_setup
+            from_flow = clock_period - flow_setup
             print(f"{revision} {corner}: period less the flow's worst setup ({flow_timing}) {from_flow:.2f} ps")
             if abs(period - from_flow) > FLOW_PERIOD_TOLERANCE_PS:
                 fail(f"{revision} {corner}: minimum period {period:.1f} ps, the flow's timing gives {from_flow:.2f} ps")
@@ -197,13 +206,22 @@ def main():
     parser.add_argument("--only", choices=("timing", "liberty"))
     parser.add_argument("--revision", nargs=6, action="append", required=True,
                         metavar=("NAME", "SET", "FIGURES", "DEF", "SIGNOFF_REPORT", "FLOW_TIMING"))
+    parser.add_argument("--budgets", nargs=5, action="append", default=[],
+                        metavar=("NAME", "PERIOD", "XBAR", "MEM", "RING"),
+                        help="a level's core clock period and port budgets of the functional mode (ps)")
     options = parser.parse_args()
+    budgets = {}
+    for name, *values in options.budgets:
+        try:
+            budgets[name] = dict(zip(("period_clk", "budget_xbar", "budget_mem", "budget_ring"), map(float, values)))
+        except ValueError:
+            fail(f"{name}: budgets {values} unparsed")
     for name, handoff_set, folder, layout_def, report, flow_timing in options.revision:
         try:
             if options.only in (None, "timing"):
                 check_timing(name, handoff_set, folder, layout_def, report)
             if options.only in (None, "liberty"):
-                check_liberty(name, folder, flow_timing)
+                check_liberty(name, folder, flow_timing, budgets.get(name))
         except (OSError, KeyError, ValueError) as error:
             fail(f"{name}: {error}")
     if failures:

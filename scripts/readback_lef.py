@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare a block's abstract LEF with the final DEF that it was written from."""
+"""Compare a block's abstract LEF with the final DEF that it was written from, and with the abstract and final DEF
+of the slot that it must fit."""
 import argparse
 import re
 import sys
@@ -91,14 +92,85 @@ def def_pins(path):
     return units, (die[2] - die[0], die[3] - die[1]), pins
 
 
+def edge_order(size, pins):
+    """Signal pins on each edge of the outline, in order along it: {edge: [pin, ...]}."""
+    width, height = size
+    edges = {}
+    for name, (_, use, shapes) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        for _, (x1, y1, x2, y2) in shapes:
+            for edge, on_edge, place in (("west", x1 == 0, y1 + y2), ("east", x2 == width, y1 + y2),
+                                         ("south", y1 == 0, x1 + x2), ("north", y2 == height, x1 + x2)):
+                if on_edge:
+                    edges.setdefault(edge, []).append((place, name))
+    return {edge: [name for _, name in sorted(places)] for edge, places in edges.items()}
+
+
+def compare_slot(label, scale, size, pins, slot_scale, slot_size, slot_pins):
+    """Failures of a block's abstract against the slot's abstract or DEF: outline, pin names, kinds, shapes, order."""
+    failures = []
+    if scale != slot_scale:
+        return [f"slot {label}: units {scale} against {slot_scale} per micron"]
+    if size != slot_size:
+        failures.append(f"slot {label}: size {size} against {slot_size}")
+    for name in sorted(set(slot_pins) - set(pins)):
+        failures.append(f"slot {label}: pin {name} missing")
+    for name in sorted(set(pins) - set(slot_pins)):
+        failures.append(f"slot {label}: pin {name} not in the slot")
+    for name in sorted(set(pins) & set(slot_pins)):
+        if pins[name][:2] != slot_pins[name][:2]:
+            failures.append(f"slot {label}: pin {name} is {pins[name][:2]}, the slot's {slot_pins[name][:2]}")
+        if pins[name][2] != slot_pins[name][2]:
+            ours = sorted(pins[name][2] - slot_pins[name][2])[:2]
+            theirs = sorted(slot_pins[name][2] - pins[name][2])[:2]
+            failures.append(f"slot {label}: pin {name}: shapes differ, the slot's only {theirs}, ours only {ours}")
+    order, slot_order = edge_order(size, pins), edge_order(slot_size, slot_pins)
+    for edge in sorted(set(order) | set(slot_order)):
+        ours, theirs = order.get(edge, []), slot_order.get(edge, [])
+        if ours != theirs:
+            place = next((index for index, pair in enumerate(zip(ours, theirs)) if pair[0] != pair[1]),
+                         min(len(ours), len(theirs)))
+            failures.append(f"slot {label}: pin order on the {edge} edge differs at place {place} of {len(theirs)}: "
+                            f"{ours[place:place + 2]} where the slot has {theirs[place:place + 2]}")
+    return failures
+
+
+def check_slot(options, lef_scale, lef_size, lef):
+    failures = []
+    if options.slot_lef:
+        _, scale, size, pins = lef_macro(options.slot_lef)
+        failures += compare_slot(options.slot_lef, lef_scale, lef_size, lef, scale, size, pins)
+    if options.slot_def:
+        scale, size, pins = def_pins(options.slot_def)
+        failures += compare_slot(options.slot_def, lef_scale, lef_size, lef, scale, size, pins)
+    order = edge_order(lef_size, lef)
+    print(f"{options.lef} against the slot of {', '.join(filter(None, (options.slot_lef, options.slot_def)))}: "
+          f"{len(lef)} pins, signal pins by edge {dict((edge, len(names)) for edge, names in sorted(order.items()))}")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"slot check: {len(failures)} failures")
+        return 1
+    print("slot check: outline, every pin's layer, shapes and order along its edge as the slot's")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--def", dest="layout", help="the final DEF that the abstract was written from")
+    parser.add_argument("--slot-lef", help="the abstract of the slot that the block must fit")
+    parser.add_argument("--slot-def", help="the final DEF of the slot's block")
     options = parser.parse_args()
+    slot = options.slot_lef or options.slot_def
+    if bool(options.layout) == bool(slot):
+        parser.error("give either --def or the slot's --slot-lef and --slot-def")
     failures = []
     try:
         macro, lef_scale, lef_size, lef = lef_macro(options.lef)
+        if slot:
+            return check_slot(options, lef_scale, lef_size, lef)
         def_scale, def_size, layout = def_pins(options.layout)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
