@@ -266,4 +266,66 @@ handoff-readback-bad: $(READBACK_DIR)/$(TOP)/liberty_SS.txt $(READBACK_DIR)/$(TO
 	grep '^FAIL' $(READBACK_BAD_DIR)/missing.txt
 	grep -q '^FAIL $(TOP): .*timing_shift_FF.txt' $(READBACK_BAD_DIR)/missing.txt
 
+# the speed grade's read-back parts on bad inputs, each of which must fail for its own reason: a LEF with one pin
+# moved, against its own DEF and against the base's slot, and one with two memory pins swapped against the slot; a
+# sign-off report of the grade whose figure the read-back does not match, and no report at all; a Liberty view with
+# one output arc beyond the grade's budget, figures read with the base's budgets, and a Liberty view whose minimum
+# period is 950 ps
+# The grade's layout may miss other parts of the read-back, so each case looks for its own line.
+READBACK_BAD_GRADE_DIR := $(READBACK_DIR)/bad-$(GRADE)
+# $(call grade_bad_revision,REPORT,LEVEL): the check's arguments for the grade's figures in the bad folder
+grade_bad_revision = --revision $(GRADE) $(HANDOFF_DIR)/$(GRADE) $(READBACK_BAD_GRADE_DIR)/$(GRADE) $(GRADE_FLOW_DIR)/final.def \
+  $(1) $(READBACK_FLOW_TIMING_$(GRADE)) --budgets $(GRADE) $(wordlist 3,6,$(call readback_level_args,$(2)))
+# $(call grade_bad_liberty,LIBERTY,NAME): a Liberty session of the grade on a bad view, then the check on its figures
+define grade_bad_liberty
+cp $(READBACK_DIR)/$(GRADE)/*.txt $(READBACK_DIR)/$(GRADE)/*.log $(READBACK_BAD_GRADE_DIR)/$(GRADE)/
+export READBACK_KIND=liberty READBACK_CORNER=SS READBACK_LIBERTY=$(1) $(call readback_level_env,$(GRADE)) \
+  READBACK_LEF=$(HANDOFF_DIR)/$(GRADE)/$(TOP).lef READBACK_REFERENCE=$(READBACK_DIR)/$(GRADE)/timing_func_SS.txt \
+  READBACK_FIGURES=$(READBACK_BAD_GRADE_DIR)/$(GRADE)/liberty_SS.txt; rm -f $$READBACK_FIGURES; \
+  $(call pnr_try,flow/readback.tcl,$(READBACK_BAD_GRADE_DIR)/$(GRADE)/liberty_SS.log)
+! python3 scripts/readback_check.py --only liberty $(call grade_bad_revision,$(READBACK_REPORT_$(GRADE)),$(GRADE)) \
+  > $(READBACK_BAD_GRADE_DIR)/$(2).txt
+grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/$(2).txt
+endef
+
+handoff-readback-bad-1100: $(READBACK_DIR)/$(GRADE)/liberty_SS.txt $(READBACK_DIR)/$(GRADE)/timing_func_SS.txt \
+  $(HANDOFF_DIR)/$(GRADE)/manifest.tsv $(HANDOFF_DIR)/$(TOP)/manifest.tsv
+	rm -rf $(READBACK_BAD_GRADE_DIR)
+	mkdir -p $(READBACK_BAD_GRADE_DIR)/$(GRADE)
+	python3 tests/cases/readback_bad/pin_moved.py $(HANDOFF_DIR)/$(GRADE)/$(TOP).lef > $(READBACK_BAD_GRADE_DIR)/moved.lef
+	! $(call readback_lef,$(READBACK_BAD_GRADE_DIR)/moved.lef,$(GRADE_FLOW_DIR)/final.def) > $(READBACK_BAD_GRADE_DIR)/moved.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/moved.txt
+	grep -q '^FAIL pin xbar_rsp_valid: shapes differ' $(READBACK_BAD_GRADE_DIR)/moved.txt
+	! $(call readback_slot,$(READBACK_BAD_GRADE_DIR)/moved.lef) > $(READBACK_BAD_GRADE_DIR)/moved_slot.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/moved_slot.txt
+	grep -q '^FAIL slot $(HANDOFF_DIR)/$(TOP)/$(TOP).lef: pin xbar_rsp_valid: shapes differ' $(READBACK_BAD_GRADE_DIR)/moved_slot.txt
+	grep -q '^FAIL slot $(FLOW_DIR)/final.def: pin xbar_rsp_valid: shapes differ' $(READBACK_BAD_GRADE_DIR)/moved_slot.txt
+	python3 tests/cases/readback_bad/pins_swapped.py $(HANDOFF_DIR)/$(GRADE)/$(TOP).lef > $(READBACK_BAD_GRADE_DIR)/swapped.lef
+	! $(call readback_slot,$(READBACK_BAD_GRADE_DIR)/swapped.lef) > $(READBACK_BAD_GRADE_DIR)/swapped_slot.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/swapped_slot.txt
+	grep -q '^FAIL slot $(HANDOFF_DIR)/$(TOP)/$(TOP).lef: pin order on the east edge differs' $(READBACK_BAD_GRADE_DIR)/swapped_slot.txt
+	grep -q '^FAIL slot $(FLOW_DIR)/final.def: pin order on the east edge differs' $(READBACK_BAD_GRADE_DIR)/swapped_slot.txt
+	cp $(READBACK_DIR)/$(GRADE)/*.txt $(READBACK_DIR)/$(GRADE)/*.log $(READBACK_BAD_GRADE_DIR)/$(GRADE)/
+	python3 tests/cases/readback_bad/report_shifted.py $(READBACK_REPORT_$(GRADE)) > $(READBACK_BAD_GRADE_DIR)/report.json
+	! python3 scripts/readback_check.py --only timing $(call grade_bad_revision,$(READBACK_BAD_GRADE_DIR)/report.json,$(GRADE)) \
+	  > $(READBACK_BAD_GRADE_DIR)/shifted.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/shifted.txt
+	grep -q '^FAIL $(GRADE) func SS setup: read-back' $(READBACK_BAD_GRADE_DIR)/shifted.txt
+	! python3 scripts/readback_check.py --only timing $(call grade_bad_revision,$(READBACK_BAD_GRADE_DIR)/none/report.json,$(GRADE)) \
+	  > $(READBACK_BAD_GRADE_DIR)/no_report.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/no_report.txt
+	grep -q '^FAIL $(GRADE): .*$(READBACK_BAD_GRADE_DIR)/none/report.json' $(READBACK_BAD_GRADE_DIR)/no_report.txt
+	! python3 scripts/readback_check.py --only liberty $(call grade_bad_revision,$(READBACK_REPORT_$(GRADE)),$(TOP)) \
+	  > $(READBACK_BAD_GRADE_DIR)/base_budgets.txt
+	grep '^FAIL' $(READBACK_BAD_GRADE_DIR)/base_budgets.txt
+	grep -q '^FAIL $(GRADE) SS: .*liberty_SS.txt was read with budget_xbar 364 ps, the level.s is 400 ps' \
+	  $(READBACK_BAD_GRADE_DIR)/base_budgets.txt
+	python3 tests/cases/readback_bad/arc_late.py $(HANDOFF_DIR)/$(GRADE)/$(TOP)_SS.lib > $(READBACK_BAD_GRADE_DIR)/late.lib
+	$(call grade_bad_liberty,$(READBACK_BAD_GRADE_DIR)/late.lib,late)
+	grep -q '^FAIL $(GRADE) SS setup_xbar_out: the view.s arcs miss the budget' $(READBACK_BAD_GRADE_DIR)/late.txt
+	python3 tests/cases/readback_bad/period_long.py $(HANDOFF_DIR)/$(GRADE)/$(TOP)_SS.lib 950 > $(READBACK_BAD_GRADE_DIR)/long.lib
+	$(call grade_bad_liberty,$(READBACK_BAD_GRADE_DIR)/long.lib,long)
+	grep -q '^FAIL $(GRADE) SS: minimum period 950.0 ps over the period of 909 ps' $(READBACK_BAD_GRADE_DIR)/long.txt
+
+.PHONY: handoff-readback-bad-1100
 .PHONY: handoff-readback handoff-readback-sessions $(addprefix handoff-readback-sessions-,$(HANDOFF_REVISIONS)) handoff-readback-lef handoff-readback-check handoff-readback-bad
