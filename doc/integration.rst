@@ -461,11 +461,24 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of each revision from its routed
-layout into ``build/handoff/gavle_l2/`` and ``build/handoff/gavle_l2-eco/``.
-Each set has a generated ``README.rst`` and a ``manifest.tsv`` with the
-size, the SHA-256 and the flow stage of every file. The target also runs
-the Liberty check above, which fails if a fast view is not faster than its
-slow view, and the read-back below.
+layout into ``build/handoff/gavle_l2/`` and ``build/handoff/gavle_l2-eco/``,
+and those of the 1.1 GHz speed grade from ``build/gavle_l2-1100/flow`` into
+``build/handoff/gavle_l2-1100/``. Each set has a generated ``README.rst``
+and a ``manifest.tsv`` with the size, the SHA-256 and the flow stage of
+every file. The target also runs the Liberty check above, which fails if a
+fast view is not faster than its slow view, and the read-back below.
+
+The speed grade's views are built by make run again with the grade's
+folder, constraints and settings, as ``make flow-1100`` does, so ``make
+handoff`` also builds the grade's layout where it is out of date. Its SDC
+views come from ``constraints/gavle_l2-1100/``, and its Liberty views from
+the grade's ``func`` constraints without ``set_driving_cell``. The grade has
+the same cell name, outline and pins as the base, so its files have the
+same names and its abstract fits the base's slot. Its ``func`` mode has
+``clk`` at 909 ps, with 364 ps outside the slice at the crossbar port and
+455 ps at the memory port (40% and 50% of the cycle). The ring, the scan
+chains in the ``shift`` mode and the clock uncertainties are as in section
+Port timing.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +544,7 @@ Read-back of the views
 ``make handoff`` reads each collected set back on the layout that it comes
 from (``make handoff-readback``), in three parts:
 
-- Timing. For each revision, mode and corner (SS, FF), one session of the
+- Timing. For each set, mode and corner (SS, FF), one session of the
   place-and-route tool reads the set's routed netlist, its SPEF and the mode's
   SDC view with the kit's Liberty of that corner, and writes the worst setup
   and hold slack, the worst slack to the outputs and between registers, the
@@ -541,10 +554,15 @@ from (``make handoff-readback``), in three parts:
   the same layout, mode and corner (``setup_slack_MODE_CORNER_ns`` and
   ``hold_slack_MODE_CORNER_ns`` in the sign-off report, whose final DEF must
   have the SHA-256 of the layout's and whose GDS that of the set). A figure
-  file older than its set fails too. ``READBACK_REPORT_gavle_l2`` and
-  ``READBACK_REPORT_gavle_l2-eco`` name other reports.
+  file older than its set fails too. The speed grade's report is that of
+  its whole sign-off run, ``build/signoff/gavle_l2-1100/report.json``
+  (``make signoff-1100-run``), and a missing report fails.
+  ``READBACK_REPORT_gavle_l2``, ``READBACK_REPORT_gavle_l2-eco`` and
+  ``READBACK_REPORT_gavle_l2-1100`` name other reports.
 - Liberty. Each view at SS and FF is read as one cell of a chip, with the
-  external delays of section Port timing in the ``func`` mode, a
+  clock period and external delays of its level in the ``func`` mode (1000
+  ps and those of section Port timing for both revisions, 909 ps, 364 ps,
+  455 ps and 4 ns for the speed grade), a
   ``BUFx2_ASAP7_75t_R`` on each input, 10 fF on each output, a 20 ps clock
   slew, the clock uncertainties and 5% derates. Every delay counts from the
   reference register's clock arrival that the timing session read at the same
@@ -552,17 +570,33 @@ from (``make handoff-readback``), in three parts:
   times it. The minimum period must lie within 0.5 ps of the period less the
   netlist's worst setup between registers at the same corner, and at SS within
   1 ps of the period less the worst setup of the flow's own last timing report
-  (``route_summary.rpt`` of the base, the last ``eco_route_timing_*.rpt`` of
-  the late change), which is the slow corner's.
+  (``route_summary.rpt`` of the base and of the speed grade, the last
+  ``eco_route_timing_*.rpt`` of the late change), which is the slow
+  corner's. The minimum period must not exceed the level's period. Each
+  figure file records the period and budgets that its session used, and
+  the check fails where they are not its level's.
 - Abstract. Each LEF is compared with the final DEF of its layout: size, every
   pin with its direction, use, layer and shapes, and the supply pins on M9
-  alone.
+  alone. The speed grade's LEF is also compared with the base's LEF and the
+  base's final DEF: the same outline, the same pins with the same direction,
+  use, layers and shapes, and so the same order of pins along each edge.
 
 The timing and Liberty sessions run one at a time and write figure files
 under ``build/readback/``. ``make handoff-readback-check`` reads only those
 files, the sign-off reports and the flow's reports, and fails where one of
-them is missing, so it can run after both sign-off runs have ended.
-``make handoff-readback-sessions-gavle_l2`` runs the sessions of one revision.
+them is missing, so it can run after the sign-off runs have ended.
+``make handoff-readback-sessions-gavle_l2`` runs the sessions of one set.
+``make handoff-readback-bad-1100`` runs the speed grade's parts on bad
+inputs, each of which must fail: a LEF with one pin moved, against its own
+DEF and the base's slot, and one with two memory pins swapped against the
+slot; a report whose setup figure the read-back does not match, and no
+report; a Liberty view with one output arc 300 ps late, figures read with
+the base's budgets, and a Liberty view with a minimum period of 950 ps.
+
+The speed grade's read-back has not yet run on a routed layout of the
+grade, so no figures of it stand here. The tolerances of the timing part
+were set on the base and the late change, and the grade's worst paths may
+differ.
 
 The figures below are those of ``make handoff`` on the release 1.1 build of
 a44c4d1, against the sign-off reports of that build's whole runs (ps). The
