@@ -19,7 +19,8 @@ help:
 	@echo "make ci       the checks that run on every landing"
 	@echo "make bench    testbench runs on the RTL (sign-off's design and bench checks)"
 	@echo "make flow     synthesis and layout through detailed placement"
-	@echo "make signoff  both revisions from a clean checkout to GDS, their own checks and sign-off runs"
+	@echo "make signoff  the base, revision and speed grade from a clean checkout to GDS, own checks and sign-off runs"
+	@echo "make signoff-1100  the 1.1 GHz speed grade alone; make flow-1100 its layout"
 	@echo "make signoff-base  the base alone"
 	@echo "make model    the protocol models (outside CI)"
 
@@ -143,14 +144,16 @@ signoff-base: views pictures
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); command=$$?; \
 	test $$own -eq 0 -a $$command -eq 0
 
-# both revisions from a clean checkout. The base goes to GDS first. Its own checks and whole sign-off run then go
-# beside the revision's layout and own checks (a layout session takes under 4 GB), and the revision's sign-off run
-# follows the base's, since each run plans its sessions for the whole machine's memory: a whole run beside a
-# timing run of the other revision took the machine to 36.9 GB in use of its 47 GB, so two whole runs do not fit
-# side by side. The base's run, which has the machine to itself only once the revision is built and checked,
-# takes SIGNOFF_BESIDE_JOBS cores. Once both runs have ended, the hand-off views of both revisions are collected and
-# read back on their layouts against both runs' reports (make handoff), and each read-back meets its bad input
-# (make handoff-readback-bad). The machine's memory in use is sampled every 30 s (memory.txt).
+# all three levels from a clean checkout: the base, its revision and the 1.1 GHz speed grade. The base goes to GDS
+# first. Its own checks and whole sign-off run then go beside the layouts and own checks of the revision and then of
+# the speed grade, one after the other (a layout session takes under 4 GB), and the revision's and the grade's
+# sign-off runs follow the base's, one at a time, since each run plans its sessions for the whole machine's memory:
+# a whole run beside a timing run of the other revision took the machine to 36.9 GB in use of its 47 GB, so two
+# whole runs do not fit side by side. The base's run, which has the machine to itself only once the others are
+# built and checked, takes SIGNOFF_BESIDE_JOBS cores. Once the runs have ended, the hand-off views of all three
+# levels are collected and read back on their layouts against the runs' reports (make handoff), and each read-back
+# meets its bad input (make handoff-readback-bad, handoff-readback-bad-1100). The machine's memory in use is sampled
+# every 30 s (memory.txt).
 # A release run: make signoff SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv; the
 # sign-off command takes --record only in a run of its own.
 SIGNOFF_BESIDE_JOBS ?= 6
@@ -164,20 +167,27 @@ signoff:
 	  echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(SIGNOFF_LOG_DIR)/memory.txt; sleep 30; done ) &
 	@echo "make signoff: started $$(date -u '+%Y-%m-%d %H:%M UTC')"
 	$(MAKE) views pictures
-	( $(MAKE) -k eco-checks > $(SIGNOFF_LOG_DIR)/eco-checks.log 2>&1; echo $$? > $(SIGNOFF_LOG_DIR)/eco-checks.rc ) & \
+	( $(MAKE) -k eco-checks > $(SIGNOFF_LOG_DIR)/eco-checks.log 2>&1; echo $$? > $(SIGNOFF_LOG_DIR)/eco-checks.rc; \
+	  { $(MAKE) flow-1100 && { $(MAKE) -k pictures-1100; pictures=$$?; $(MAKE) -k own-checks-1100; \
+	    test $$? -eq 0 -a $$pictures -eq 0; }; } > $(SIGNOFF_LOG_DIR)/grade-checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOG_DIR)/grade-checks.rc ) & \
 	$(MAKE) -k signoff-base SIGNOFF_JOBS=$(SIGNOFF_BESIDE_JOBS); base=$$?; \
 	wait; own=$$(cat $(SIGNOFF_LOG_DIR)/eco-checks.rc 2>/dev/null || echo 1); \
+	grade_own=$$(cat $(SIGNOFF_LOG_DIR)/grade-checks.rc 2>/dev/null || echo 1); \
 	echo "make signoff: the revision's layout and own checks ended with $$own ($(SIGNOFF_LOG_DIR)/eco-checks.log):"; \
 	tail -n 15 $(SIGNOFF_LOG_DIR)/eco-checks.log; \
+	echo "make signoff: the speed grade's layout and own checks ended with $$grade_own ($(SIGNOFF_LOG_DIR)/grade-checks.log):"; \
+	tail -n 15 $(SIGNOFF_LOG_DIR)/grade-checks.log; \
 	command=1; test -f $(ECO_DIR)/design.json && { \
 	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gavle_l2-eco $(SIGNOFF_FLAGS); command=$$?; }; \
-	$(MAKE) -k handoff handoff-readback-bad > $(SIGNOFF_LOG_DIR)/handoff.log 2>&1; handoff=$$?; \
+	grade=1; test -f $(GRADE_FLOW_DIR)/final.gds && { $(MAKE) signoff-1100-run; grade=$$?; }; \
+	$(MAKE) -k handoff handoff-readback-bad handoff-readback-bad-1100 > $(SIGNOFF_LOG_DIR)/handoff.log 2>&1; handoff=$$?; \
 	echo "make signoff: the hand-off views and their read-back ended with $$handoff ($(SIGNOFF_LOG_DIR)/handoff.log):"; \
 	grep -E '^(FAIL|read-back)' $(SIGNOFF_LOG_DIR)/handoff.log | tail -n 40; tail -n 5 $(SIGNOFF_LOG_DIR)/handoff.log; \
 	start=$$(cat $(SIGNOFF_LOG_DIR)/start); now=$$(date -u +%s); touch $(SIGNOFF_LOG_DIR)/memory.stop; \
 	peak=$$(sort -k2 -n $(SIGNOFF_LOG_DIR)/memory.txt | tail -n 1); \
-	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command, hand-off read-back $$handoff; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min; machine memory in use at most $${peak#* } MB (at $${peak% *} UTC)" \
+	echo "make signoff: base $$base, revision own checks $$own, revision sign-off $$command, speed grade own checks $$grade_own, speed grade sign-off $$grade, hand-off read-back $$handoff; ended $$(date -u '+%Y-%m-%d %H:%M UTC'), wall $$(( (now - start) / 3600 )) h $$(( (now - start) % 3600 / 60 )) min; machine memory in use at most $${peak#* } MB (at $${peak% *} UTC)" \
 	  | tee $(SIGNOFF_LOG_DIR)/summary.txt; \
-	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0 -a $$handoff -eq 0
+	test $$base -eq 0 -a $$own -eq 0 -a $$command -eq 0 -a $$grade_own -eq 0 -a $$grade -eq 0 -a $$handoff -eq 0
 
 .PHONY: signoff signoff-base own-checks targets targets-bad cell-plan cell-plan-bad

@@ -52,3 +52,39 @@ stage-slack-1100:
 stage-pictures-1100:
 	$(MAKE) $(GRADE_VARS) stage-pictures
 .PHONY: stage-pictures-1100
+
+# closure figures of the grade's routed layout (make closure-1100), read with the grade's constraints and settings
+# (in a make that runs on the grade's folder the base's rules already cover it)
+ifneq ($(FLOW_DIR),$(GRADE_FLOW_DIR))
+$(eval $(call closure_rules,$(GRADE_FLOW_DIR),1100))
+$(GRADE_FLOW_DIR)/reports/closure/gcells.tsv: export FLOW_SDC := $(GRADE_SDC)
+$(GRADE_FLOW_DIR)/reports/closure/gcells.tsv: export FLOW_SETTINGS := $(GRADE_SETTINGS)
+endif
+
+# pictures of the grade's routed layout for runs/: placement by unit, congestion of the final placement, routing
+runs/grade-1100-layout.png: $(GRADE_FLOW_DIR)/final.def scripts/layout_picture.py scripts/gate_netlist.py
+	$(PYTHON_EXE) scripts/layout_picture.py placement --def $(GRADE_FLOW_DIR)/final.def \
+	  --netlist $(GRADE_FLOW_DIR)/final.v --height $(PICTURE_HEIGHT) --out $@
+
+runs/grade-1100-congestion.png: $(GRADE_FLOW_DIR)/reports/closure/congestion.png
+	cp $< $@
+
+runs/grade-1100-routed.png: $(GRADE_FLOW_DIR)/final.def scripts/layout_image.tcl
+	mkdir -p $(GRADE_FLOW_DIR)/logs
+	DEF=$(GRADE_FLOW_DIR)/final.def IMAGE=$@ IMAGE_COPY=$(GRADE_FLOW_DIR)/routed_image.def IMAGE_HEIGHT=$(ROUTED_HEIGHT) \
+	  QT_QPA_PLATFORM=offscreen timeout 900 openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $(GRADE_FLOW_DIR)/logs/routed_image.log 2>&1 || { rm -f $@; tail -n 20 $(GRADE_FLOW_DIR)/logs/routed_image.log; exit 1; }
+
+pictures-1100: runs/grade-1100-layout.png runs/grade-1100-congestion.png runs/grade-1100-routed.png
+
+# the grade alone: layout to GDS and views, pictures, its own checks and its whole sign-off run; every part runs,
+# and a failure of any fails the target
+signoff-1100:
+	$(MAKE) flow-1100
+	$(MAKE) -k pictures-1100; pictures=$$?; \
+	$(MAKE) -k own-checks-1100; own=$$?; \
+	$(MAKE) signoff-1100-run; command=$$?; \
+	echo "make signoff-1100: pictures $$pictures, own checks $$own, sign-off $$command"; \
+	test $$pictures -eq 0 -a $$own -eq 0 -a $$command -eq 0
+
+.PHONY: pictures-1100 signoff-1100
