@@ -11,15 +11,19 @@ if {[info exists ::env(SLACK_STAGE)]} {
 }
 set tree_built [expr {$stage ni {place scan_stitch detail}}]
 load_stage $stage $tree_built
+set report_dir $flow_dir/reports
+file mkdir $report_dir
 if {$stage in {route final}} {
+  # extracted wires, given to the timer as the route stage reads them
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_dir/stage_slack_$stage.spef
+  read_spef -corner slow $report_dir/stage_slack_$stage.spef
+  read_spef -corner fast $report_dir/stage_slack_$stage.spef
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
-set report_dir $flow_dir/reports
-file mkdir $report_dir
 set window 150
 
 proc path_class {start end} {
