@@ -91,8 +91,11 @@ CLOCK_CORNERS := SS FF
 $(FLOW_DIR)/reports/clock_tree_%.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).spef flow/clock_tree.tcl
 	export CLOCK_CORNER=$* CLOCK_REPORT=$@; $(call pnr_run,flow/clock_tree.tcl,$(FLOW_DIR)/logs/clock_tree_$*.log,$@)
 
+# the limits of one level: make clock-tree CLOCK_LEVEL=gavle_l2-1100
+CLOCK_LEVEL ?= $(TOP)
+
 clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/clock_tree_$(corner).rpt)
-	python3 scripts/check_clock_tree.py $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(FLOW_DIR)/reports/clock_tree_$(corner).rpt)
+	python3 scripts/check_clock_tree.py --level $(CLOCK_LEVEL) $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(FLOW_DIR)/reports/clock_tree_$(corner).rpt)
 
 clock-tree-bad:
 	! python3 scripts/check_clock_tree.py SS=tests/cases/clock_tree_bad.rpt

@@ -10,7 +10,7 @@ GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_SDC := constraints/$(GRADE)/func.sdc
 GRADE_SETTINGS := flow/$(GRADE).tcl
 GRADE_VARS := FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
-  EQUIV_DIR=$(GRADE_DIR)/equiv
+  EQUIV_DIR=$(GRADE_DIR)/equiv CLOCK_LEVEL=$(GRADE)
 
 # the grade's design description for sign-off: the base's, with the core clock at 909 ps
 $(GRADE_DIR)/design.json: design.json
@@ -42,6 +42,19 @@ signoff-1100-run: $(GRADE_DIR)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS)
 
 .PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-layout signoff-1100-run
+
+# the base's faulty tree must fail the grade's limits too, and a tree with 95 ps of skew, within the base's
+# limits, must fail the grade's
+clock-tree-1100-bad:
+	@mkdir -p $(GRADE_DIR)
+	! python3 scripts/check_clock_tree.py --level $(GRADE) SS=tests/cases/clock_tree_bad.rpt
+	python3 scripts/check_clock_tree.py SS=tests/cases/clock_tree_1100_bad.rpt
+	! python3 scripts/check_clock_tree.py --level $(GRADE) SS=tests/cases/clock_tree_1100_bad.rpt \
+	  > $(GRADE_DIR)/clock_tree_bad.log
+	cat $(GRADE_DIR)/clock_tree_bad.log
+	grep -q '^FAIL SS clk: .*skew 95.0 ps (at most 90.9)$$' $(GRADE_DIR)/clock_tree_bad.log
+
+.PHONY: clock-tree-1100-bad
 
 # setup slack by path class on one of the grade's stages: make stage-slack-1100 SLACK_STAGE=detail
 stage-slack-1100:

@@ -4,10 +4,18 @@ import argparse
 import re
 import sys
 
-# limits in ps of the rising edge at every clock pin of a register or macro
+# limits in ps of the rising edge at every clock pin of a register or macro, by level
+# The 1.1 GHz grade's clk insertion is its crossbar output budget (909 ps less 364 ps outside and the 30 ps
+# uncertainty), and its skew limit a tenth of the period.
 LIMITS = {
-    "clk": {"insertion": 470.0, "skew": 100.0},
-    "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
+    "gavle_l2": {
+        "clk": {"insertion": 470.0, "skew": 100.0},
+        "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
+    },
+    "gavle_l2-1100": {
+        "clk": {"insertion": 515.0, "skew": 90.9},
+        "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
+    },
 }
 
 CLOCK = re.compile(r"^Clock (\S+)$")
@@ -35,8 +43,10 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LIMITS), default="gavle_l2", help="level whose limits apply")
     parser.add_argument("reports", nargs="+", help="CORNER=FILE, the clock latency report of each corner")
     arguments = parser.parse_args()
+    limits = LIMITS[arguments.level]
 
     failed = False
     for entry in arguments.reports:
@@ -47,7 +57,7 @@ def main():
             print(f"FAIL {corner}: {error}")
             failed = True
             continue
-        for clock, limit in LIMITS.items():
+        for clock, limit in limits.items():
             found = figures.get(clock, {})
             if "latency" not in found or "skew" not in found:
                 print(f"FAIL {corner} {clock}: no rising-edge latency and skew in {path}")
@@ -57,8 +67,8 @@ def main():
             skew = found["skew"]
             verdict = "PASS" if high <= limit["insertion"] and skew <= limit["skew"] else "FAIL"
             failed |= verdict == "FAIL"
-            print(f"{verdict} {corner} {clock}: insertion {low:.1f} to {high:.1f} ps (at most {limit['insertion']:.0f}), "
-                  f"skew {skew:.1f} ps (at most {limit['skew']:.0f})")
+            print(f"{verdict} {corner} {clock}: insertion {low:.1f} to {high:.1f} ps (at most {limit['insertion']:g}), "
+                  f"skew {skew:.1f} ps (at most {limit['skew']:g})")
     return 1 if failed else 0
 
 
