@@ -62,6 +62,23 @@ equiv-bad: $(FLOW_DIR)/detail.v
 	! $(MAKE) equiv-layout EQUIV_NETLIST=build/equiv-bad/detail_bad.v EQUIV_DIR=build/equiv-bad
 	$(call equiv_refuted,build/equiv-bad/layout)
 
+# the routed proof on copies of the routed netlist with one fault each must find a difference: a gate of another
+# function, and a clock-gate copy that reads the enable of another gate
+define equiv_routed_bad
+	rm -rf $(EQUIV_DIR)/routed-bad/$(1)
+	mkdir -p $(EQUIV_DIR)/routed-bad/$(1)/routed/in
+	python3 scripts/strip_port.py scan_out $(SYNTH_DIR)/$(TOP).v > $(EQUIV_DIR)/routed-bad/$(1)/routed/in/golden.v
+	python3 $(2) $(FLOW_DIR)/final.v > $(EQUIV_DIR)/routed-bad/$(1)/final_bad.v
+	python3 scripts/strip_port.py scan_out $(EQUIV_DIR)/routed-bad/$(1)/final_bad.v \
+	  > $(EQUIV_DIR)/routed-bad/$(1)/routed/in/net.v
+	! ( $(call equiv_run,$(EQUIV_DIR)/routed-bad/$(1)/routed,$(EQUIV_ROUTED_JOB)) )
+	$(call equiv_refuted,$(EQUIV_DIR)/routed-bad/$(1)/routed)
+endef
+
+equiv-routed-bad: $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v $(EQUIV_ROUTED_JOB)
+	$(call equiv_routed_bad,gate,tests/cases/equiv_gate_bad.py)
+	$(call equiv_routed_bad,clock_gate,tests/cases/equiv_icg_bad.py)
+
 # early sign-off run on the placed design
 ci-early: $(FLOW_DIR)/detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out build/signoff/early
@@ -83,7 +100,8 @@ ci-crossing: ring-crossing ring-crossing-bad
 # read, which is the pipeline model's counterexample, must fail
 ci-victim: victim-arrival-bad
 
-.PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad
+.PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad \
+  equiv-routed-bad
 
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
 # With the routed database at about 200 MB, the sign-off command runs up to five timing sessions side by side.
