@@ -43,6 +43,28 @@ signoff-1100-run: $(GRADE_DIR)/design.json
 
 .PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-layout signoff-1100-run
 
+# own checks of the grade's routed design beside the sign-off command, each beside its bad case
+# every check runs even after one fails, and the target fails if any did
+GRADE_SIM_DIR := $(GRADE_DIR)/sim
+GRADE_NETLIST := NETLIST=$(GRADE_FLOW_DIR)/final.v CHAINS=$(GRADE_FLOW_DIR)/scan_chains.tsv CHECK_SIM_DIR=$(GRADE_SIM_DIR)
+
+own-checks-1100: flow-1100
+	@failed=0; \
+	$(MAKE) $(GRADE_VARS) flow-check || failed=1; \
+	$(MAKE) flow-check-bad || failed=1; \
+	$(MAKE) $(GRADE_VARS) targets || failed=1; \
+	$(MAKE) targets-bad || failed=1; \
+	$(MAKE) $(GRADE_VARS) clock-tree || failed=1; \
+	$(MAKE) clock-tree-bad || failed=1; \
+	$(MAKE) clock-tree-1100-bad || failed=1; \
+	$(MAKE) scan-shift $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) scan-shift-bad $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) reset-x-netlist $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) reset-x-bad CHECK_SIM_DIR=$(GRADE_SIM_DIR) || failed=1; \
+	$(MAKE) $(GRADE_VARS) equiv-routed || failed=1; \
+	$(MAKE) $(GRADE_VARS) equiv-routed-bad || failed=1; \
+	test $$failed -eq 0
+
 # the base's faulty tree must fail the grade's limits too, and a tree with 95 ps of skew, within the base's
 # limits, must fail the grade's
 clock-tree-1100-bad:
@@ -54,7 +76,7 @@ clock-tree-1100-bad:
 	cat $(GRADE_DIR)/clock_tree_bad.log
 	grep -q '^FAIL SS clk: .*skew 95.0 ps (at most 90.9)$$' $(GRADE_DIR)/clock_tree_bad.log
 
-.PHONY: clock-tree-1100-bad
+.PHONY: own-checks-1100 clock-tree-1100-bad
 
 # setup slack by path class on one of the grade's stages: make stage-slack-1100 SLACK_STAGE=detail
 stage-slack-1100:
