@@ -28,9 +28,12 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-# The function and layout parts run side by side on the 15 cores of the CI machine. Sign-off's function checks
-# take CI_FUNCTION_JOBS cores and the layout part the rest. It runs up to CI_LAYOUT_JOBS steps at once with
-# CI_THREADS threads a tool, and its early sign-off run times the six modes and corners at once (CI_EARLY_JOBS).
+# The function and layout parts of the base and of the 1.1 GHz grade run side by side on the 15 cores of the CI
+# machine. Sign-off's function checks take CI_FUNCTION_JOBS cores and the layout parts the rest. The base's layout
+# part runs up to CI_LAYOUT_JOBS steps at once and the grade's one step more, with CI_THREADS threads a tool, and
+# each early sign-off run times the six modes and corners at once (CI_EARLY_JOBS). The grade is placed from the
+# base's netlist, so synthesis runs once, and its early run reads its own detailed placement. Its lock and design
+# checks are short and share the function part's cores.
 # CI_THREADS stays the flow's pinned count, so that synthesis and layout come out as in every other build.
 CI_FUNCTION_JOBS ?= 9
 CI_LAYOUT_JOBS ?= 2
@@ -91,7 +94,8 @@ ci-layout: ci-early equiv-rtl flow-checks flow-checks-bad equiv-layout equiv-bad
 
 # a failing part stops neither the other part nor the other checks, and fails the target at the end
 ci:
-	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 1)) THREADS=$(CI_THREADS) ci-function ci-layout ci-crossing ci-victim
+	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 2)) THREADS=$(CI_THREADS) ci-function ci-layout ci-1100-layout \
+	  ci-1100-function ci-crossing ci-victim
 
 # the held-bus rule of the ring's crossings in the project's simulator, which sign-off's bench may not check
 ci-crossing: ring-crossing ring-crossing-bad

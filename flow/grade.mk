@@ -27,21 +27,31 @@ flow-1100-place: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 flow-1100: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 	$(MAKE) $(GRADE_VARS) flow-final views
 
-# lock, design and bench checks of the grade, which CI runs
+# lock and design checks of the grade, which CI runs
+# The grade's bench is not run in CI, since its RTL and testbench are the base's, which ci-function runs.
 ci-1100-function: $(GRADE_DIR)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-1100
 
 # early sign-off run of the grade's placed design, and the floorplan and scan check of its placement
-ci-1100-layout: $(GRADE_DIR)/design.json
+# The base's netlist is a prerequisite here, so that in CI the base's synthesis runs once, before either layout.
+# Both checks read the placement, and each runs when the other fails.
+ci-1100-place: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 	$(MAKE) $(GRADE_VARS) flow-detail
+
+ci-1100-early: ci-1100-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/detail.def -j $(CI_EARLY_JOBS) --out build/signoff/early-1100
+
+ci-1100-flow-check: ci-1100-place
 	$(MAKE) $(GRADE_VARS) flow-check
+
+ci-1100-layout: ci-1100-early ci-1100-flow-check
 
 # the grade's whole sign-off run; SIGNOFF_FLAGS=--record writes its rows of runs/signoff.csv
 signoff-1100-run: $(GRADE_DIR)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS)
 
-.PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-layout signoff-1100-run
+.PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-place ci-1100-early ci-1100-flow-check ci-1100-layout \
+  signoff-1100-run
 
 # own checks of the grade's routed design beside the sign-off command, each beside its bad case
 # every check runs even after one fails, and the target fails if any did
