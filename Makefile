@@ -29,9 +29,12 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-# The function and layout parts run side by side on the 15 cores of the CI machine. Sign-off's function checks
-# take CI_FUNCTION_JOBS cores and the layout part the rest. It runs up to CI_LAYOUT_JOBS steps at once with
-# CI_THREADS threads a tool, and its early sign-off run times the six modes and corners at once (CI_EARLY_JOBS).
+# The function and layout parts of the base and of the 1.1 GHz grade run side by side on the 15 cores of the CI
+# machine. Sign-off's function checks take CI_FUNCTION_JOBS cores and the layout parts the rest. The base's layout
+# part runs up to CI_LAYOUT_JOBS steps at once and the grade's one step more, with CI_THREADS threads a tool, and
+# each early sign-off run times the six modes and corners at once (CI_EARLY_JOBS). The grade is placed from the
+# base's netlist, so synthesis runs once, and its early run reads its own detailed placement. Its lock and design
+# checks are short and share the function part's cores.
 # CI_THREADS stays the flow's pinned count, so that synthesis and layout come out as in every other build.
 CI_FUNCTION_JOBS ?= 9
 CI_LAYOUT_JOBS ?= 2
@@ -63,6 +66,23 @@ equiv-bad: $(FLOW_DIR)/detail.v
 	! $(MAKE) equiv-layout EQUIV_NETLIST=build/equiv-bad/detail_bad.v EQUIV_DIR=build/equiv-bad
 	$(call equiv_refuted,build/equiv-bad/layout)
 
+# the routed proof on copies of the routed netlist with one fault each must find a difference: a gate of another
+# function, and a clock-gate copy that reads the enable of another gate
+define equiv_routed_bad
+	rm -rf $(EQUIV_DIR)/routed-bad/$(1)
+	mkdir -p $(EQUIV_DIR)/routed-bad/$(1)/routed/in
+	python3 scripts/strip_port.py scan_out $(SYNTH_DIR)/$(TOP).v > $(EQUIV_DIR)/routed-bad/$(1)/routed/in/golden.v
+	python3 $(2) $(FLOW_DIR)/final.v > $(EQUIV_DIR)/routed-bad/$(1)/final_bad.v
+	python3 scripts/strip_port.py scan_out $(EQUIV_DIR)/routed-bad/$(1)/final_bad.v \
+	  > $(EQUIV_DIR)/routed-bad/$(1)/routed/in/net.v
+	! ( $(call equiv_run,$(EQUIV_DIR)/routed-bad/$(1)/routed,$(EQUIV_ROUTED_JOB)) )
+	$(call equiv_refuted,$(EQUIV_DIR)/routed-bad/$(1)/routed)
+endef
+
+equiv-routed-bad: $(FLOW_DIR)/final.v $(SYNTH_DIR)/$(TOP).v $(EQUIV_ROUTED_JOB)
+	$(call equiv_routed_bad,gate,tests/cases/equiv_gate_bad.py)
+	$(call equiv_routed_bad,clock_gate,tests/cases/equiv_icg_bad.py)
+
 # early sign-off run on the placed design
 ci-early: $(FLOW_DIR)/detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out build/signoff/early
@@ -75,7 +95,8 @@ ci-layout: ci-early equiv-rtl flow-checks flow-checks-bad equiv-layout equiv-bad
 
 # a failing part stops neither the other part nor the other checks, and fails the target at the end
 ci:
-	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 1)) THREADS=$(CI_THREADS) ci-function ci-layout ci-crossing ci-victim
+	$(MAKE) -k -j $$(($(CI_LAYOUT_JOBS) + 2)) THREADS=$(CI_THREADS) ci-function ci-layout ci-1100-layout \
+	  ci-1100-function ci-crossing ci-victim
 
 # the held-bus rule of the ring's crossings in the project's simulator, which sign-off's bench may not check
 ci-crossing: ring-crossing ring-crossing-bad
@@ -84,7 +105,8 @@ ci-crossing: ring-crossing ring-crossing-bad
 # read, which is the pipeline model's counterexample, must fail
 ci-victim: victim-arrival-bad
 
-.PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad
+.PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad \
+  equiv-routed-bad
 
 # every stage from synthesis to GDS and the hand-off views, then the whole sign-off run
 # With the routed database at about 200 MB, the sign-off command runs up to five timing sessions side by side.

@@ -10,7 +10,7 @@ GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_SDC := constraints/$(GRADE)/func.sdc
 GRADE_SETTINGS := flow/$(GRADE).tcl
 GRADE_VARS := FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
-  EQUIV_DIR=$(GRADE_DIR)/equiv
+  EQUIV_DIR=$(GRADE_DIR)/equiv CLOCK_LEVEL=$(GRADE)
 
 # the grade's design description for sign-off: the base's, with the core clock at 909 ps
 $(GRADE_DIR)/design.json: design.json
@@ -27,21 +27,66 @@ flow-1100-place: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 flow-1100: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 	$(MAKE) $(GRADE_VARS) flow-final views
 
-# lock, design and bench checks of the grade, which CI runs
+# lock and design checks of the grade, which CI runs
+# The grade's bench is not run in CI, since its RTL and testbench are the base's, which ci-function runs.
 ci-1100-function: $(GRADE_DIR)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-1100
 
 # early sign-off run of the grade's placed design, and the floorplan and scan check of its placement
-ci-1100-layout: $(GRADE_DIR)/design.json
+# The base's netlist is a prerequisite here, so that in CI the base's synthesis runs once, before either layout.
+# Both checks read the placement, and each runs when the other fails.
+ci-1100-place: $(SYNTH_DIR)/$(TOP).v $(GRADE_DIR)/design.json
 	$(MAKE) $(GRADE_VARS) flow-detail
+
+ci-1100-early: ci-1100-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/detail.def -j $(CI_EARLY_JOBS) --out build/signoff/early-1100
+
+ci-1100-flow-check: ci-1100-place
 	$(MAKE) $(GRADE_VARS) flow-check
+
+ci-1100-layout: ci-1100-early ci-1100-flow-check
 
 # the grade's whole sign-off run; SIGNOFF_FLAGS=--record writes its rows of runs/signoff.csv
 signoff-1100-run: $(GRADE_DIR)/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS)
 
-.PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-layout signoff-1100-run
+.PHONY: flow-1100-place flow-1100 ci-1100-function ci-1100-place ci-1100-early ci-1100-flow-check ci-1100-layout \
+  signoff-1100-run
+
+# own checks of the grade's routed design beside the sign-off command, each beside its bad case
+# every check runs even after one fails, and the target fails if any did
+GRADE_SIM_DIR := $(GRADE_DIR)/sim
+GRADE_NETLIST := NETLIST=$(GRADE_FLOW_DIR)/final.v CHAINS=$(GRADE_FLOW_DIR)/scan_chains.tsv CHECK_SIM_DIR=$(GRADE_SIM_DIR)
+
+own-checks-1100: flow-1100
+	@failed=0; \
+	$(MAKE) $(GRADE_VARS) flow-check || failed=1; \
+	$(MAKE) flow-check-bad || failed=1; \
+	$(MAKE) $(GRADE_VARS) targets || failed=1; \
+	$(MAKE) targets-bad || failed=1; \
+	$(MAKE) $(GRADE_VARS) clock-tree || failed=1; \
+	$(MAKE) clock-tree-bad || failed=1; \
+	$(MAKE) clock-tree-1100-bad || failed=1; \
+	$(MAKE) scan-shift $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) scan-shift-bad $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) reset-x-netlist $(GRADE_NETLIST) || failed=1; \
+	$(MAKE) reset-x-bad CHECK_SIM_DIR=$(GRADE_SIM_DIR) || failed=1; \
+	$(MAKE) $(GRADE_VARS) equiv-routed || failed=1; \
+	$(MAKE) $(GRADE_VARS) equiv-routed-bad || failed=1; \
+	test $$failed -eq 0
+
+# the base's faulty tree must fail the grade's limits too, and a tree with 95 ps of skew, within the base's
+# limits, must fail the grade's
+clock-tree-1100-bad:
+	@mkdir -p $(GRADE_DIR)
+	! python3 scripts/check_clock_tree.py --level $(GRADE) SS=tests/cases/clock_tree_bad.rpt
+	python3 scripts/check_clock_tree.py SS=tests/cases/clock_tree_1100_bad.rpt
+	! python3 scripts/check_clock_tree.py --level $(GRADE) SS=tests/cases/clock_tree_1100_bad.rpt \
+	  > $(GRADE_DIR)/clock_tree_bad.log
+	cat $(GRADE_DIR)/clock_tree_bad.log
+	grep -q '^FAIL SS clk: .*skew 95.0 ps (at most 90.9)$$' $(GRADE_DIR)/clock_tree_bad.log
+
+.PHONY: own-checks-1100 clock-tree-1100-bad
 
 # setup slack by path class on one of the grade's stages: make stage-slack-1100 SLACK_STAGE=detail
 stage-slack-1100:
