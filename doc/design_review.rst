@@ -532,7 +532,7 @@ in ``runs/``.
        shows room in the stage after, and the skew of ``clk`` stays within
        90.9 ps.
      - the grade's clock-tree check, ``scripts/check_clock_tree.py`` with
-       the grade's limits (``clk`` insertion at most 515 ps, skew at most
+       the grade's limits (``clk`` insertion at most 424 ps, skew at most
        90.9 ps) on its routed trees at SS and FF, run by ``make
        own-checks-1100``; its setup slack by stage at SS (``make
        stage-slack-1100`` on the routed layout) and its worst slack at SS
@@ -567,7 +567,7 @@ in ``runs/``.
 The review found these budgets to hold: the port budgets (364 + 515 + 30 ps
 and 455 + 424 + 30 ps make 909 ps), hold at FF, which does not depend on
 the period, the base's ``clk`` tree (404.6 ps of insertion and 51.3 ps of
-skew at SS) against 515 and 90.9 ps, the static IR drop (about 2.0 and
+skew at SS) against 424 and 90.9 ps, the static IR drop (about 2.0 and
 2.2% on VDD and VSS against 3%) and the SLVT limit (11.2% used by the
 base). The testbench checks most outcomes against bounds rather than exact
 cycles, but some of its cases count cycles, for example the command beats

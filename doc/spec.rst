@@ -528,8 +528,11 @@ the chain ends.
 The routed clock trees are held to the targets below at SS and FF, measured
 with extracted wires and without the OCV derates at every clock pin of a
 register, clock gate or macro. The insertion limit of ``clk`` is the
-crossbar output budget (1,000 ps less 400 ps outside and the 30 ps
-uncertainty), and each skew limit is a tenth of the period.
+memory port's inside budget, the tighter of the two ports (1,000 ps less
+500 ps outside and the 30 ps uncertainty), and each skew limit is a tenth
+of the period. (Earlier issues of this section named the crossbar budget
+for the same 470 ps, which it does not give: 1,000 less 400 and 30 is
+570 ps.)
 
 .. list-table::
    :header-rows: 1
@@ -1246,8 +1249,8 @@ Clock trees
 The grade's routed clock trees are measured as the base's (section Clocks,
 resets and test): with extracted wires, without the OCV derates, at every
 clock pin of a register, clock gate or macro, at SS and FF. The insertion
-limit of ``clk`` is the crossbar output budget, 909 ps less 364 ps outside
-and the 30 ps uncertainty. The skew limit of ``clk`` is a tenth of the
+limit of ``clk`` follows the base's rule: the memory port's inside budget,
+909 ps less 455 ps outside and the 30 ps uncertainty, 424 ps. The skew limit of ``clk`` is a tenth of the
 period, taken unrounded as 90.9 ps. ``ring_clk`` keeps the base's limits.
 
 .. list-table::
@@ -1260,7 +1263,7 @@ period, taken unrounded as 90.9 ps. ``ring_clk`` keeps the base's limits.
      - base's tree at SS: insertion, skew (ps)
      - base's tree at FF: insertion, skew (ps)
    * - ``clk``
-     - at most 515
+     - at most 424
      - at most 90.9
      - 353.2 to 404.6, 51.3
      - 206.3 to 236.3, 30.0
@@ -1273,12 +1276,9 @@ period, taken unrounded as 90.9 ps. ``ring_clk`` keeps the base's limits.
 The base's figures are those of its own clock-tree check in the release 1.1
 run (run record *Release 1.1 run: sign-off of both revisions from one
 checkout*; *Gavle-L2 integration notes*, section Clocks). Against the
-grade's limits the base's ``clk`` tree leaves 110.4 ps of insertion and
-39.6 ps of skew at SS. It also lies within the memory port's inside budget
-at 909 ps (424 ps) by 19.4 ps. The base's insertion limit of 470 ps equals
-1,000 ps less 500 ps and the uncertainty, the memory port's inside budget,
-although section Clocks, resets and test names the crossbar port; the grade
-takes the crossbar output budget as that rule states it.
+grade's limits the base's ``clk`` tree leaves 19.4 ps of insertion and
+39.6 ps of skew at SS. The grade's own tree is measured by its own checks
+(``make own-checks-1100``).
 
 The grade's tree is built by the base's clock-tree stage. A skew plan, a
 later clock on a group of registers, is used only where the stage report of

@@ -5,15 +5,15 @@ import re
 import sys
 
 # limits in ps of the rising edge at every clock pin of a register or macro, by level
-# The 1.1 GHz grade's clk insertion is its crossbar output budget (909 ps less 364 ps outside and the 30 ps
-# uncertainty), and its skew limit a tenth of the period.
+# clk insertion is the memory port's inside budget, the tighter port's (base: 1,000 ps less 500 ps outside and the
+# 30 ps uncertainty; 1.1 GHz grade: 909 ps less 455 and 30), and each skew limit a tenth of the period.
 LIMITS = {
     "gavle_l2": {
         "clk": {"insertion": 470.0, "skew": 100.0},
         "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
     },
     "gavle_l2-1100": {
-        "clk": {"insertion": 515.0, "skew": 90.9},
+        "clk": {"insertion": 424.0, "skew": 90.9},
         "ring_clk": {"insertion": 1000.0, "skew": 1000.0},
     },
 }
