@@ -12,11 +12,13 @@ GRADE_SETTINGS := flow/$(GRADE).tcl
 GRADE_VARS := FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
   EQUIV_DIR=$(GRADE_DIR)/equiv CLOCK_LEVEL=$(GRADE)
 
-# the grade's design description for sign-off: the base's, with the core clock at 909 ps
-$(GRADE_DIR)/design.json: design.json
+# the grade's design description for sign-off: the base's, with the core clock at 909 ps and the grade's
+# constraints and settings
+$(GRADE_DIR)/design.json: design.json flow/grade.mk
 	@mkdir -p $(GRADE_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); \
 	  [c.update(period_ns=0.909, target_ns=0.909) for c in d["clocks"] if c["port"] == "clk"]; \
+	  d["flow"] = {"config": "$(GRADE_SETTINGS)", "sdc": ["$(GRADE_SDC)", "constraints/$(GRADE)/shift.sdc"]}; \
 	  json.dump(d, open("$@", "w"), indent=2)'
 
 # placement: synthesis and layout through detailed placement, with the picture of the placed design
