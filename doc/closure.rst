@@ -922,3 +922,204 @@ run gave +16.4 ps of setup at func SS. An earlier release run of ddc80a9
 rebuilt that revision with the same cell counts and clock trees. A first pass of the late
 changes on the old base of 07ba79e (run record *Functional ECO, first pass*)
 had 457 overflowing tracks and its worst setup paths at -24.9 to 3.8 ps.
+
+
+Speed grade 1.1 GHz
+===================
+
+The grade ``gavle_l2-1100`` is the base's synthesized netlist laid out
+again at 909 ps in the base's outline, pins and grid (*Gavle-L2
+specification*, section Speed grade 1.1 GHz). Its figures below come from
+the layout built by ``make flow-1100`` at commit 5128e41
+(``build/gavle_l2-1100/flow``, final DEF sha256 37caff41d94e...), with
+``make closure-1100`` and ``make stage-slack-1100 SLACK_STAGE=final`` run
+on it; the steps of its closure are in the run records *Speed grade 1.1
+GHz: the first placed run at 909 ps* and *Speed grade 1.1 GHz: closure at
+909 ps*.
+
+What bought the speed
+---------------------
+
+The first placed run at 909 ps was 62.9 ps short (total -7.99 ns), with
+the tag write of S3 and the victim line select into ``mem_req_wdata`` the
+two worst classes. Three changes, all in the grade's layout settings
+(``flow/gavle_l2-1100.tcl``), closed it; no RTL change was made.
+
+- Each memory-port output register (``u_fill.mem_req_*``, 342) is held
+  beside its own pin during global placement and freed for legalization
+  and repair. The victim select's chain of eleven inverters and buffers to
+  registers spread over the middle band went away; this took the placed
+  worst from -62.9 to -25.2 ps, together with the next item. A region over
+  the whole east side zone, tried first, left the registers at the
+  region's ends and cost the outputs 49 ps.
+- Registers and clock gates on paths within 60 ps of zero take SLVT
+  before the placed and the post-tree repairs (3,677 in all). The repairs
+  may not change them, as scan flip-flops and clock gates are on the
+  dont-use list, and in the first run the worst paths started at 65 to
+  118 ps of clock to output in RVT and LVT.
+- After the post-tree and the global-route repairs every cell on a path
+  within 25 ps of zero takes SLVT and the repairs run again (2,371 cells).
+  At global route this took the worst setup from -27.0 to -1.6 ps and the
+  total from -3.95 ns to -8 ps; the routed repair then left +25.5 ps in the
+  flow's timing.
+
+Turning the tag macros so that their pins face the lookup logic (west) was
+tried and dropped: the tag read into ``s3_tag_write`` lost more than the
+tag write gained.
+
+Congestion
+----------
+
+.. list-table:: Global route by layer, speed grade (``make closure-1100``)
+   :header-rows: 1
+
+   * - layer
+     - free tracks
+     - demand
+     - usage
+     - overflow (tracks)
+     - gcells over
+   * - M2
+     - 1,326,121
+     - 252,037
+     - 19.0%
+     - 2
+     - 2
+   * - M3
+     - 1,956,070
+     - 696,884
+     - 35.6%
+     - 8
+     - 8
+   * - M4
+     - 1,450,004
+     - 488,009
+     - 33.7%
+     - 1
+     - 5
+   * - M5
+     - 1,885,640
+     - 564,564
+     - 29.9%
+     - 2
+     - 2
+   * - M6
+     - 1,168,236
+     - 461,784
+     - 39.5%
+     - 370
+     - 363
+   * - M7
+     - 1,398,972
+     - 521,321
+     - 37.3%
+     - 6
+     - 6
+   * - all
+     - 9,185,043
+     - 2,984,599
+     - 32.5%
+     - 389
+     - 386
+
+Demand is 1.1% above the base's (2,984,599 against 2,952,043 tracks) and
+the overflow 389 tracks against 385, again almost all on M6 over the tag
+macros and between the stacks of bank 0; the router reports that every
+overflowing edge still has free tracks. The global wire length is 2.02 m on
+141,122 nets (base 2.00 m on 135,088). The detailed router ended with no
+violation.
+
+.. figure:: ../runs/grade-1100-congestion.png
+   :width: 400
+
+   Demand over free tracks on the fullest layer of each gcell, speed grade,
+   ``make closure-1100``.
+
+Threshold-voltage mix
+---------------------
+
+.. list-table:: Standard cells by threshold voltage, speed grade and base
+   :header-rows: 1
+
+   * - Vt
+     - grade: cells
+     - grade: share
+     - base: cells
+     - base: share
+   * - RVT
+     - 87,378
+     - 63.1%
+     - 94,301
+     - 71.2%
+   * - LVT
+     - 26,601
+     - 19.2%
+     - 23,361
+     - 17.6%
+   * - SLVT
+     - 24,495
+     - 17.7%
+     - 14,778
+     - 11.2%
+   * - all
+     - 138,474
+     - 100%
+     - 132,440
+     - 100%
+
+SLVT is at half the 35% that the specification allows. By unit it is
+highest in ``u_fill`` (23.3%) and ``u_scrub`` (29.7% of 599 cells), and 901
+of the 1,017 cells on the 100 worst setup paths at SS (slack +25.2 to
++33.6 ps in the flow's timing) are SLVT.
+
+Worst paths by stage
+--------------------
+
+Worst setup at SS on the final database, extracted wires, one path per
+endpoint (``make stage-slack-1100 SLACK_STAGE=final``), against the first
+placed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first placed run (ps)
+     - grade, final (ps)
+   * - S1
+     - +35.6
+     - +94.9
+   * - S2
+     - +4.4
+     - +45.7
+   * - S3 tag write and tag read (tag macro paths)
+     - -62.9
+     - +25.2
+   * - S3, other
+     - +8.8
+     - +36.5
+   * - S5, with the ``g_line`` flags
+     - -4.5
+     - +28.1
+   * - S6
+     - +113.0
+     - +65.0
+   * - victim line select into ``mem_req_wdata``
+     - -62.0
+     - +25.8
+   * - other fill and victim paths
+     - -28.4
+     - +32.7
+   * - inputs
+     - -0.9
+     - +25.5
+   * - outputs
+     - +57.0
+     - +87.3
+   * - clock-gate enables
+     - not within 150 ps (ideal clocks)
+     - +27.4
+
+The 100 worst paths run mostly from the victim choice (``victim_state``,
+``victim_owner``, ``pointer``) into ``mem_req_wdata`` (68 of 100), then
+from ``mem_req_ready`` into the hazard trackers, from ``xbar_req_valid``
+into the port's skid register and the S3 tag write.
