@@ -804,6 +804,62 @@ session under 0.2 s and 53 MB, with 4 threads. The twelve sessions and the
 check took 37 s in ``make handoff``.
 
 
+Speed grade 1.1 GHz
+===================
+
+The speed grade ``gavle_l2-1100`` fits the same slot as the base: its
+outline (218.484 x 348.300 um), pins, pin order, ports and M8, M9 and V8
+wiring are the base's, as the sign-off command's ``frozen`` check of the
+grade found them against the base's final DEF in the grade's whole run,
+and its LEF is read back against the base's for size, pins and their order
+(section Read-back of the views). What differs for chip integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base and revision (1.0 GHz)
+     - speed grade (1.1 GHz)
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - crossbar port, outside (inputs and outputs, and scan ports of
+       chains 0 to 14 in ``func``)
+     - 400 ps
+     - 364 ps (40% of the period)
+   * - memory port, outside
+     - 500 ps
+     - 455 ps (50% of the period)
+   * - ring, resets, ``shift`` mode
+     - as section Port timing
+     - the same
+   * - bound on the crossings between ``clk`` and ``ring_clk``
+     - 1,000 ps
+     - 909 ps
+   * - ``clk`` insertion at SS and FF, routed tree, own check
+     - 353.2 to 404.6 ps (skew 51.3) and 206.3 to 236.3 ps (30.0)
+     - 331.5 to 390.7 ps (skew 59.2) and 193.9 to 227.8 ps (33.8)
+   * - macro power in the specification
+     - 5.0 mW (256x128, 64x256), 3.0 mW (256x64)
+     - 5.5 and 3.3 mW
+   * - standard cells, SLVT share
+     - 132,440, 11.2%
+     - 138,474, 17.7% (leakage rises with the SLVT cells)
+   * - constraints and views
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/gavle_l2-1100/``; views in
+       ``build/handoff/gavle_l2-1100/``
+
+The grade's insertion figures come from its own checks (``make
+own-checks-1100``) on the layout of ``make flow-1100`` at 5128e41, the
+base's from the release 1.2 run. The chip's tree for a grade must be
+balanced against that grade's insertion, and the grade's budgets read with
+its own SDC view, whose reference register of ``clk`` may differ from the
+base's. The grade's RTL, ports, protocol and read-hit latency are the
+base's: the grade is the base's synthesized netlist laid out again, and
+the late changes of the revision are not in it.
+
 What the chip must hold
 =======================
 
