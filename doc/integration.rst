@@ -593,10 +593,48 @@ slot; a report whose setup figure the read-back does not match, and no
 report; a Liberty view with one output arc 300 ps late, figures read with
 the base's budgets, and a Liberty view with a minimum period of 950 ps.
 
-The speed grade's read-back has not yet run on a routed layout of the
-grade, so no figures of it stand here. The tolerances of the timing part
-were set on the base and the late change, and the grade's worst paths may
-differ.
+The speed grade's read-back ran once on its routed layout (``make
+flow-1100`` at 5128e41) against its whole sign-off run (run record *Speed
+grade 1.1 GHz: whole sign-off run and record*), at commit 2ca47e1 in a
+build folder that held copies of that layout and report: the grade's
+views were collected, its read-back sessions run, and the LEF checks and
+``scripts/readback_check.py`` run for the grade alone (the base's and the
+revision's sets there were of older builds and were not read back). The
+LEF matched its DEF and the base's slot (1,277 pins; 614 west, 607 east,
+54 south). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - FF
+   * - minimum period, register to register
+     - 883.8 (909 ps met)
+     - 629.1
+   * - crossbar inputs, setup slack against 364 ps outside (view)
+     - +14.5
+     - +222.8
+   * - memory inputs, setup slack against 455 ps outside (view)
+     - +14.1
+     - +180.8
+   * - crossbar outputs, setup slack (view)
+     - +87.1
+     - +269.7
+   * - memory outputs, setup slack (view)
+     - +189.1
+     - +301.5
+   * - smallest hold slack of a port group (view)
+     - +43.0 (crossbar inputs)
+     - +20.2 (memory outputs)
+
+Every port group met its budget. One timing figure missed its tolerance:
+the read-back's hold at SS, in both modes, was 30.109 ps against
+sign-off's 31.616 ps, 1.5 ps apart where the tolerance is 1.0 ps (set on
+the base and the late change). Setup at SS was 1.4 ps apart (tolerance
+12), and the FF figures within theirs. The cause of the hold difference
+was not examined, the tolerance was left as it is, and the miss stands in
+the README's section Open.
 
 The figures below are those of ``make handoff`` on the release 1.1 build of
 a44c4d1, against the sign-off reports of that build's whole runs (ps). The
