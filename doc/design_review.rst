@@ -483,14 +483,8 @@ G4 give the cases that showed a fault, and their fixes stand in the
 *Gavle-L2 specification*, section Speed grade 1.1 GHz. The figures of the
 base come from the runs that the specification names there.
 
-None of the runs and checks in the last column has run yet, so no row is
-closed. The grade's first placed run, its clock-tree check, its floorplan
-check and its whole sign-off run will each give the result of its row.
-``make own-checks-1100`` is not yet a target of the Makefile, and
-``scripts/check_clock_tree.py`` holds the base's limits of ``clk`` alone
-(470 ps of insertion, 100 ps of skew), so G2 has no check until the grade's
-limits are in it. The run record of the grade's first placed run is not yet
-in ``runs/``.
+Each row's run or check has run on the grade's layout (``make flow-1100``
+at 5128e41), and each passed; the results stand at the end of its row.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +511,10 @@ in ``runs/``.
      - the run record of the grade's first placed run at 909 ps (``make
        flow-1100-place``, then ``make stage-slack-1100``), with the table
        by stage and the endpoints of each stage short of zero and of the
-       repair margin. Not run.
+       repair margin. Run: record *Speed grade 1.1 GHz: the first placed
+       run at 909 ps* (worst -62.9 ps, the tag write and the victim
+       select the two worst classes, 159 and 218 endpoints short of zero),
+       closed as recorded in *Speed grade 1.1 GHz: closure at 909 ps*.
    * - G2
      - A late clock of 60 ps on the S4 correction registers was to borrow
        from S5. S5 carries the word flags across the die:
@@ -537,7 +534,11 @@ in ``runs/``.
        own-checks-1100``; its setup slack by stage at SS (``make
        stage-slack-1100`` on the routed layout) and its worst slack at SS
        and FF in its whole sign-off run. The stage report reads SS only, so
-       slack by stage at FF has no report. Not run.
+       slack by stage at FF has no report. Run: no skew plan was used;
+       ``clk`` 331.5 to 390.7 ps with 59.2 ps of skew at SS, 193.9 to 227.8
+       ps with 33.8 ps at FF (own checks passed); every class at +25 ps or
+       more at SS on the routed layout; sign-off setup +25.6 ps and hold
+       +21.2 ps.
    * - G3
      - The base's netlist fills 48.003% of the fixed core. One more
        pipeline stage of 256 flip-flops (about 74 um2) gives 48.10%, and a
@@ -552,7 +553,10 @@ in ``runs/``.
        reports the starting utilization and stops above 48%, and ``make
        flow-check`` in ``make ci-1100-layout`` holds the placed grade to it;
        the cell plan (``make cell-plan``) of any patched netlist against the
-       base's 99,576 cells. Not run.
+       base's 99,558 cells. Run: starting utilization 48.00% from the
+       base's 99,558 synthesized cells, and the floorplan and scan check
+       passed (own checks); no RTL patch was made, so no patched netlist
+       exists for the cell plan.
    * - G4
      - The locked limits fixed only the die area. A die of 200 x 378 um, or
        the base's die with its memory pins reordered, passed every target
@@ -562,7 +566,8 @@ in ``runs/``.
        final DEF, keeps the pins, pin order, outline, ports and the M8, M9
        and V8 layers.
      - sign-off check ``frozen`` of ``gavle_l2-1100``, in the grade's whole
-       sign-off run (``make signoff-1100-run``). Not run.
+       sign-off run (``make signoff-1100-run``). Run: ``frozen`` 7 of 7
+       items passed in the grade's whole sign-off run (SIGNOFF PASS).
 
 The review found these budgets to hold: the port budgets (364 + 515 + 30 ps
 and 455 + 424 + 30 ps make 909 ps), hold at FF, which does not depend on
