@@ -3,7 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Setup and
-hold are the worst slack in ps (the clock period is 1000 ps); the column
+hold are the worst slack in ps (the clock period is 1000 ps, 909 ps in the speed grade's rows); the column
 says whose timing it is: the flow's own extracted timing, or the sign-off
 command's (all modes and corners unless the row says otherwise). Cells are
 standard cells as placed, without macros and fill; cell area is theirs in
@@ -228,4 +228,31 @@ the figure.
      - sign-off, whole run
      - 132,643
      - 20,914
+     - 76,098
+   * - speed grade, first placed run at 909 ps (grade-1100-first-place)
+     - 661372e
+     - detailed placement
+     - -62.9 (at 909 ps)
+     - +3.4
+     - flow, placed, ideal clocks
+     - 118,699
+     - -
+     - -
+   * - speed grade, closure attempts 1 to 3 and trial B (grade-1100-closure)
+     - 73a0710, c6ba220, 5128e41
+     - placement to routing
+     - -48.8, -25.2, +25.5 (at 909 ps; run 3 routed)
+     - +21.3 (run 3 routed)
+     - flow
+     - 138,474 (run 3)
+     - -
+     - -
+   * - speed grade, whole sign-off run with --record (signoff-1100)
+     - 5128e41 (layout)
+     - sign-off, SIGNOFF PASS (--record)
+     - +25.6 (at 909 ps)
+     - +21.2
+     - sign-off, whole run
+     - 138,474
+     - 21,316
      - 76,098
