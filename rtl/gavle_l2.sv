@@ -225,6 +225,8 @@ module gavle_l2
   logic [TRACKERS-1:0][ID_BITS-1:0]       tracker_id;
   logic [TRACKERS-1:0][SET_BITS-1:0]      tracker_set;
   logic [TRACKERS-1:0][WAY_BITS-1:0]      tracker_way;
+  logic                                   mem_issue;
+  logic [TRACKER_BITS-1:0]                mem_issue_tracker;
   logic                                   mem_sent;
   logic [TRACKER_BITS-1:0]                mem_sent_tracker;
   logic                                   fill_start;
@@ -367,6 +369,8 @@ module gavle_l2
     .tracker_id           (tracker_id),
     .tracker_set          (tracker_set),
     .tracker_way          (tracker_way),
+    .mem_issue            (mem_issue),
+    .mem_issue_tracker    (mem_issue_tracker),
     .mem_sent             (mem_sent),
     .mem_sent_tracker     (mem_sent_tracker),
     .fill_start           (fill_start),
@@ -602,6 +606,8 @@ module gavle_l2
     .tracker_id           (tracker_id),
     .tracker_set          (tracker_set),
     .tracker_way          (tracker_way),
+    .mem_issue            (mem_issue),
+    .mem_issue_tracker    (mem_issue_tracker),
     .mem_sent             (mem_sent),
     .mem_sent_tracker     (mem_sent_tracker),
     .fill_start           (fill_start),

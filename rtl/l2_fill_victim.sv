@@ -32,6 +32,8 @@ module l2_fill_victim
   input  logic [TRACKERS-1:0][ID_BITS-1:0]          tracker_id,
   input  logic [TRACKERS-1:0][SET_BITS-1:0]         tracker_set,
   input  logic [TRACKERS-1:0][WAY_BITS-1:0]         tracker_way,
+  output logic                                      mem_issue,
+  output logic [TRACKER_BITS-1:0]                   mem_issue_tracker,
   output logic                                      mem_sent,
   output logic [TRACKER_BITS-1:0]                   mem_sent_tracker,
   output logic                                      fill_start,
@@ -650,9 +652,14 @@ module l2_fill_victim
     chosen_lower = chosen_arriving ? victim_data[chosen_bank][BEAT_BITS-1:0] : victim_line_data[chosen_bank][chosen_entry][BEAT_BITS-1:0];
   end
 
+  // A tracker's command is issued when it is loaded into the port registers,
+  // and sent once its last beat is transferred; only then does the tracker
+  // take a first fill beat.
   assign advance = ~mem_req_valid | mem_req_ready;
-  assign mem_sent = advance & ~second_pending & found;
-  assign mem_sent_tracker = chosen;
+  assign mem_issue = advance & ~second_pending & found;
+  assign mem_issue_tracker = chosen;
+  assign mem_sent = mem_req_valid & mem_req_ready & mem_req_last;
+  assign mem_sent_tracker = mem_req_id;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -695,7 +702,7 @@ module l2_fill_victim
   end
 
   always_ff @(posedge clk) begin
-    if (mem_sent) begin
+    if (mem_issue) begin
       mem_req_line <= tracker_line[chosen];
       mem_req_victim_line <= tracker_victim_line[chosen];
     end
@@ -720,7 +727,7 @@ module l2_fill_victim
 
   // checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    mem_sent && chosen_dirty |-> chosen_arriving || (victim_state[chosen_bank][chosen_entry] == BUFFER_FULL
+    mem_issue && chosen_dirty |-> chosen_arriving || (victim_state[chosen_bank][chosen_entry] == BUFFER_FULL
                                                      && victim_owner[chosen_bank][chosen_entry] == chosen_index));
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

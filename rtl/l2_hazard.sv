@@ -63,6 +63,8 @@ module l2_hazard
   output logic [TRACKERS-1:0][ID_BITS-1:0]              tracker_id,
   output logic [TRACKERS-1:0][SET_BITS-1:0]             tracker_set,
   output logic [TRACKERS-1:0][WAY_BITS-1:0]             tracker_way,
+  input  logic                                          mem_issue,
+  input  logic [TRACKER_BITS-1:0]                       mem_issue_tracker,
   input  logic                                          mem_sent,
   input  logic [TRACKER_BITS-1:0]                       mem_sent_tracker,
   input  logic                                          fill_start,
@@ -176,6 +178,9 @@ module l2_hazard
           end
           if (victim_loaded[b] && int'(victim_loaded_index[b]) == i) begin
             state[k] <= victim_stored[b] ? TRACKER_REQUEST : TRACKER_VICTIM_READ;
+          end
+          if (mem_issue && mem_issue_tracker == TRACKER_BITS'(k)) begin
+            state[k] <= TRACKER_ISSUED;
           end
           if (mem_sent && mem_sent_tracker == TRACKER_BITS'(k)) begin
             state[k] <= TRACKER_SENT;
@@ -367,7 +372,9 @@ module l2_hazard
       scrub_wb_grant[b] |-> scrub_state[b] == SCRUB_WRITEBACK);
   end
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    mem_sent |-> state[mem_sent_tracker] == TRACKER_REQUEST || state[mem_sent_tracker] == TRACKER_VICTIM_WAIT);
+    mem_issue |-> state[mem_issue_tracker] == TRACKER_REQUEST || state[mem_issue_tracker] == TRACKER_VICTIM_WAIT);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mem_sent |-> state[mem_sent_tracker] == TRACKER_ISSUED);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_start |-> state[fill_start_tracker] == TRACKER_SENT);
 
