@@ -26,6 +26,9 @@ set_timing_derate -late 1.05 -net_delay
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
+# their setup and hold checks too: a -cell_delay derate moves the clock-to-output arc only
+set_timing_derate -early 1.10 -cell_check $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
 
 # crossbar port, west edge
 set core_clock [at_mean_arrival clk]
