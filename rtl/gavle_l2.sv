@@ -217,7 +217,7 @@ module gavle_l2
 
   // memory side trackers
   logic [TRACKERS-1:0]                    tracker_request;
-  logic [TRACKERS-1:0]                    tracker_sent;
+  logic [TRACKERS-1:0]                    tracker_issued;
   logic [TRACKERS-1:0][LINE_BITS-1:0]     tracker_line;
   logic [TRACKERS-1:0][LINE_BITS-1:0]     tracker_victim_line;
   logic [TRACKERS-1:0]                    tracker_victim_dirty;
@@ -227,8 +227,6 @@ module gavle_l2
   logic [TRACKERS-1:0][WAY_BITS-1:0]      tracker_way;
   logic                                   mem_issue;
   logic [TRACKER_BITS-1:0]                mem_issue_tracker;
-  logic                                   mem_sent;
-  logic [TRACKER_BITS-1:0]                mem_sent_tracker;
   logic                                   fill_start;
   logic [TRACKER_BITS-1:0]                fill_start_tracker;
 
@@ -361,7 +359,7 @@ module gavle_l2
     .victim_stored        (victim_stored),
     .victim_loaded_index  (victim_index),
     .tracker_request      (tracker_request),
-    .tracker_sent         (tracker_sent),
+    .tracker_issued       (tracker_issued),
     .tracker_line         (tracker_line),
     .tracker_victim_line  (tracker_victim_line),
     .tracker_victim_dirty (tracker_victim_dirty),
@@ -371,8 +369,6 @@ module gavle_l2
     .tracker_way          (tracker_way),
     .mem_issue            (mem_issue),
     .mem_issue_tracker    (mem_issue_tracker),
-    .mem_sent             (mem_sent),
-    .mem_sent_tracker     (mem_sent_tracker),
     .fill_start           (fill_start),
     .fill_start_tracker   (fill_start_tracker),
     .fill_free            (fill_free),
@@ -598,7 +594,7 @@ module gavle_l2
     .mem_fill_data        (mem_fill_data),
     .mem_fill_poison      (mem_fill_poison),
     .tracker_request      (tracker_request),
-    .tracker_sent         (tracker_sent),
+    .tracker_issued       (tracker_issued),
     .tracker_line         (tracker_line),
     .tracker_victim_line  (tracker_victim_line),
     .tracker_victim_dirty (tracker_victim_dirty),
@@ -608,8 +604,6 @@ module gavle_l2
     .tracker_way          (tracker_way),
     .mem_issue            (mem_issue),
     .mem_issue_tracker    (mem_issue_tracker),
-    .mem_sent             (mem_sent),
-    .mem_sent_tracker     (mem_sent_tracker),
     .fill_start           (fill_start),
     .fill_start_tracker   (fill_start_tracker),
     .alloc_valid          (alloc_valid),

@@ -24,7 +24,7 @@ module l2_fill_victim
   input  logic                                      mem_fill_poison,
 
   input  logic [TRACKERS-1:0]                       tracker_request,
-  input  logic [TRACKERS-1:0]                       tracker_sent,
+  input  logic [TRACKERS-1:0]                       tracker_issued,
   input  logic [TRACKERS-1:0][LINE_BITS-1:0]        tracker_line,
   input  logic [TRACKERS-1:0][LINE_BITS-1:0]        tracker_victim_line,
   input  logic [TRACKERS-1:0]                       tracker_victim_dirty,
@@ -34,8 +34,6 @@ module l2_fill_victim
   input  logic [TRACKERS-1:0][WAY_BITS-1:0]         tracker_way,
   output logic                                      mem_issue,
   output logic [TRACKER_BITS-1:0]                   mem_issue_tracker,
-  output logic                                      mem_sent,
-  output logic [TRACKER_BITS-1:0]                   mem_sent_tracker,
   output logic                                      fill_start,
   output logic [TRACKER_BITS-1:0]                   fill_start_tracker,
 
@@ -155,7 +153,13 @@ module l2_fill_victim
   logic                    beat_write;
   logic                    current_write;
 
-  assign first_beat = beat_valid & ~beat_last & (beat_id < TRACKER_BITS'(TRACKERS)) & tracker_sent[beat_id];
+  // A tracker's command is issued when it is loaded into the port registers,
+  // and sent once its last beat is transferred, which is when the registers
+  // no longer hold it (an issued tracker is never chosen again). Only a sent
+  // tracker takes a first fill beat.
+  logic beat_sent;
+  assign beat_sent = tracker_issued[beat_id] & ~(mem_req_valid & (mem_req_id == beat_id));
+  assign first_beat = beat_valid & ~beat_last & (beat_id < TRACKER_BITS'(TRACKERS)) & beat_sent;
   assign second_beat = beat_valid & beat_last & current_active;
   assign beat_tracker = beat_last ? current_tracker : beat_id;
   assign beat_bank = (beat_tracker >= TRACKER_BITS'(TRACKERS_PER_BANK));
@@ -652,14 +656,9 @@ module l2_fill_victim
     chosen_lower = chosen_arriving ? victim_data[chosen_bank][BEAT_BITS-1:0] : victim_line_data[chosen_bank][chosen_entry][BEAT_BITS-1:0];
   end
 
-  // A tracker's command is issued when it is loaded into the port registers,
-  // and sent once its last beat is transferred; only then does the tracker
-  // take a first fill beat.
   assign advance = ~mem_req_valid | mem_req_ready;
   assign mem_issue = advance & ~second_pending & found;
   assign mem_issue_tracker = chosen;
-  assign mem_sent = mem_req_valid & mem_req_ready & mem_req_last;
-  assign mem_sent_tracker = mem_req_id;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

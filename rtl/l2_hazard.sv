@@ -55,7 +55,7 @@ module l2_hazard
   input  logic [BANKS-1:0][TRACKER_INDEX_BITS-1:0]      victim_loaded_index,
 
   output logic [TRACKERS-1:0]                           tracker_request,
-  output logic [TRACKERS-1:0]                           tracker_sent,
+  output logic [TRACKERS-1:0]                           tracker_issued,
   output logic [TRACKERS-1:0][LINE_BITS-1:0]            tracker_line,
   output logic [TRACKERS-1:0][LINE_BITS-1:0]            tracker_victim_line,
   output logic [TRACKERS-1:0]                           tracker_victim_dirty,
@@ -65,8 +65,6 @@ module l2_hazard
   output logic [TRACKERS-1:0][WAY_BITS-1:0]             tracker_way,
   input  logic                                          mem_issue,
   input  logic [TRACKER_BITS-1:0]                       mem_issue_tracker,
-  input  logic                                          mem_sent,
-  input  logic [TRACKER_BITS-1:0]                       mem_sent_tracker,
   input  logic                                          fill_start,
   input  logic [TRACKER_BITS-1:0]                       fill_start_tracker,
   input  logic [FILL_BUFFERS-1:0]                       fill_free,
@@ -115,7 +113,7 @@ module l2_hazard
     for (int k = 0; k < TRACKERS; k++) begin
       active[k] = (state[k] != TRACKER_FREE);
       tracker_request[k] = (state[k] == TRACKER_REQUEST);
-      tracker_sent[k] = (state[k] == TRACKER_SENT);
+      tracker_issued[k] = (state[k] == TRACKER_ISSUED);
       tracker_line[k] = {line_tag[k], line_set[k], tracker_bank(k)};
       tracker_victim_line[k] = {victim_tag[k], line_set[k], tracker_bank(k)};
       tracker_victim_dirty[k] = victim_valid[k] & victim_dirty[k];
@@ -181,9 +179,6 @@ module l2_hazard
           end
           if (mem_issue && mem_issue_tracker == TRACKER_BITS'(k)) begin
             state[k] <= TRACKER_ISSUED;
-          end
-          if (mem_sent && mem_sent_tracker == TRACKER_BITS'(k)) begin
-            state[k] <= TRACKER_SENT;
           end
           if (fill_start && fill_start_tracker == TRACKER_BITS'(k)) begin
             state[k] <= TRACKER_FILLING;
@@ -374,8 +369,6 @@ module l2_hazard
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mem_issue |-> state[mem_issue_tracker] == TRACKER_REQUEST || state[mem_issue_tracker] == TRACKER_VICTIM_WAIT);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    mem_sent |-> state[mem_sent_tracker] == TRACKER_ISSUED);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fill_start |-> state[fill_start_tracker] == TRACKER_SENT);
+    fill_start |-> state[fill_start_tracker] == TRACKER_ISSUED);
 
 endmodule

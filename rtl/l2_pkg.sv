@@ -43,9 +43,8 @@ package l2_pkg;
   localparam logic [2:0] TRACKER_VICTIM_READ = 3'd1;
   localparam logic [2:0] TRACKER_VICTIM_WAIT = 3'd2;
   localparam logic [2:0] TRACKER_REQUEST = 3'd3;
-  localparam logic [2:0] TRACKER_SENT = 3'd4;
+  localparam logic [2:0] TRACKER_ISSUED = 3'd4;
   localparam logic [2:0] TRACKER_FILLING = 3'd5;
-  localparam logic [2:0] TRACKER_ISSUED = 3'd6;
 
   // scrub tracker states
   localparam logic [1:0] SCRUB_IDLE = 2'd0;
