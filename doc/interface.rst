@@ -458,7 +458,9 @@ both beats when either fill beat was poisoned. A write miss merges its
 bytes into the fill line before the line is stored. A fill whose id names
 no tracker that is waiting for its fill (a free tracker, one whose command
 has not been sent, one whose fill has begun, or ids 12 to 15) is accepted
-and discarded with no other effect.
+and discarded with no other effect. A command is sent once its last beat
+is transferred: a fill for a tracker whose command is still offered on
+``mem_req_*`` is discarded.
 
 Poison
 ------
@@ -761,8 +763,9 @@ the testbench must accept both.
    * - a fill for a tracker that a core reset cleared
      - Cannot arrive while the memory fabric's end is reset with the core.
        ``mem_fill_ready`` is low during the reset and the sweep. A fill that
-       arrived later naming an inactive tracker would be discarded, but one
-       naming a tracker allocated again since would be taken as its fill.
+       arrived later would be judged as under Fills: discarded, unless it
+       names a tracker allocated again since whose command has been sent,
+       which takes it as its own fill.
    * - a fill naming an inactive tracker
      - Both beats are accepted and discarded. No state changes and no
        response is sent.

@@ -377,8 +377,10 @@ miss is held per tracker in ``l2_fill_victim``.
    * - request
      - command ready (clean miss from S3 on, dirty miss once its victim is
        buffered)
-   * - sent
-     - command transferred; waits for its fill
+   * - issued
+     - command loaded into the ``mem_req_*`` registers; sent once its last
+       beat is transferred, which is when the registers no longer hold its
+       number. Only a sent tracker takes a first fill beat
    * - filling
      - first fill beat taken; waits until its fill write is certain
 
@@ -419,7 +421,8 @@ after its write cycle. ``fill_poison`` on either beat poisons every word that
 the write miss does not fully overwrite.
 
 Each way of a fill buffer stays reserved until its write cycle. A fill whose
-id names no tracker in the sent state is accepted and dropped.
+id names no sent tracker (issued, and its command no longer offered at the
+port) is accepted and dropped.
 ``mem_fill_ready`` is high between the two beats of a fill, and before a
 first beat only when a response credit is held for read-miss answers and a
 fill buffer is free.
