@@ -394,7 +394,8 @@ Commands
 --------
 
 The slice sends one command for each miss that allocates a fill tracker.
-The command channel is in order.
+Commands of different misses leave in no fixed order. The slice takes ready
+commands round robin by tracker number.
 
 .. list-table::
    :header-rows: 1
@@ -800,9 +801,9 @@ the testbench must accept both.
        fill, then ``xbar_req_ready`` falls. Read-miss fills may then wait
        with ``mem_fill_ready`` low.
    * - ``mem_req_ready`` low
-     - Commands wait in order and keep their trackers. Requests go on until
-       every tracker of a bank is held. Then requests wait as in the case of
-       two misses with one tracker free, hits included.
+     - Commands wait and keep their trackers. Requests go on until every
+       tracker of a bank is held. Then requests wait as in the case of two
+       misses with one tracker free, hits included.
    * - ``mem_fill_ready`` low
      - The memory holds its fill beat. The slice lowers it during reset and
        the sweep, and before a first beat while no fill buffer is free or
