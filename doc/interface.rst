@@ -861,3 +861,7 @@ the banks and their byte addresses differ by 512 (address bit 9).
      - command beats with ``mem_req_victim`` = 1 per 1,000 cycles, read
        misses that each evict a dirty line
      - at least 990
+
+The targets hold at ``WORDS_PER_CYCLE`` = 8. At 4, the workload's read hits
+take 8 edges, or 9 when one meets a scrub read of its bank, and the write,
+fill and victim streams fall below 990.

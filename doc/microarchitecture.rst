@@ -239,7 +239,10 @@ order.
      - none
 
 The first beat of a read hit is transferred at edge 8, one cycle later than
-at 8 words and within the target of 8. Since the response is written
+at 8 words. When a scrub read of its bank holds S2 in the read's S1 cycle,
+the first rule below refuses that S1 and the first beat is transferred at
+edge 9, beyond the target of 8, or at edge 10 when that scrub read also
+rewrites its tag row in S3. Since the response is written
 into the queue from S5 as a whole line, ``xbar_rsp_error`` is set on both
 beats when any word is uncorrectable. A read miss is answered from the fill
 beats as at 8, and its queue entry is complete only after the second fill
