@@ -691,8 +691,8 @@ From the moment the reset takes effect, ``xbar_req_ready``,
 ``xbar_rsp_valid``, ``mem_req_valid`` and ``mem_fill_ready`` are low. After
 edge 0 both banks write their 64 tag sets as invalid, one set per cycle.
 ``xbar_req_ready`` and ``mem_fill_ready`` stay low until this sweep ends.
-Both are first high at edge 67. A request held valid from edge 0 on is
-accepted at edge 67.
+Both are first high at edge 67. A request held valid from edge 0 on has its
+first beat transferred at edge 67.
 
 The counters, LAST_ERROR and the scrub flags return to 0. The core domain
 uses the default configuration until the continuous copy delivers the ring's
