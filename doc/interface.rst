@@ -858,8 +858,8 @@ the banks and their byte addresses differ by 512 (address bit 9).
        evict no dirty line
      - at least 990
    * - ``mem_victim_beats_per_kcycle``
-     - command beats with ``mem_req_victim`` = 1 per 1,000 cycles, read
-       misses that each evict a dirty line
+     - command beats with ``mem_req_victim`` = 1 per 1,000 cycles, write
+       misses to consecutive lines that each evict a dirty line
      - at least 990
 
 The targets hold at ``WORDS_PER_CYCLE`` = 8. At 4, the workload's read hits
