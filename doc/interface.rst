@@ -627,7 +627,8 @@ domain continuously. SCRUB_CTRL, SCRUB_INTERVAL and ERR_CLEAR live in the
 ring domain and are copied to the core domain continuously. Each copy is at
 most 16 ``ring_clk`` cycles old, which is called the copy delay below. An
 event and an ERR_CLEAR that meet within one copy delay may leave the event
-counted or not.
+counted or not. Either clock may stop while the other runs. The transfers
+between the domains then wait and go on when it runs again.
 
 Scrub flags
 -----------
