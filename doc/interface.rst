@@ -438,6 +438,23 @@ line of a command before it reads that command's line, answer every command
 with exactly one fill, and store the poison mark with a line so that a later
 fill of that line carries it. Fills may return in any order.
 
+Victim choice
+-------------
+
+A miss takes one way of its set for its line, and a dirty line in that way
+leaves as the victim of its command. A way whose miss has not had its fill
+written yet is not eligible. The lowest-numbered invalid eligible way is
+taken. When every eligible way is valid, three pseudo-LRU bits of the set
+choose. Bit 0 at 1 chooses the pair of ways 2 and 3 over the pair of ways 0
+and 1, bit 1 at 1 way 1 over way 0, and bit 2 at 1 way 3 over way 2. A pair
+or way with no eligible way is passed over for the other.
+
+Every demand hit and every miss that takes a way sets bit 0 and the bit of
+the way's pair to point away from that way (for way 2, bit 0 to 0 and bit 2
+to 1). Scrub reads, error answers and fills leave the bits as they are. A
+core reset sets every bit to 0. A miss in a set with an uncorrectable tag
+entry takes no way, as given under Errors.
+
 Fills
 -----
 

@@ -390,9 +390,9 @@ a set holding such an entry is answered with an error and keeps no tracker.
 The flag is known in S3, and no memory command leaves before it. A hit that
 S3 finds on a flagged entry is handled as a miss in a flagged set.
 
-The victim is the lowest-numbered invalid way among the eligible ways (not
-reserved, not flagged), otherwise the pseudo-LRU way among them. The scrubber
-skips reserved locations.
+The victim is chosen in S2 among the ways that are not reserved, by the rule
+given in the *Gavle-L2 interface*, section Victim choice. The scrubber skips
+reserved locations.
 
 A scrub tracker is taken when a scrub read leaves S1 and receives its line
 address when S2 has corrected the tag. It stays pending until the line is
