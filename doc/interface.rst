@@ -673,7 +673,10 @@ Scrubbing
 ---------
 
 While SCRUB_CTRL[0] is 1, each bank makes one scrub read every
-SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location
+SCRUB_INTERVAL cycles of ``clk``. Each bank counts the interval from its
+previous scrub read, or from the end of the reset sweep or the enable, and
+issues its next read once the interval has passed and its scrub tracker is
+idle. A scrub read checks one location
 ``{set, way}`` and the tag row of its set, and the locations are taken in
 the order ``4*set + way``. The data words of a location are checked only
 when its way is valid and has no fill pending. A line with a corrected word
