@@ -394,7 +394,8 @@ Commands
 --------
 
 The slice sends one command for each miss that allocates a fill tracker.
-The command channel is in order.
+Commands of different misses leave in no fixed order. The slice takes ready
+commands round robin by tracker number.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +437,23 @@ The memory must perform commands in the order received, write the victim
 line of a command before it reads that command's line, answer every command
 with exactly one fill, and store the poison mark with a line so that a later
 fill of that line carries it. Fills may return in any order.
+
+Victim choice
+-------------
+
+A miss takes one way of its set for its line, and a dirty line in that way
+leaves as the victim of its command. A way whose miss has not had its fill
+written yet is not eligible. The lowest-numbered invalid eligible way is
+taken. When every eligible way is valid, three pseudo-LRU bits of the set
+choose. Bit 0 at 1 chooses the pair of ways 2 and 3 over the pair of ways 0
+and 1, bit 1 at 1 way 1 over way 0, and bit 2 at 1 way 3 over way 2. A pair
+or way with no eligible way is passed over for the other.
+
+Every demand hit and every miss that takes a way sets bit 0 and the bit of
+the way's pair to point away from that way (for way 2, bit 0 to 0 and bit 2
+to 1). Scrub reads, error answers and fills leave the bits as they are. A
+core reset sets every bit to 0. A miss in a set with an uncorrectable tag
+entry takes no way, as given under Errors.
 
 Fills
 -----
@@ -628,7 +646,8 @@ domain continuously. SCRUB_CTRL, SCRUB_INTERVAL and ERR_CLEAR live in the
 ring domain and are copied to the core domain continuously. Each copy is at
 most 16 ``ring_clk`` cycles old, which is called the copy delay below. An
 event and an ERR_CLEAR that meet within one copy delay may leave the event
-counted or not.
+counted or not. Either clock may stop while the other runs. The transfers
+between the domains then wait and go on when it runs again.
 
 Scrub flags
 -----------
@@ -656,7 +675,10 @@ Scrubbing
 ---------
 
 While SCRUB_CTRL[0] is 1, each bank makes one scrub read every
-SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location
+SCRUB_INTERVAL cycles of ``clk``. Each bank counts the interval from its
+previous scrub read, or from the end of the reset sweep or the enable, and
+issues its next read once the interval has passed and its scrub tracker is
+idle. A scrub read checks one location
 ``{set, way}`` and the tag row of its set, and the locations are taken in
 the order ``4*set + way``. The data words of a location are checked only
 when its way is valid and has no fill pending. A line with a corrected word
@@ -692,8 +714,8 @@ From the moment the reset takes effect, ``xbar_req_ready``,
 ``xbar_rsp_valid``, ``mem_req_valid`` and ``mem_fill_ready`` are low. After
 edge 0 both banks write their 64 tag sets as invalid, one set per cycle.
 ``xbar_req_ready`` and ``mem_fill_ready`` stay low until this sweep ends.
-Both are first high at edge 67. A request held valid from edge 0 on is
-accepted at edge 67.
+Both are first high at edge 67. A request held valid from edge 0 on has its
+first beat transferred at edge 67.
 
 The counters, LAST_ERROR and the scrub flags return to 0. The core domain
 uses the default configuration until the continuous copy delivers the ring's
@@ -803,9 +825,9 @@ the testbench must accept both.
        fill, then ``xbar_req_ready`` falls. Read-miss fills may then wait
        with ``mem_fill_ready`` low.
    * - ``mem_req_ready`` low
-     - Commands wait in order and keep their trackers. Requests go on until
-       every tracker of a bank is held. Then requests wait as in the case of
-       two misses with one tracker free, hits included.
+     - Commands wait and keep their trackers. Requests go on until every
+       tracker of a bank is held. Then requests wait as in the case of two
+       misses with one tracker free, hits included.
    * - ``mem_fill_ready`` low
      - The memory holds its fill beat. The slice lowers it during reset and
        the sweep, and before a first beat while no fill buffer is free or
@@ -860,6 +882,10 @@ the banks and their byte addresses differ by 512 (address bit 9).
        evict no dirty line
      - at least 990
    * - ``mem_victim_beats_per_kcycle``
-     - command beats with ``mem_req_victim`` = 1 per 1,000 cycles, read
-       misses that each evict a dirty line
+     - command beats with ``mem_req_victim`` = 1 per 1,000 cycles, write
+       misses to consecutive lines that each evict a dirty line
      - at least 990
+
+The targets hold at ``WORDS_PER_CYCLE`` = 8. At 4, the workload's read hits
+take 8 edges, or 9 when one meets a scrub read of its bank, and the write,
+fill and victim streams fall below 990.
