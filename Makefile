@@ -102,8 +102,9 @@ ci:
 ci-crossing: ring-crossing ring-crossing-bad
 
 # the bench run backpressure on the RTL copy without the victim buffer entry reservation and its second
-# read, which is the pipeline model's counterexample, must fail
-ci-victim: victim-arrival-bad
+# read, which is the pipeline model's counterexample, must fail, and so must its stray fill case on the RTL
+# copy that takes a fill before its tracker's command is sent
+ci-victim: victim-arrival-bad stray-fill-bad
 
 .PHONY: help bench ci ci-function ci-layout ci-crossing ci-victim ci-early flow-checks flow-checks-bad equiv-bad \
   equiv-routed-bad

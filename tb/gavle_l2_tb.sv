@@ -1,6 +1,9 @@
 `timescale 1ns / 1ps
 
-module gavle_l2_tb;
+// WORDS_PER_CYCLE is handed to the slice; a run sets it as a parameter of the bench (make sim WORDS_PER_CYCLE=4).
+module gavle_l2_tb #(
+  parameter int WORDS_PER_CYCLE = 8
+);
 
   import l2_ref_model::*;
 
@@ -54,7 +57,9 @@ module gavle_l2_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  gavle_l2 dut (
+  gavle_l2 #(
+    .WORDS_PER_CYCLE (WORDS_PER_CYCLE)
+  ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .ring_clk            (ring_clk),
@@ -264,6 +269,8 @@ module gavle_l2_tb;
   int         command_count;
   int         victim_command_count;
   longint     command_beat_cycles [$];
+  longint     stray_beat_cycles [$];
+  longint     fill_end_cycle [16];
 
   // stream figures
   localparam int STREAMS = 8;
@@ -713,6 +720,8 @@ module gavle_l2_tb;
     end
     if (!fill_current.stray) begin
       stream_count(tracker_stream[fill_current.id], KIND_FILL);
+    end else begin
+      stray_beat_cycles.push_back(cycle);
     end
     if (fill_beat == 0) begin
       fill_beat = 1;
@@ -722,6 +731,7 @@ module gavle_l2_tb;
       fill_active = 1'b0;
       if (!fill_current.stray) begin
         tracker_active[fill_current.id] = 1'b0;
+        fill_end_cycle[fill_current.id] = cycle;
       end
     end
   endfunction
@@ -3616,6 +3626,10 @@ module gavle_l2_tb;
     for (int offset = 0; offset < 8; offset++) begin
       victim_arrival_case(1, offset);
     end
+    for (int bank = 0; bank < 2; bank++) begin
+      stray_fill_case(bank, 1'b0);
+      stray_fill_case(bank, 1'b1);
+    end
     $display("note backpressure: mem_fill_ready low under a fill for %0d cycles, xbar_req_ready low under a request for %0d cycles",
              fill_ready_low_cycles, req_ready_low_cycles);
   endtask
@@ -3873,6 +3887,163 @@ module gavle_l2_tb;
       read(miss[index]);
     end
     wait_idle();
+  endtask
+
+  // a fill naming a tracker whose command has not been sent
+  // A fill whose id names a tracker that is not waiting for its fill is taken and dropped, and a tracker
+  // waits for its fill only once the last beat of its command has been transferred. The set is first
+  // turned over with four clean lines (DIRTY: four written lines), and the bank's trackers are all free.
+  // With mem_req_ready low a read miss of the set takes the bank's lowest tracker, and its command waits
+  // at the port (DIRTY: a write-back-and-read, whose first beat the memory takes at once and whose second
+  // beat then waits). 20 and 21 cycles after the read's acceptance the memory sends a fill naming the
+  // tracker, with other data, which must be taken in both beats and dropped. 40 cycles later the memory
+  // takes the command and sends the line's fill 16 cycles after it. The read must be answered only after
+  // that fill, with the memory's data, and the line must read back the same.
+  localparam int STRAY_FILL_DELAY = 20;
+  localparam int STRAY_HOLD_CYCLES = 40;
+
+  task automatic stray_fill_case(int bank, bit dirty);
+    line_t  line;
+    line_t  setup [4];
+    string  what;
+    fill_t  stray;
+    int     set;
+    int     tracker;
+    int     id;
+    int     saved_gap_max;
+    int     saved_latency;
+    int     saved_latency_max;
+    bit     saved_reorder;
+    longint start;
+    longint accept;
+    longint offered;
+    longint transfer;
+    longint response;
+    string  beats;
+
+    set = dirty ? 63 : 62;
+    tracker = 6 * bank;
+    // string literals of a conditional operator are padded to one width in Verilator
+    if (dirty) begin
+      what = $sformatf("stray fill case of bank %0d (write-back-and-read, second command beat held)", bank);
+    end else begin
+      what = $sformatf("stray fill case of bank %0d (clean miss, command held)", bank);
+    end
+    saved_gap_max = fill_gap_max;
+    saved_latency = fill_latency;
+    saved_latency_max = fill_latency_max;
+    saved_reorder = fill_reorder;
+    fill_gap_max = 0;
+    fill_latency = 16;
+    fill_latency_max = 0;
+    fill_reorder = 1'b0;
+    mem_ready_mode = 0;
+    for (int index = 0; index < 4; index++) begin
+      setup[index] = fresh_line(set, bank);
+      if (dirty) begin
+        write(setup[index], random_line(), '1);
+      end else begin
+        read(setup[index]);
+      end
+    end
+    wait_idle();
+
+    // the read miss, with commands held
+    mem_ready_mode = 3;
+    cycles(2);
+    command_beat_cycles.delete();
+    stray_beat_cycles.delete();
+    line = fresh_line(set, bank);
+    read(line);
+    id = last_id;
+    start = cycle;
+    while (!model.pending[id].active && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (!model.pending[id].active) begin
+      fail($sformatf("%s: read of line %h not accepted", what, line));
+      mem_ready_mode = 0;
+      wait_idle();
+      return;
+    end
+    accept = id_accept_cycle[id];
+    id_latency[id] = -1;
+    note($sformatf("%s: read id %0d of line %h accepted", what, id, line));
+
+    // the stray fill, sent by the memory model at accept + 20 and + 21
+    stray.id = tracker;
+    stray.line = '0;
+    stray.data = random_line();
+    stray.poison = 1'b0;
+    stray.stray = 1'b1;
+    stray.due = accept + STRAY_FILL_DELAY;
+    fill_queue.push_back(stray);
+
+    // the command is offered; of a write-back-and-read the memory takes the first beat in a one-cycle
+    // mem_req_ready pulse, and the second beat then waits
+    offered = -1;
+    while (cycle < accept + STRAY_FILL_DELAY + 1) begin
+      if (offered < 0 && mem_req_valid === 1'b1) begin
+        offered = cycle;
+        if (dirty) begin
+          mem_ready_mode = 0;
+          @(negedge clk);
+          mem_ready_mode = 3;
+        end
+      end
+      @(negedge clk);
+    end
+    beats = "";
+    foreach (stray_beat_cycles[index]) begin
+      beats = $sformatf("%s %0d", beats, stray_beat_cycles[index]);
+    end
+    if (offered < 0 || offered > accept + STRAY_FILL_DELAY - 1 || command_beat_cycles.size() != int'(dirty)
+        || mem_req_valid !== 1'b1 || mem_req_id !== tracker[3:0] || mem_req_line !== line
+        || mem_req_victim !== dirty || mem_req_last !== 1'b1) begin
+      fail($sformatf("%s: the command for line %h is not offered as expected by cycle %0d (offered from cycle %0d, beats transferred %0d, now valid=%b id=%0d line=%h victim=%b last=%b; expected tracker %0d, beats transferred %0d)",
+                     what, line, accept + STRAY_FILL_DELAY - 1, offered, command_beat_cycles.size(), mem_req_valid,
+                     mem_req_id, mem_req_line, mem_req_victim, mem_req_last, tracker, int'(dirty)));
+    end
+    if (stray_beat_cycles.size() != 2 || stray_beat_cycles[0] != accept + STRAY_FILL_DELAY
+        || stray_beat_cycles[1] != accept + STRAY_FILL_DELAY + 1) begin
+      fail($sformatf("%s: the fill for tracker %0d sent while its command waited was not taken at cycles %0d and %0d (beats taken at cycles%s)",
+                     what, tracker, accept + STRAY_FILL_DELAY, accept + STRAY_FILL_DELAY + 1, beats));
+    end
+
+    // the memory takes the command some 40 cycles later and sends the line's fill
+    while (cycle < accept + STRAY_FILL_DELAY + 1 + STRAY_HOLD_CYCLES) begin
+      @(negedge clk);
+    end
+    mem_ready_mode = 0;
+    start = cycle;
+    while ((commands_of(line) == 0 || tracker_active[tracker] || model.pending[id].active) && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    transfer = command_beat_cycles.size() > 0 ? command_beat_cycles[$] : -1;
+    response = (id_latency[id] >= 0) ? accept + id_latency[id] : -1;
+    if (commands_of(line) != 1 || tracker_active[tracker]) begin
+      fail($sformatf("%s: the command for line %h was not taken and filled within 400 cycles of mem_req_ready rising (%0d commands)",
+                     what, line, commands_of(line)));
+    end else if (response < 0) begin
+      fail($sformatf("%s: read id %0d of line %h not answered within 400 cycles of mem_req_ready rising", what, id, line));
+    end else if (response <= fill_end_cycle[tracker]) begin
+      fail($sformatf("%s: read id %0d of line %h answered at cycle %0d, before its own fill (command's last beat transferred at cycle %0d, fill complete at cycle %0d): the fill for tracker %0d taken at cycles%s while its command waited was used as its fill",
+                     what, id, line, response, transfer, fill_end_cycle[tracker], tracker, beats));
+    end
+    wait_idle();
+
+    // the line, and the set's written lines, read back
+    read(line);
+    if (dirty) begin
+      foreach (setup[index]) begin
+        read(setup[index]);
+      end
+    end
+    wait_idle();
+    fill_gap_max = saved_gap_max;
+    fill_latency = saved_latency;
+    fill_latency_max = saved_latency_max;
+    fill_reorder = saved_reorder;
   endtask
 
   // random traffic with single upsets
