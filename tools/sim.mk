@@ -115,3 +115,24 @@ victim-arrival-variant:
 	@echo "the bench passes on the RTL copy without the reservation alone"
 
 .PHONY: victim-arrival-bad victim-arrival-variant
+
+# the bench run backpressure on an RTL copy in which a tracker takes a first fill beat as soon as its
+# command is issued, as before the mend: the stray fill case must fail on its clean miss and on its
+# write-back-and-read, a fill sent while the tracker's command (or its second beat) waits for
+# mem_req_ready being taken as the read's own fill
+STRAY_FILL_BAD_DIR = $(CHECK_SIM_DIR)/stray_fill_bad
+
+stray-fill-bad:
+	rm -rf $(STRAY_FILL_BAD_DIR)
+	mkdir -p $(STRAY_FILL_BAD_DIR)
+	cp -r rtl $(STRAY_FILL_BAD_DIR)/
+	patch -s -p1 -d $(STRAY_FILL_BAD_DIR) < tests/cases/stray_fill_bad.patch
+	! $(MAKE) sim TEST=backpressure SIM_DIR=$(STRAY_FILL_BAD_DIR) \
+	  RTL_FILES="$(addprefix $(STRAY_FILL_BAD_DIR)/,$(RTL_FILES))" > $(STRAY_FILL_BAD_DIR)/make.log 2>&1
+	grep -m 1 "^BENCH FAIL backpressure: stray fill case of bank 0 (clean miss, command held): read id [0-9]* of line [0-9a-f]* answered at cycle [0-9]*, before its own fill" \
+	  $(STRAY_FILL_BAD_DIR)/backpressure.log | cut -c 1-120
+	grep -m 1 "^BENCH FAIL backpressure: stray fill case of bank 0 (write-back-and-read, second command beat held): read id [0-9]* of line [0-9a-f]* answered at cycle [0-9]*, before its own fill" \
+	  $(STRAY_FILL_BAD_DIR)/backpressure.log | cut -c 1-120
+	@echo "failed as it must on the RTL copy that takes a fill before its command is sent"
+
+.PHONY: stray-fill-bad
