@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -603,10 +603,9 @@
+@@ -623,10 +623,9 @@
  whose own tag entry is uncorrectable, count their tag entries and no data
  word.
  
@@ -15,11 +15,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  The tag entries of a set count, all four, valid or not, at every lookup of
  the set by a demand request or a scrub read. A read hit and a write hit on
-@@ -654,16 +653,17 @@
- ---------
- 
- While SCRUB_CTRL[0] is 1, each bank makes one scrub read every
--SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location
+@@ -678,16 +677,17 @@
+ SCRUB_INTERVAL cycles of ``clk``. Each bank counts the interval from its
+ previous scrub read, or from the end of the reset sweep or the enable, and
+ issues its next read once the interval has passed and its scrub tracker is
+-idle. A scrub read checks one location
 -``{set, way}`` and the tag row of its set, and the locations are taken in
 -the order ``4*set + way``. The data words of a location are checked only
 -when its way is valid and has no fill pending. A line with a corrected word
@@ -29,21 +29,21 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -``256 * (SCRUB_INTERVAL + 16)`` cycles of ``clk``, with an interval of 0
 -taken as 1. Scrubbing changes no data
 -that a read returns.
-+SCRUB_INTERVAL cycles of ``clk``. A scrub read checks one location ``{set,
-+way}`` and the tag row of its set, and the locations are taken in the order
-+``4*set + way``. The data words of a location are checked only when its way
-+is valid and has no fill pending. A line with a corrected word is written
-+back re-encoded, and its uncorrectable words are written back poisoned. A
-+demand write to the line, or a fill to its location, that comes before the
-+write-back has been granted its data slot cancels it, as given under
-+Requests that meet. A corrected tag row is written back with its
-+uncorrectable entries unchanged. With no demand traffic, a full pass of both
-+banks takes at most ``256 * (SCRUB_INTERVAL + 16)`` cycles of ``clk``, with
-+an interval of 0 taken as 1. Scrubbing changes no data that a read returns.
++idle. A scrub read checks one location ``{set, way}`` and the tag row of its
++set, and the locations are taken in the order ``4*set + way``. The data
++words of a location are checked only when its way is valid and has no fill
++pending. A line with a corrected word is written back re-encoded, and its
++uncorrectable words are written back poisoned. A demand write to the line,
++or a fill to its location, that comes before the write-back has been granted
++its data slot cancels it, as given under Requests that meet. A corrected tag
++row is written back with its uncorrectable entries unchanged. With no demand
++traffic, a full pass of both banks takes at most ``256 * (SCRUB_INTERVAL +
++16)`` cycles of ``clk``, with an interval of 0 taken as 1. Scrubbing changes
++no data that a read returns.
  
  
  Reset
-@@ -750,14 +750,18 @@
+@@ -774,14 +774,18 @@
       - Waits until that miss's fill is written. It then misses and reads the
         victim line from memory, which already holds the written-back data.
     * - a demand request to a line with a scrub write-back pending
@@ -97,7 +97,7 @@ diff -ruN a/doc/microarchitecture.rst b/doc/microarchitecture.rst
  
  
  Two correction passes
-@@ -340,16 +339,12 @@
+@@ -343,16 +342,12 @@
         buffers of the bank
       - demand
       - every way of the set is reserved
@@ -116,7 +116,7 @@ diff -ruN a/doc/microarchitecture.rst b/doc/microarchitecture.rst
  
  
  Fill trackers
-@@ -424,10 +419,9 @@
+@@ -430,10 +425,9 @@
  first beat only when a response credit is held for read-miss answers and a
  fill buffer is free.
  
@@ -130,7 +130,7 @@ diff -ruN a/doc/microarchitecture.rst b/doc/microarchitecture.rst
  
  
  Scrubbing
-@@ -443,12 +437,12 @@
+@@ -449,12 +443,12 @@
  corrected line, with its uncorrectable words poisoned, into the write-back
  buffer, and the tracker waits for a data slot.
  
@@ -152,7 +152,7 @@ diff -ruN a/doc/microarchitecture.rst b/doc/microarchitecture.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -300,15 +300,15 @@
+@@ -306,15 +306,15 @@
  owner two cycles ahead, and a merged-line write when its request passes S1,
  for its S6. The bank arbiter grants, highest first: a merged-line write, a
  fill write, a victim read again by its tracker, a scrub write-back that has
@@ -177,7 +177,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  A miss writes its new tag (valid, dirty for a write, clean for a read) into
  its victim way in S3. A dirty victim is read in the miss's own S3 slot, the
-@@ -362,8 +362,6 @@
+@@ -368,8 +368,6 @@
    hits as well as misses,
  * all four ways of its set are reserved by active trackers or fill buffers,
    counting a demand request in S2 as reserving one,
@@ -186,7 +186,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  * it is a demand write and its bank's write-data entry is still to be read
    by an older write,
  * no response credit is free.
-@@ -393,24 +391,23 @@
+@@ -399,24 +397,23 @@
  A scrub tracker is taken when a scrub read leaves S1 and receives its line
  address when S2 has corrected the tag. It stays pending until the line is
  found clean or its write-back is done. The same-set stall on S2 covers the
@@ -228,7 +228,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  A scrub read that has waited 16 cycles at steering enters S1 ahead of a port
  request, in the same way as at the bank arbiter, so a demand stream to one
-@@ -423,12 +420,14 @@
+@@ -429,12 +426,14 @@
  Each bank has its own scrub pointer over the 256 locations ``{set, way}``,
  taken in increasing order, and issues one scrub read every SCRUB_INTERVAL
  cycles while scrubbing is enabled. A scrub read is not issued while the
@@ -355,11 +355,11 @@ diff -ruN a/rtl/l2_hazard.sv b/rtl/l2_hazard.sv
 +      head_accept && head_write && scrub_line_match[b] |-> !scrub_wb_grant[b]);
    end
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-     mem_sent |-> state[mem_sent_tracker] == TRACKER_REQUEST || state[mem_sent_tracker] == TRACKER_VICTIM_WAIT);
+     mem_issue |-> state[mem_issue_tracker] == TRACKER_REQUEST || state[mem_issue_tracker] == TRACKER_VICTIM_WAIT);
 diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -196,6 +196,8 @@
+@@ -201,6 +201,8 @@
    bit         id_taken [64];
    int         id_stream [64];
    int         id_latency [64];
@@ -368,7 +368,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    longint     id_accept_cycle [64];
    int         id_next;
    int         last_id;
-@@ -357,6 +359,7 @@
+@@ -376,6 +378,7 @@
      request_gap_left = 0;
      for (int id = 0; id < 64; id++) begin
        id_taken[id] = 1'b0;
@@ -376,7 +376,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      end
      rsp_open = 1'b0;
      fill_queue.delete();
-@@ -522,6 +525,10 @@
+@@ -542,6 +545,10 @@
      end
      if (model.pending[id].beats == 0) begin
        id_latency[id] = int'(cycle - model.pending[id].accept_cycle);
@@ -387,7 +387,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      end
      if (trace) begin
        $display("trace %0d response id %0d last %b error %b", cycle, id, xbar_rsp_last, xbar_rsp_error);
-@@ -2269,6 +2276,76 @@
+@@ -2340,6 +2347,76 @@
    endtask
  
    // hazards
@@ -464,7 +464,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    task automatic test_hazard();
      line_t a;
      line_t b;
-@@ -2291,6 +2368,8 @@
+@@ -2362,6 +2439,8 @@
      int     offsets [$];
      line_t  written [$];
  
@@ -473,7 +473,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      // R2: a read miss, then a write to the same line at once
      a = fresh_line(5, 0);
      read(a);
-@@ -2622,11 +2701,34 @@
+@@ -2693,11 +2772,34 @@
        fail($sformatf("LAST_ERROR %h while the scrubber corrects word 0 of bank 0", value));
      end
      // probe k writes the line that the scrubber reads 12+k locations later, one cycle earlier each time

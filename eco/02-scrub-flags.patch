@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -537,7 +537,7 @@
+@@ -557,7 +557,7 @@
     * - 0x02
       - ERR_CLEAR
       - [0] write 1 to clear every counter and LAST_ERROR, [1] write 1 to
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - 0x00000000
       - W, reads 0
     * - 0x04
-@@ -578,13 +578,11 @@
+@@ -598,13 +598,11 @@
       - RO
     * - 0x0B
       - STATUS
@@ -26,7 +26,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Counters and error record
  -------------------------
-@@ -630,16 +628,29 @@
+@@ -651,16 +649,29 @@
  Scrub flags
  -----------
  
@@ -66,7 +66,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Writing 1 to ERR_CLEAR[1] clears both flags and leaves the counters and
  LAST_ERROR. Writing 1 to ERR_CLEAR[0] leaves both flags. One write with both
-@@ -791,8 +802,7 @@
+@@ -816,8 +827,7 @@
     * - ERR_CLEAR and a counted event
       - The order is free, as given under Counters and error record.
     * - ERR_CLEAR[1] and a scrub write-back of a corrected line
@@ -79,7 +79,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -464,25 +464,22 @@
+@@ -477,25 +477,22 @@
  Two transfers cross between the domains, each as a request and acknowledge
  handshake on a held bus, repeated continuously:
  
@@ -117,7 +117,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  
  Clocks, resets and test
-@@ -984,14 +981,20 @@
+@@ -1000,14 +997,20 @@
         number reused, fill to a location with a scrub write-back pending
     * - scrub
       - correction and write-back by the scrubber, interval, starvation,
@@ -423,7 +423,7 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
 diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -1174,10 +1174,10 @@
+@@ -1184,10 +1184,10 @@
  
    initial begin
      bit [31:0] value;
@@ -436,7 +436,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      forever begin
        wait (status_call_go);
        settle();
-@@ -1206,6 +1206,41 @@
+@@ -1216,6 +1216,41 @@
      wait_ns(2 * COPY_DELAY_NS + 40);
    endtask
  
@@ -478,7 +478,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    task automatic scrub_config(bit enable, int interval);
      ring_write(REG_SCRUB_INTERVAL, interval);
      ring_write(REG_SCRUB_CTRL, {31'd0, enable});
-@@ -2705,6 +2740,162 @@
+@@ -2715,6 +2750,162 @@
      fill_latency_max = 0;
    endtask
  
@@ -641,7 +641,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    // scrubbing
    localparam int R6_PROBES = 240;
  
-@@ -2719,6 +2910,7 @@
+@@ -2729,6 +2920,7 @@
      int        probe_ids [$];
      int        found;
      int        count_before;
@@ -649,7 +649,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // allocation way of an empty set, seen twice
      scrub_config(1'b0, 64);
-@@ -2791,6 +2983,7 @@
+@@ -2801,6 +2993,7 @@
        end
      end
      scrub_config(1'b0, 16);
@@ -657,7 +657,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      foreach (lines[location]) begin
        read(lines[location]);
      end
-@@ -3014,6 +3207,78 @@
+@@ -3024,6 +3217,78 @@
      end
      wait_idle();
      check_status("reads of lines that the scrubber rewrote after late fill beats");
@@ -736,7 +736,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    // eviction and poison
-@@ -3030,6 +3295,55 @@
+@@ -3040,6 +3305,55 @@
  
      scrub_config(1'b0, 64);
  
@@ -792,7 +792,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      // R7: dirty misses under a write-hit flood to the same bank
      for (int index = 0; index < 32; index++) begin
        flood[index] = fresh_line(20 + index, 1);
-@@ -3303,6 +3617,116 @@
+@@ -3313,6 +3627,116 @@
      check_status($sformatf("settled after the 4-cycle core reset at phase %0d", phase));
    endtask
  
@@ -909,7 +909,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    // core reset alone in mid-traffic
    task automatic test_reset_core();
      line_t a;
-@@ -3318,6 +3742,13 @@
+@@ -3328,6 +3752,13 @@
      read(a);
      wait_idle();
      find_way(a, way);
@@ -923,7 +923,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the core reset");
  
      dirty = fresh_line(3, 1);
-@@ -3427,6 +3858,51 @@
+@@ -3437,6 +3868,51 @@
      if (short_reset_window_reads == 0) begin
        fail("no status read fell within the copy delay of a 4-cycle core reset");
      end
@@ -975,7 +975,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    // ring reset alone in mid-traffic
-@@ -3442,6 +3918,13 @@
+@@ -3452,6 +3928,13 @@
      read(y);
      wait_idle();
      find_way(y, way);
@@ -989,7 +989,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the ring reset");
  
      // core traffic in bank 0 goes on while ring frames are cut by the ring reset
-@@ -3478,6 +3961,36 @@
+@@ -3488,6 +3971,36 @@
        end
      end
      read_pool();
@@ -1026,7 +1026,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    localparam int SATURATION_READS = 8200;
-@@ -3489,8 +4002,10 @@
+@@ -3499,8 +4012,10 @@
      int        frame;
      line_t     a;
      line_t     b;
@@ -1037,7 +1037,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // reset values
      addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0a, 8'h0b,
-@@ -3617,6 +4132,36 @@
+@@ -3627,6 +4142,36 @@
      ring_read(REG_LAST_ERROR, value);
      model.last_error = value;
      check_status("saturated counters");
