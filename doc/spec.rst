@@ -294,7 +294,9 @@ half in cycle 5, and the data macros of the bank stay idle in the cycle
 after every read, which halves the bank's line rate. A response is written
 into the queue only once the flags of both halves are known, so that
 ``xbar_rsp_error`` is on both beats, and the first beat of a read hit is
-then transferred at edge 8. A read-miss
+then transferred at edge 8, or at edge 9 or 10 when it meets a scrub read
+of its bank (*Gavle-L2 microarchitecture*, section Two correction passes).
+A read-miss
 answer starts only after both fill beats, at either width, because poison
 may come with the second beat only.
 
@@ -1019,9 +1021,10 @@ section Register ring and clock-domain crossings at the four clock gates
 that load and sample the held buses. Sign-off's benches may use only the
 ports of the design, so its bench and mutant checks run without it.
 
-The twelve runs are also planned with ``WORDS_PER_CYCLE`` = 4, to show the
-error on both beats and the read-hit latency of 8 edges. They have not been
-run at 4.
+The twelve runs were also made with ``WORDS_PER_CYCLE`` = 4 on the RTL of
+commit 40be890 (record *Synthesis size against WORDS_PER_CYCLE*): ten pass;
+``workload`` misses three stream targets, and ``ecc_tag`` fails one check
+whose timing the bench assumes for eight words a cycle.
 
 Short scripts of the project cover a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset,
