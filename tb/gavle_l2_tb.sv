@@ -1,9 +1,6 @@
 `timescale 1ns / 1ps
 
-// WORDS_PER_CYCLE is handed to the slice; a run sets it as a parameter of the bench (make sim WORDS_PER_CYCLE=4).
-module gavle_l2_tb #(
-  parameter int WORDS_PER_CYCLE = 8
-);
+module gavle_l2_tb;
 
   import l2_ref_model::*;
 
@@ -57,9 +54,7 @@ module gavle_l2_tb #(
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  gavle_l2 #(
-    .WORDS_PER_CYCLE (WORDS_PER_CYCLE)
-  ) dut (
+  gavle_l2 dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .ring_clk            (ring_clk),
