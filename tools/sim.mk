@@ -136,3 +136,17 @@ stray-fill-bad:
 	@echo "failed as it must on the RTL copy that takes a fill before its command is sent"
 
 .PHONY: stray-fill-bad
+
+# one bench run with the slice at four words a cycle, on an RTL copy whose WORDS_PER_CYCLE default is 4 (the
+# bench instantiates the slice with its defaults): make sim-words4 TEST=backpressure
+SIM_WORDS4_DIR = $(CHECK_SIM_DIR)/words4
+
+sim-words4:
+	rm -rf $(SIM_WORDS4_DIR)
+	mkdir -p $(SIM_WORDS4_DIR)
+	cp -r rtl $(SIM_WORDS4_DIR)/
+	sed -i 's/^\(  parameter int WORDS_PER_CYCLE = \)8$$/\14/' $(SIM_WORDS4_DIR)/rtl/gavle_l2.sv
+	grep -q '^  parameter int WORDS_PER_CYCLE = 4$$' $(SIM_WORDS4_DIR)/rtl/gavle_l2.sv
+	$(MAKE) sim TEST=$(TEST) SIM_DIR=$(SIM_WORDS4_DIR) RTL_FILES="$(addprefix $(SIM_WORDS4_DIR)/,$(RTL_FILES))"
+
+.PHONY: sim-words4

@@ -98,14 +98,11 @@ SIM_DIR ?= build/sim
 TB_FILES ?= $(sort $(wildcard tb/models/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard tb/models/*.sv))) \
   $(sort $(wildcard tb/*.sv))
 TEST ?= basic
-# the bench's WORDS_PER_CYCLE, which it hands to the slice: make sim TEST=backpressure WORDS_PER_CYCLE=4
-WORDS_PER_CYCLE ?=
-SIM_PARAMS = $(if $(WORDS_PER_CYCLE),-GWORDS_PER_CYCLE=$(WORDS_PER_CYCLE))
 
 sim:
 	mkdir -p $(SIM_DIR)
 	timeout $(STAGE_TIMEOUT) $(SIM) sim $(RTL_FILES) $(TB_FILES) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  --top $(TOP)_tb $(SIM_PARAMS) +test=$(TEST) +period_ns=1.0 > $(SIM_DIR)/$(TEST).log 2>&1 \
+	  --top $(TOP)_tb +test=$(TEST) +period_ns=1.0 > $(SIM_DIR)/$(TEST).log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/$(TEST).log; exit 1; }
 	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1
 	grep "BENCH" $(SIM_DIR)/$(TEST).log | tail -n 1 | grep -q "^BENCH PASS$$"
