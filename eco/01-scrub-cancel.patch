@@ -359,7 +359,7 @@ diff -ruN a/rtl/l2_hazard.sv b/rtl/l2_hazard.sv
 diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -201,6 +201,8 @@
+@@ -196,6 +196,8 @@
    bit         id_taken [64];
    int         id_stream [64];
    int         id_latency [64];
@@ -368,7 +368,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    longint     id_accept_cycle [64];
    int         id_next;
    int         last_id;
-@@ -376,6 +378,7 @@
+@@ -371,6 +373,7 @@
      request_gap_left = 0;
      for (int id = 0; id < 64; id++) begin
        id_taken[id] = 1'b0;
@@ -376,7 +376,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      end
      rsp_open = 1'b0;
      fill_queue.delete();
-@@ -542,6 +545,10 @@
+@@ -537,6 +540,10 @@
      end
      if (model.pending[id].beats == 0) begin
        id_latency[id] = int'(cycle - model.pending[id].accept_cycle);
@@ -387,7 +387,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      end
      if (trace) begin
        $display("trace %0d response id %0d last %b error %b", cycle, id, xbar_rsp_last, xbar_rsp_error);
-@@ -2340,6 +2347,76 @@
+@@ -2335,6 +2342,76 @@
    endtask
  
    // hazards
@@ -464,7 +464,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    task automatic test_hazard();
      line_t a;
      line_t b;
-@@ -2362,6 +2439,8 @@
+@@ -2357,6 +2434,8 @@
      int     offsets [$];
      line_t  written [$];
  
@@ -473,7 +473,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      // R2: a read miss, then a write to the same line at once
      a = fresh_line(5, 0);
      read(a);
-@@ -2693,11 +2772,34 @@
+@@ -2688,11 +2767,34 @@
        fail($sformatf("LAST_ERROR %h while the scrubber corrects word 0 of bank 0", value));
      end
      // probe k writes the line that the scrubber reads 12+k locations later, one cycle earlier each time

@@ -423,7 +423,7 @@ diff -ruN a/rtl/l2_ring.sv b/rtl/l2_ring.sv
 diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
 --- a/tb/gavle_l2_tb.sv
 +++ b/tb/gavle_l2_tb.sv
-@@ -1184,10 +1184,10 @@
+@@ -1179,10 +1179,10 @@
  
    initial begin
      bit [31:0] value;
@@ -436,7 +436,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      forever begin
        wait (status_call_go);
        settle();
-@@ -1216,6 +1216,41 @@
+@@ -1211,6 +1211,41 @@
      wait_ns(2 * COPY_DELAY_NS + 40);
    endtask
  
@@ -478,7 +478,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    task automatic scrub_config(bit enable, int interval);
      ring_write(REG_SCRUB_INTERVAL, interval);
      ring_write(REG_SCRUB_CTRL, {31'd0, enable});
-@@ -2715,6 +2750,162 @@
+@@ -2710,6 +2745,162 @@
      fill_latency_max = 0;
    endtask
  
@@ -641,7 +641,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    // scrubbing
    localparam int R6_PROBES = 240;
  
-@@ -2729,6 +2920,7 @@
+@@ -2724,6 +2915,7 @@
      int        probe_ids [$];
      int        found;
      int        count_before;
@@ -649,7 +649,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // allocation way of an empty set, seen twice
      scrub_config(1'b0, 64);
-@@ -2801,6 +2993,7 @@
+@@ -2796,6 +2988,7 @@
        end
      end
      scrub_config(1'b0, 16);
@@ -657,7 +657,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      foreach (lines[location]) begin
        read(lines[location]);
      end
-@@ -3024,6 +3217,78 @@
+@@ -3019,6 +3212,78 @@
      end
      wait_idle();
      check_status("reads of lines that the scrubber rewrote after late fill beats");
@@ -736,7 +736,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    // eviction and poison
-@@ -3040,6 +3305,55 @@
+@@ -3035,6 +3300,55 @@
  
      scrub_config(1'b0, 64);
  
@@ -792,7 +792,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      // R7: dirty misses under a write-hit flood to the same bank
      for (int index = 0; index < 32; index++) begin
        flood[index] = fresh_line(20 + index, 1);
-@@ -3313,6 +3627,116 @@
+@@ -3308,6 +3622,116 @@
      check_status($sformatf("settled after the 4-cycle core reset at phase %0d", phase));
    endtask
  
@@ -909,7 +909,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    // core reset alone in mid-traffic
    task automatic test_reset_core();
      line_t a;
-@@ -3328,6 +3752,13 @@
+@@ -3323,6 +3747,13 @@
      read(a);
      wait_idle();
      find_way(a, way);
@@ -923,7 +923,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the core reset");
  
      dirty = fresh_line(3, 1);
-@@ -3437,6 +3868,51 @@
+@@ -3432,6 +3863,51 @@
      if (short_reset_window_reads == 0) begin
        fail("no status read fell within the copy delay of a 4-cycle core reset");
      end
@@ -975,7 +975,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    // ring reset alone in mid-traffic
-@@ -3452,6 +3928,13 @@
+@@ -3447,6 +3923,13 @@
      read(y);
      wait_idle();
      find_way(y, way);
@@ -989,7 +989,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
      check_status("before the ring reset");
  
      // core traffic in bank 0 goes on while ring frames are cut by the ring reset
-@@ -3488,6 +3971,36 @@
+@@ -3483,6 +3966,36 @@
        end
      end
      read_pool();
@@ -1026,7 +1026,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
    endtask
  
    localparam int SATURATION_READS = 8200;
-@@ -3499,8 +4012,10 @@
+@@ -3494,8 +4007,10 @@
      int        frame;
      line_t     a;
      line_t     b;
@@ -1037,7 +1037,7 @@ diff -ruN a/tb/gavle_l2_tb.sv b/tb/gavle_l2_tb.sv
  
      // reset values
      addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0a, 8'h0b,
-@@ -3627,6 +4142,36 @@
+@@ -3622,6 +4137,36 @@
      ring_read(REG_LAST_ERROR, value);
      model.last_error = value;
      check_status("saturated counters");
