@@ -493,6 +493,10 @@ def main():
                              "tries one SAT miter over both whole cones, every base net one shared variable")
     parser.add_argument("--union-gates", type=int, default=20000, help="gate limit of that miter")
     parser.add_argument("--union-seconds", type=float, default=15, help="time limit of each such proof")
+    parser.add_argument("--reference-seconds", type=float, default=60,
+                        help="time limit of the proof that a changed point's net computes the changed RTL's "
+                             "function, before the point is built from base nets; a point without an answer is "
+                             "patched from the changed netlist's cone instead")
     arguments = parser.parse_args()
 
     base_netlist = Netlist(arguments.base)
@@ -1695,7 +1699,8 @@ def main():
                 break
         else:
             return None
-        if not proved_against(new_reference, point_node, 0, new, new_net, False, "new", timeout=60):
+        if not proved_against(new_reference, point_node, 0, new, new_net, False, "new",
+                              timeout=arguments.reference_seconds):
             return None
         every = new_graph.evaluate([point_node], stimulus, mask, every=True)
         by_valid = {}
