@@ -4,19 +4,19 @@ gavle_l2,bench_mem_victim_beats_per_kcycle,998
 gavle_l2,bench_read_hit_latency_cycles,7
 gavle_l2,bench_xbar_read_beats_per_kcycle,1000
 gavle_l2,bench_xbar_write_beats_per_kcycle,1000
-gavle_l2,cell_area_um2,20895.9
+gavle_l2,cell_area_um2,20810.4
 gavle_l2,core_area_um2,74878.4
 gavle_l2,die_area_um2,76098
 gavle_l2,excepted_endpoints,556
 gavle_l2,exceptions,16
-gavle_l2,hold_slack_ns,0.019752
+gavle_l2,hold_slack_ns,0.021519
 gavle_l2,max_delays_ns,1.5
 gavle_l2,period_ns,1
-gavle_l2,power_mw,158.347
-gavle_l2,setup_slack_ns,0.044408
-gavle_l2,synth_cells,99558
+gavle_l2,power_mw,157.615
+gavle_l2,setup_slack_ns,0.046185
+gavle_l2,synth_cells,98913
 gavle_l2,timed_endpoints,115196
-gavle_l2,wire_length_um,1.69377e+06
+gavle_l2,wire_length_um,1.69712e+06
 gavle_l2-1100,bench_mem_fill_beats_per_kcycle,1000
 gavle_l2-1100,bench_mem_victim_beats_per_kcycle,998
 gavle_l2-1100,bench_read_hit_latency_cycles,7

@@ -23,15 +23,15 @@ except = ["u_bank0.u_rcw.scrub_corrected$_DFFE_PP_", "u_bank1.u_rcw.scrub_correc
 reason = "the late changes are an ECO on the routed base, which may add cells and move at most 500 of its own; the new flip-flops join existing leaves of the clock trees"
 
 # The late changes keep the base's setup and hold: the revision's worst slacks are at least the base's from the
-# release 1.0 run (make signoff from a clean checkout of 9e11cf5, base setup 0.044408 ns at func SS and hold
-# 0.019752 ns at func FF, as runs/signoff.csv gives them).
+# base's whole sign-off run on its layout of a16b06b with the derated macro checks (base setup 0.046185 ns at func
+# SS and hold 0.021519 ns at func and shift FF, as runs/signoff.csv gives them).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.044408
+min = 0.046185
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.019752
+min = 0.021519
 
 [[mode]]
 name = "func"
