@@ -28,10 +28,11 @@ ECO_PREFIX_2 := eco2
 # Where a net's proof over cut nets fails, the patch script tries each candidate base net once more as one SAT miter
 # over both whole cones, with every base net one shared variable; on stage 1 this took the patch from 6,268 copied
 # cells to 39.
-# The proof that a changed point's net computes the changed RTL's function gets 5 s; a point without an answer is
-# patched from the changed netlist's cone. On the base of a16b06b the tracker state points of stage 1 gave no answer
-# in 60 s each (one took over 5 minutes), which kept stage 1's patch running for hours.
-ECO_PATCH_OPTIONS := --union-proof --reference-seconds 5
+# Every changed point is patched from the changed netlist's cone, whose gates synthesis mapped for the clock, not
+# built from the changed RTL's own AND and XOR gates (--reference-seconds 0). On the base of a16b06b the proofs
+# behind such a build gave no answer in 60 s for most tracker state points of stage 1, and the 23 points built
+# within 5 s put chains of up to twelve AND gates behind mem_req_ready: stage 1 ended at -107.8 ps of setup.
+ECO_PATCH_OPTIONS := --union-proof --reference-seconds 0
 
 # $(call eco_stage,N): sources, points, logic patch, layout and equivalence of stage N
 define eco_stage

@@ -495,8 +495,9 @@ def main():
     parser.add_argument("--union-seconds", type=float, default=15, help="time limit of each such proof")
     parser.add_argument("--reference-seconds", type=float, default=60,
                         help="time limit of the proof that a changed point's net computes the changed RTL's "
-                             "function, before the point is built from base nets; a point without an answer is "
-                             "patched from the changed netlist's cone instead")
+                             "function, before the point is built from base nets and gates of the changed RTL; a "
+                             "point without an answer is patched from the changed netlist's cone instead, and 0 "
+                             "builds every point from that cone")
     arguments = parser.parse_args()
 
     base_netlist = Netlist(arguments.base)
@@ -1782,7 +1783,7 @@ def main():
         new_name, new_net = new_points[key]
         if new_net not in new.driver:
             continue
-        if kind == "changed" and references and arguments.new_ref:
+        if kind == "changed" and references and arguments.new_ref and arguments.reference_seconds > 0:
             made = reference_patch(key)
             if made is not None:
                 reference_points[key] = made
