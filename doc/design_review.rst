@@ -10,8 +10,9 @@ from a second one. Row C1 reviews the later change to how tags are written,
 and rows C2 to C8 come from a review of the changed plan. Rows G1 to G4, in
 section Speed grade 1.1 GHz, come from the review of the budgets of the
 speed grade ``gavle_l2-1100`` (``clk`` at 909 ps) against the requirements
-and the base's reports; none of the runs and checks that cover them has run
-yet.
+and the base's reports, and each of their runs and checks has run. Rows F1
+and F2, in section Faults found after release 1.2, are faults of the
+released design.
 The last column names the coverage: a testbench run, the code proof
 (``model/ols_codes.py``), the Murphi models (``make model``) or the layout
 run, and in rows G1 to G4 a layout run, check or sign-off run of the grade.
@@ -580,3 +581,58 @@ of two dirty misses held by ``mem_req_ready``, which it expects in four
 consecutive cycles. Whether every such case still passes with a stage
 added to a path was not examined; an RTL change must pass the testbench
 unchanged, which would show it.
+
+
+Faults found after release 1.2
+==============================
+
+Two faults of the released base, revision and speed grade were found at
+their ports and in their constraints. Both are mended in the RTL and the
+constraints that all three levels share, and the base and the speed grade
+were laid out again from them; the late-change revision could not be built
+again on the new base (record *A fill before its command is sent, and the
+derate of the macros' checks*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - With ``mem_req_ready`` low, a read miss takes a tracker and its
+       command waits at the port. A fill naming that tracker, sent before
+       the command is transferred, was taken as the tracker's fill: the
+       read was answered with its data, the line stored it, and the real
+       fill later found the tracker free and was dropped. The tracker was
+       counted as sent once its command was loaded into the port
+       registers, so the same held for the second beat of a
+       write-back-and-read. Only a memory fabric that breaks its own rule
+       sends such a fill, but the *Gavle-L2 interface* (section Fills)
+       promises to drop it.
+     - medium
+     - A tracker is issued when its command is loaded and counts as sent
+       only once the port registers no longer hold its number, which is
+       when the command's last beat has been transferred. Only a sent
+       tracker takes a first fill beat.
+     - ``backpressure``: four stray fill cases (each bank, a clean miss
+       and a write-back-and-read), at ``WORDS_PER_CYCLE`` 8 and 4, in the
+       base and in the revision. They fail on the RTL before the mend, at
+       both settings, and ``make stray-fill-bad`` (in ``make ci``) sees
+       them fail on an RTL copy without it.
+   * - F2
+     - The constraints derated the typical-only macros' clock-to-output
+       arcs by 10% but not their setup and hold checks, so every macro
+       input was timed against 50 ps where the *Gavle-L2 specification*
+       (section Memories) counts 55.
+     - medium
+     - Every mode of the base, the revision and the speed grade derates
+       the macros' check arcs by 1.10 early and late; the layouts were
+       repaired against the derated checks.
+     - the whole sign-off runs of the base and the speed grade on their
+       new layouts (both SIGNOFF PASS, record above). The revision is not
+       built on the new base, so F2 is not covered for it.
+

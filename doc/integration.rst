@@ -11,6 +11,14 @@ trees, so everything below holds for both unless a table gives each its own
 figure. The port behaviour is specified in the *Gavle-L2 interface*, and
 the floorplan in the *Gavle-L2 specification*, section Floorplan.
 
+These notes describe the hand-off views of releases 1.1 and 1.2 (and of
+the speed grade's layout of 5128e41), which have a fault at the memory port
+and lack the 10% derate of the macros' setup and hold checks (*Gavle-L2
+design review*, rows F1 and F2). The base and the speed grade laid out again
+from commit a16b06b are signed off, but their views have not been handed
+off, and the late-change revision is not built on that base (*Gavle-L2*,
+section Open).
+
 Figures name the run that made them. Both revisions of release 1.1 are
 the layouts that the release 1.1 run built: ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit a44c4d1 (record

@@ -1296,7 +1296,7 @@ At 909 ps a path between registers of ``clk`` loses 91 ps of slack against
 1.0 GHz, a path from or to the crossbar port 55 ps (570 to 515 ps inside)
 and one from or to the memory port 46 ps (470 to 424 ps inside). The base's
 100 worst setup paths at SS (one per endpoint) lie at +37.3 to +54.8 ps in
-the flow's timing on the base layout of 3c68df8 (*Gavle-L2 closure note*,
+the flow's timing on the base layout of 3c68df8 (*Gavle-L2 closure note* at commit bfcea9d,
 section Threshold-voltage mix). The base's SS Liberty view of the release
 1.1 build has a minimum period of 962.8 ps between registers, 53.8 ps over
 909 ps (*Gavle-L2 integration notes*, section Port timing). Every endpoint
@@ -1320,7 +1320,7 @@ typical-only macro timing.
        ``u_bank0.u_tag.u_macro`` (bank 1: +47.7)
      - +37.3
      - about -54 (-53.7)
-     - base layout of 3c68df8, flow's timing (*Gavle-L2 closure note*,
+     - base layout of 3c68df8, flow's timing (*Gavle-L2 closure note* at commit bfcea9d,
        section Threshold-voltage mix)
    * - victim line select into ``mem_req_wdata``: ``u_fill.current_tracker``
        and ``u_fill.victim_state`` to ``u_fill.mem_req_wdata``
@@ -1333,7 +1333,7 @@ typical-only macro timing.
      - about +2 (+2.4) in the flow's timing, 22.6 ps short of the repair
        margin; about -2 (-1.6) at sign-off
      - the same; sign-off: the base's whole run in the release 1.1 run, its
-       worst path at ``func`` SS (*Gavle-L2 closure note*, section Timing
+       worst path at ``func`` SS (*Gavle-L2 closure note* at commit bfcea9d, section Timing
        of both revisions by mode and corner)
    * - ``xbar_req_valid`` into the port's skid register ``u_port.skid``
        (515 ps inside)
@@ -1346,7 +1346,7 @@ typical-only macro timing.
        +54.8); not among the base's 100 worst (above +54.8)
      - about -36 or worse on the revision's layout (-53.6 to -36.2); above
        -36.2 on the base's
-     - revision of release 1.1, flow's timing (*Gavle-L2 closure note*,
+     - revision of release 1.1, flow's timing (*Gavle-L2 closure note* at commit bfcea9d,
        section Congestion and threshold-voltage mix); base layout of
        3c68df8
    * - S5 flags: ``u_bank0.u_rcw.g_line.flipped_q`` to

@@ -256,3 +256,34 @@ the figure.
      - 138,474
      - 21,316
      - 76,098
+   * - base laid out again from the mended RTL and derated macro checks,
+       whole sign-off run with --record (fill-derate)
+     - a16b06b (layout), 602f7e2 (constraints)
+     - sign-off, SIGNOFF PASS (--record)
+     - +46.2 (flow +38.3)
+     - +21.5 (flow +22.0)
+     - sign-off, whole run
+     - 132,161
+     - 20,810
+     - 76,098
+   * - speed grade laid out again from the same netlist and constraints,
+       whole sign-off run with --record (fill-derate)
+     - a16b06b (layout), 602f7e2 (constraints)
+     - sign-off, SIGNOFF PASS (--record)
+     - +19.6 at 909 ps (flow +15.7)
+     - +20.7 (flow +21.4)
+     - sign-off, whole run
+     - 140,510
+     - 21,505
+     - 76,098
+   * - late-change revision on that base, ECO builds 2 and 3 of 3
+       (fill-derate; build 1 stopped in its patch script)
+     - fd552b7, aae22d1
+     - ECO stage 2 routed; own checks failed (build 3)
+     - -107.6, -95.7
+     - +22.0, +22.0
+     - flow, each stage's change report
+     - 133,365 (build 3)
+     - -
+     - 76,098
+

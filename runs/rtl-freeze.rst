@@ -2,10 +2,15 @@
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 40be890, its last change. From here on an RTL
-change needs a reason from a report, a review row or a failing test, and the
-late changes are made as ECOs on the routed database with their RTL as a
-patch.
+The RTL was frozen as of commit 40be890. From then on an RTL change needs a
+reason from a report, a review row or a failing test, and the late changes
+are made as ECOs on the routed database with their RTL as a patch. One
+change has been made since: commit a16b06b, for review row F1 (a fill
+naming a tracker whose command has not been sent was taken as its fill; the
+stray fill case of ``backpressure`` fails without it), after which the base
+and the speed grade were laid out again and the late changes rebuilt on the
+new base (record *A fill before its command is sent, and the derate of the
+macros' checks*). The freeze figures below are those of 40be890.
 
 At the freeze:
 
