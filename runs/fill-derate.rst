@@ -174,7 +174,8 @@ Late-change revision
 
 The revision's two late changes are ECO stages on the base's routed
 database (``make eco``). On the base of a16b06b the ECO scripts did not
-build a revision that passes its own checks, in three builds:
+build a revision that passes its own checks, in three builds and a fourth
+by hand:
 
 1. ``--union-proof``, as for release 1.2 (06:27 to 07:59 UTC): stopped in
    the patch script of stage 1 after 92 minutes. Its proofs that a changed
@@ -216,9 +217,21 @@ come from. Its own comment names the expected cause of such points: where
 the RTL leaves a value open (an index past the end of an array), the two
 syntheses may choose differently. That this is the cause here, and that
 the difference at ``u_bank1.u_lookup.s2_id[0]``, which simulation did not
-show, is another such point, was not confirmed. Not tried: defining those
-values in the RTL, which would lay out the base and the speed grade again,
-or a revision built as a third ECO stage on release 1.2's routed revision.
+show, is another such point, was not confirmed.
+
+A fourth build, by hand and in its own folder, took the stall term off the
+signals that stage 1 patches at their base nets (``make ECO_DIR=build/eco-nocut
+ECO_CUTS_1=u_hazard.fill_blocked eco-stage1 eco-equiv1``, with the options of
+build 3, 09:32 to 09:45), so that every register that reads the term is
+patched at its own inputs. Its patch had 2,376 cells (385 nets without a
+base net of equal values, 1,430 changed inputs), and its layout stage
+stopped at the first extraction after routing: 391 faults of the layout,
+nets touching metal of other nets (RCX-0577). Its equivalence was not
+reached. The make files keep the stall term among the cut signals.
+
+Not tried: defining the open values in the RTL, which would lay out the
+base and the speed grade again, or a revision built as a third ECO stage on
+release 1.2's routed revision.
 
 The revision's whole sign-off run (``signoff run signoff/gavle_l2-eco.toml
 -j 8 --record``, from 09:10) was stopped at 09:19 once the own checks had
