@@ -224,8 +224,9 @@ signals that stage 1 patches at their base nets (``make ECO_DIR=build/eco-nocut
 ECO_CUTS_1=u_hazard.fill_blocked eco-stage1 eco-equiv1``, with the options of
 build 3, 09:32 to 09:45), so that every register that reads the term is
 patched at its own inputs. Its patch had 2,376 cells (385 nets without a
-base net of equal values, 1,430 changed inputs), and its layout stage
-stopped at the first extraction after routing: 391 faults of the layout,
+base net of equal values, 1,430 changed inputs); its first routing round
+left 1,296 violations in the detailed router, and the layout stage stopped
+at the extraction after it: 391 faults of the layout,
 nets touching metal of other nets (RCX-0577). Its equivalence was not
 reached. The make files keep the stall term among the cut signals.
 
