@@ -14,6 +14,13 @@ TB_SOURCES := $(sort $(wildcard tb/*.sv tb/models/*.sv))
 ECO_CUTS_1 := u_hazard.stall_head u_hazard.fill_blocked
 ECO_CUTS_2 := u_ring.read_value
 
+# Signal bits patched only by holding a term of their old cone at a constant. On the base of a16b06b synthesis
+# merged the scrub-location compare of each fill_blocked bit into some of its readers (the fill request and, through
+# it, the stall term), so that moving the loads of the nets that compute fill_blocked whole left 521 registers
+# reading its old function; holding the compare at 0 reaches every reader.
+ECO_HELD_1 := u_hazard.fill_blocked[0] u_hazard.fill_blocked[1]
+ECO_HELD_2 :=
+
 # the layout each stage starts from, and the references before and after it
 ECO_START_1 := $(FLOW_DIR)
 ECO_START_2 := $(ECO_STAGE_DIR_1)/flow
@@ -33,6 +40,8 @@ ECO_PREFIX_2 := eco2
 # behind such a build gave no answer in 60 s for most tracker state points of stage 1, and the 23 points built
 # within 5 s put chains of up to twelve AND gates behind mem_req_ready: stage 1 ended at -107.8 ps of setup.
 ECO_PATCH_OPTIONS := --union-proof --reference-seconds 0
+ECO_STAGE_OPTIONS_1 = $(ECO_PATCH_OPTIONS) $(foreach term,$(ECO_HELD_1),--held-term '$(term)')
+ECO_STAGE_OPTIONS_2 = $(ECO_PATCH_OPTIONS) $(foreach term,$(ECO_HELD_2),--held-term '$(term)')
 
 # $(call eco_stage,N): sources, points, logic patch, layout and equivalence of stage N
 define eco_stage
@@ -65,11 +74,11 @@ $(ECO_STAGE_DIR_$(1))/points.tsv: $(ECO_OLD_REF_$(1)) $(ECO_STAGE_DIR_$(1))/new_
 # the patch script's options, rewritten only when they change
 $(ECO_STAGE_DIR_$(1))/options.txt: FORCE
 	@mkdir -p $(ECO_STAGE_DIR_$(1))
-	@printf '%s\n' $(ECO_PATCH_OPTIONS) > $$@.new.$$$$$$$$; if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv -f $$@.new.$$$$$$$$ $$@; fi
+	@printf '%s\n' $(ECO_STAGE_OPTIONS_$(1)) > $$@.new.$$$$$$$$; if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv -f $$@.new.$$$$$$$$ $$@; fi
 
 $(ECO_STAGE_DIR_$(1))/patch.tcl: $(ECO_STAGE_DIR_$(1))/points.tsv $(ECO_START_$(1))/final.odb scripts/eco_patch.py \
   scripts/eco_reference.py $(ECO_STAGE_DIR_$(1))/options.txt
-	python3 scripts/eco_patch.py $(ECO_PATCH_OPTIONS) --base $(ECO_START_$(1))/final.v $(ECO_START_REGISTERS_$(1)) \
+	python3 scripts/eco_patch.py $(ECO_STAGE_OPTIONS_$(1)) --base $(ECO_START_$(1))/final.v $(ECO_START_REGISTERS_$(1)) \
 	  --new $(ECO_STAGE_DIR_$(1))/synth/$(TOP).v --new-registers $(ECO_STAGE_DIR_$(1))/synth/synth_registers.tsv \
 	  --points $$< --old-ref $(ECO_OLD_REF_$(1)) --new-ref $(ECO_STAGE_DIR_$(1))/new_ref.json \
 	  $$(ECO_CELL_LIBS) --prefix $(ECO_PREFIX_$(1)) --tcl $$@ --report $(ECO_STAGE_DIR_$(1))/patch.txt > $(ECO_STAGE_DIR_$(1))/patch.log 2>&1 \

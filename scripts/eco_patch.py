@@ -498,6 +498,9 @@ def main():
                              "function, before the point is built from base nets and gates of the changed RTL; a "
                              "point without an answer is patched from the changed netlist's cone instead, and 0 "
                              "builds every point from that cone")
+    parser.add_argument("--held-term", action="append", default=[],
+                        help="a changed signal bit that is patched only as a held term, never at base nets of its "
+                             "whole old function (for a signal that synthesis merged into some of its readers)")
     arguments = parser.parse_args()
 
     base_netlist = Netlist(arguments.base)
@@ -928,14 +931,23 @@ def main():
                                  if isinstance(output_bit, int))
             return True
 
-        # named terms of the old signal, by signal name
+        # named terms of the old signal, by signal name, then the outputs of its unnamed cells: synthesis may
+        # have merged every named term into the signal's readers, while a compare or a small AND of the cone
+        # still stands as a net of its own
         groups = defaultdict(set)
+        unnamed = defaultdict(set)
         for bit in cone:
             if bit == start:
                 continue
-            for hidden, name in design.aliases.get(bit, []):
+            aliases = design.aliases.get(bit, [])
+            for hidden, name in aliases:
                 if not hidden:
                     groups[name.partition("[")[0]].add(bit)
+            if aliases and all(hidden for hidden, _ in aliases):
+                unnamed[aliases[0][1].partition("[")[0]].add(bit)
+        order = sorted(groups, key=lambda item: (len(groups[item]), item))
+        order += sorted((item for item in unnamed if item not in groups), key=lambda item: (len(unnamed[item]), item))
+        groups.update({item: bits for item, bits in unnamed.items() if item not in groups})
         # Both references are built into one graph, so that what the change leaves alike is one node on both sides
         # and the proof below is short. The other changed signals whose loads move take their new functions on
         # the old side too.
@@ -960,7 +972,7 @@ def main():
             if old_other_node in new_cone or old_other_node < 2:
                 return None
             substitutes[old_other_node] = (new_other_node, sign)
-        for group in sorted(groups, key=lambda item: (len(groups[item]), item)):
+        for group in order:
             bits = sorted(groups[group])
             if not reaches_only_signal(bits):
                 continue
@@ -1145,7 +1157,15 @@ def main():
         return found
 
 
+    unknown = [label for label in arguments.held_term if label not in signals]
+    if unknown:
+        print(f"FAIL held terms that are no changed signal bit: {' '.join(unknown)}")
+        return 1
     for label in signals:
+        if label in arguments.held_term:
+            print(f"signal {label}: patched as a held term only")
+            unmatched.append((label, 0, False))
+            continue
         sides = {}
         for side in ("old", "new"):
             reference = references[side]
@@ -1191,8 +1211,11 @@ def main():
         fixes.append((label, roots, driver, new_value))
 
     # signals without a pair of nets: a held term, else the registers behind them
+    # the signals named as held terms first, so that the others' proofs take their new functions
+    unmatched.sort(key=lambda item: item[0] not in arguments.held_term)
     for label, root_count, driver_found in unmatched:
-        held = held_term(label, [fix[0] for fix in fixes if fix[0] in signals])
+        held = held_term(label, [fix[0] for fix in fixes if fix[0] in signals]
+                         + [term[0] for term in held_terms if term[0] != label])
         if held is not None:
             fixes.extend(held)
             continue
