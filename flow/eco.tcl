@@ -562,44 +562,57 @@ proc distance {inst_a inst_b} {
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
-# The scan inputs and scan-out ports that a flop's output reaches, directly or through the buffers that
-# repairs put on the chain, and those buffers. A new flop takes over all of them.
+# The scan inputs and scan-out ports that a flop's output reaches, directly or through the buffers and inverter
+# pairs that repairs put on the chain, and those cells. A new flop takes over all of them. A scan input reached
+# through an odd number of inverters would change the chain's polarity, and stops the stage.
 proc scan_sinks {net} {
   set sinks {}
   set buffers {}
-  set frontier [list $net]
+  set frontier [list [list $net 0]]
   while {[llength $frontier]} {
     set next {}
-    foreach current $frontier {
+    foreach entry $frontier {
+      lassign $entry current parity
       foreach iterm [$current getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
+          if {$parity} {
+            error "eco: the scan input of [$inst getName] is reached through an odd number of inverters"
+          }
           lappend sinks $iterm
-        } elseif {[string match BUF* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+        } elseif {[string match BUF* $master] && [$inst isDoNotTouch]} {
           # a port buffer that the base holds stays, and the new flop drives it where it feeds a scan output
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               foreach bterm [[$output getNet] getBTerms] {
                 if {[string match scan_out* [$bterm getName]]} {
+                  if {$parity} {
+                    error "eco: scan output [$bterm getName] is reached through an odd number of inverters"
+                  }
                   lappend sinks $iterm
                 }
               }
             }
           }
-        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
           lappend buffers $inst
+          set inverts [string match INV* $master]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+              lappend next [list [$output getNet] [expr {$parity ^ $inverts}]]
             }
           }
         }
       }
       foreach bterm [$current getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
+          if {$parity} {
+            error "eco: scan output [$bterm getName] is reached through an odd number of inverters"
+          }
           lappend sinks $bterm
         }
       }
