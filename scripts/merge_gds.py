@@ -50,5 +50,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(args.out)
+# no time stamps, so that the same DEF always gives the same bytes and a rebuild keeps the file that sign-off read
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"merge: {args.out} with {len(list(top.called_cells()))} cells under {args.top}")
