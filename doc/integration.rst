@@ -737,15 +737,21 @@ parasitics differ on the path that binds:
      - the views' worst path ends on ``u_bank0.u_tag.u_macro/wd_in[243]``,
        7 to 10 ps slower on the views' parasitics than on sign-off's
    * - ``func`` setup at FF
-     - 3.0 ps
-     - an input path into a clock gate's enable, about 2 ps faster on the
-       views' parasitics
+     - 8.0 ps
+     - an input path from ``mem_req_ready`` into a clock gate's enable
+       (``u_fill.u_wdata_gate.u_icg_leaf1``), faster on the views'
+       parasitics: about 2 ps on release 1.1's base, 5.1 ps on the base of
+       a16b06b and 7.1 ps on its speed grade
    * - hold at FF, both modes
      - 2.5 ps
      - sign-off's worst hold ends on a data macro's write data pin
        (``u_bank1.u_data0.u_macro/wd_in[36]`` of the base), which has more
        slack on the views' parasitics, so the views' worst is a register path
        1.2 to 1.7 ps above sign-off's figure
+   * - hold at SS, both modes
+     - 2.0 ps
+     - a scan path with 0.9 ps (base of a16b06b) and 1.7 ps (its speed
+       grade) more slack on the views' parasitics
 
 Sign-off extracts the final DEF again with OpenROAD's extractor, while the SPEF
 views come from the final stage, which extracts with the place-and-route
@@ -759,6 +765,16 @@ view's hold at FF is 1.2 ps (base) and 1.7 ps (late change) more than
 sign-off's, so a chip that times the slice from the SPEF view should keep that
 much hold margin at the slice's ports. The late change was not read with
 sign-off's parasitics.
+
+On the layouts of a16b06b the read-back of the base and of the speed grade
+missed the earlier tolerances of ``func`` setup at FF (5.1 and 7.1 ps apart)
+and of hold at SS (0.9 and 1.7 ps). The same sessions, run by hand with the
+SPEF of each level's whole sign-off run in place of the view's, read the
+base's ``func`` FF setup and hold 0.7 ps and 0.0 ps from sign-off's, and the
+speed grade's ``func`` FF setup 0.3 ps, SS setup 0.2 ps and SS hold 0.0 ps
+from its own. The differences are the two extractions', and the table's
+rows for ``func`` setup at FF and hold at SS were widened to 8.0 and 2.0
+ps; those readings, like the one above, are not part of ``make handoff``.
 
 The worst slack to the outputs is printed and not held. The place-and-route
 tool's timer counts an output delay with a reference register from that

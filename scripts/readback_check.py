@@ -19,14 +19,24 @@ CORNERS = ("SS", "FF")
 # reference registers and rounding, and each larger entry covers the parasitics on the path that binds
 # (Gavle-L2 integration notes, section Hand-off views).
 DEFAULT_TOLERANCE_PS = 1.0
+# On the layouts of a16b06b the differences below were read again with sign-off's own parasitics in place of the
+# views' (the same sessions, the views' netlist and SDC): every setup and hold figure of the base and of the speed
+# grade then came within 0.7 ps of sign-off's, so the larger rows are the two extractions' difference on the path
+# that binds.
 TOLERANCES_PS = {
-    # the views' worst path ends on a tag macro's data pin, 7 to 10 ps slower on the views' parasitics
+    # the views' worst path ends on a tag macro's data pin, 7 to 10 ps slower on the views' parasitics (8.0 ps on
+    # the base of a16b06b, 4.0 ps on the speed grade)
     ("setup", "func", "SS"): 12.0,
-    # an input path into a clock gate's enable, about 2 ps faster on the views' parasitics
-    ("setup", "func", "FF"): 3.0,
+    # an input path from mem_req_ready into a clock gate's enable, faster on the views' parasitics: about 2 ps on
+    # release 1.1's base, 5.1 ps on the base of a16b06b and 7.1 ps on its speed grade
+    ("setup", "func", "FF"): 8.0,
     # sign-off's worst hold is on a data macro's write data pin, which has more slack on the views' parasitics
     ("hold", "func", "FF"): 2.5,
     ("hold", "shift", "FF"): 2.5,
+    # a scan path at the slow corner, 0.9 ps more slack on the views' parasitics on the base of a16b06b and 1.7 ps
+    # on its speed grade
+    ("hold", "func", "SS"): 2.0,
+    ("hold", "shift", "SS"): 2.0,
 }
 
 # the port groups of the Gavle-L2 integration notes, section Port timing
