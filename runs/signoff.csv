@@ -40,16 +40,16 @@ gavle_l2-eco,bench_mem_victim_beats_per_kcycle,999
 gavle_l2-eco,bench_read_hit_latency_cycles,7
 gavle_l2-eco,bench_xbar_read_beats_per_kcycle,1000
 gavle_l2-eco,bench_xbar_write_beats_per_kcycle,1000
-gavle_l2-eco,cell_area_um2,20914.2
+gavle_l2-eco,cell_area_um2,20835.3
 gavle_l2-eco,core_area_um2,74878.4
 gavle_l2-eco,die_area_um2,76098
 gavle_l2-eco,excepted_endpoints,568
 gavle_l2-eco,exceptions,16
-gavle_l2-eco,hold_slack_ns,0.019757
+gavle_l2-eco,hold_slack_ns,0.021519
 gavle_l2-eco,max_delays_ns,1.5
 gavle_l2-eco,period_ns,1
-gavle_l2-eco,power_mw,158.372
-gavle_l2-eco,setup_slack_ns,0.047152
-gavle_l2-eco,synth_cells,99336
+gavle_l2-eco,power_mw,157.635
+gavle_l2-eco,setup_slack_ns,0.046398
+gavle_l2-eco,synth_cells,99161
 gavle_l2-eco,timed_endpoints,115248
-gavle_l2-eco,wire_length_um,1.69686e+06
+gavle_l2-eco,wire_length_um,1.70095e+06
