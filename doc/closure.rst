@@ -5,8 +5,8 @@ Gavle-L2 closure note
 This note gives the routing congestion and the threshold-voltage mix of the
 routed layouts of ``gavle_l2`` and its speed grade ``gavle_l2-1100``, both
 built from the RTL, constraints and layout scripts of a16b06b, which are
-unchanged at f95dab6, and says why the late-change revision
-``gavle_l2-eco`` has no closed layout on that base.
+unchanged at f95dab6, and how the late-change revision ``gavle_l2-eco``
+was built on that base by the ECO scripts.
 Every congestion and threshold figure comes from the closure target of its
 level, which runs ``flow/closure_report.tcl`` on the final database and
 ``scripts/closure_figures.py`` on its reports.
@@ -343,11 +343,10 @@ derate) rests on typical-only timing, so these 27 paths are estimates.
 Late-change revision
 ====================
 
-The revision is not closed on this base. ``make eco`` builds the two late
-changes as ECO stages on the base's routed database, and on the base of
-a16b06b none of three builds gave a revision that passes its own checks
-(record *A fill before its command is sent, and the derate of the macros'
-checks*, section Late-change revision):
+``make eco`` builds the two late changes as ECO stages on the base's routed
+database. On the base of a16b06b the first three builds failed and the
+ECO scripts were mended twice (record *A fill before its command is sent,
+and the derate of the macros' checks*, section Late-change revision):
 
 .. list-table:: ECO builds of the revision on the base of a16b06b (each stage's ``reports/eco_changes.rpt`` and ``patch.txt``)
    :header-rows: 1
@@ -365,21 +364,37 @@ checks*, section Late-change revision):
      - 1,015 cells and 376 gates of the changed RTL for 23 points
      - -107.80 ps, -107.55 ps
      - chains of up to twelve AND gates behind ``mem_req_ready``
-   * - 3 (``--reference-seconds 0``)
+   * - 3 (``--reference-seconds 0``, aae22d1)
      - 1,151 cells
      - -95.67 ps, -95.69 ps
      - each stage not equal to its RTL's netlist, a scan chain broken
        (own checks)
+   * - 5 (``fill_blocked`` as a held term, af76280)
+     - 51 cells
+     - +38.22 ps, +38.27 ps
+     - a new flip-flop drove no scan input (own check of the ECO targets)
+   * - 6 (scan inputs found through inverter pairs, 9c6090c)
+     - 51 cells
+     - +38.22 ps, +38.37 ps
+     - own checks passed, SIGNOFF PASS
 
-Build 3 is the one in ``build/eco``. Its stage 1 added 2,059 cells, moved
-9 base cells and resized 89; its worst paths run from ``u_fill.buffer_state``
-and the crossbar inputs through the patched stall term into the enables of
-``u_port``'s head and skid registers and of the write entries' clock gates.
-The patch script found the old stall term on six base nets, moved their 17
-loads to the patched term, and reported 521 registers that the change does
-not touch but whose netlists differ in simulation (0 on release 1.2's
-base), which it patched from the changed netlist. The equivalence tool
-finds a difference at ``u_bank1.u_lookup.s2_id[0]``.
+(Build 4, by hand with the stall term patched at its readers' inputs, left
+1,296 route violations and stopped at extraction.) In builds 1 to 3 the
+patch script moved the loads of the nets that compute ``fill_blocked``
+whole, but synthesis had merged that term into some of its readers (the
+fill request and, through the bank arbitration, the S1 stall), which kept
+its old function: 521 registers that the change does not touch then
+differed from the changed netlist, and the script rebuilt each from the
+changed netlist's cone. Their patches hung on the stall term and the
+crossbar port's enables, which is where builds 2 and 3 lost their setup.
+Build 6 holds the scrub-location compare inside ``fill_blocked`` at 0
+instead, so that every reader of the compare computes its new function;
+stage 1 then needs 51 patch cells and changes 6 register inputs, stage 2
+adds 13 flip-flops, and the revision moves no base instance. Its worst
+setup in the flow, +38.37 ps, is the base's flow figure (+38.31 ps); in
+sign-off it is +46.398 ps (``u_fill.victim_owner[4]`` to
+``u_fill.mem_req_wdata[224]``) and its worst hold +21.519 ps, the base's
+path, so both goals of ``signoff/gavle_l2-eco.toml`` hold.
 
 Timing of the base and the speed grade by mode and corner
 =========================================================
@@ -391,8 +406,11 @@ run's report, in ps). The base's figures come from its whole run
 (``signoff/gavle_l2.toml``) and the speed grade's from ``make
 signoff-1100-run``, both with the RTL, bench and constraints of 5a87bb6.
 Each report lists the final DEF of its layout in this note among its inputs
-and gives the verdict PASS. The revision has no sign-off figures (section
-Late-change revision). The speed grade's setup is at 909 ps.
+and gives the verdict PASS. The speed grade's setup is at 909 ps. The
+revision's whole run (``signoff/gavle_l2-eco.toml``, the ECO build of
+9c6090c) gave, in ps: setup +46.398, +158.155 and +221.404 in ``func`` at
+SS, TT and FF, +446.765, +462.621 and +471.123 in ``shift``; hold +52.296,
++34.608 and +21.519 at SS, TT and FF in both modes.
 
 .. list-table:: Worst slack by mode and corner, sign-off runs of the layouts of this note
    :header-rows: 1

@@ -589,9 +589,9 @@ Faults found after release 1.2
 Two faults of the released base, revision and speed grade were found at
 their ports and in their constraints. Both are mended in the RTL and the
 constraints that all three levels share, and the base and the speed grade
-were laid out again from them; the late-change revision could not be built
-again on the new base (record *A fill before its command is sent, and the
-derate of the macros' checks*).
+were laid out again from them, and the late-change revision was built again
+on the new base by the ECO scripts, mended for it (record *A fill before
+its command is sent, and the derate of the macros' checks*).
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +632,6 @@ derate of the macros' checks*).
      - Every mode of the base, the revision and the speed grade derates
        the macros' check arcs by 1.10 early and late; the layouts were
        repaired against the derated checks.
-     - the whole sign-off runs of the base and the speed grade on their
-       new layouts (both SIGNOFF PASS, record above). The revision is not
-       built on the new base, so F2 is not covered for it.
+     - the whole sign-off runs of the base, the revision and the speed
+       grade on their new layouts (each SIGNOFF PASS, record above).
 

@@ -15,9 +15,9 @@ These notes describe the hand-off views of releases 1.1 and 1.2 (and of
 the speed grade's layout of 5128e41), which have a fault at the memory port
 and lack the 10% derate of the macros' setup and hold checks (*Gavle-L2
 design review*, rows F1 and F2). The base and the speed grade laid out again
-from commit a16b06b are signed off, but their views have not been handed
-off, and the late-change revision is not built on that base (*Gavle-L2*,
-section Open).
+from commit a16b06b, and the late-change revision built on that base by the
+ECO scripts of 9c6090c, are signed off, but their views have not been
+handed off as a release (*Gavle-L2*, section Open).
 
 Figures name the run that made them. Both revisions of release 1.1 are
 the layouts that the release 1.1 run built: ``make signoff

@@ -173,119 +173,153 @@ Late-change revision
 ====================
 
 The revision's two late changes are ECO stages on the base's routed
-database (``make eco``). On the base of a16b06b the ECO scripts did not
-build a revision that passes its own checks, in three builds and a fourth
-by hand:
+database (``make eco``). On the base of a16b06b the first four builds
+failed; the fifth found the cause, and the sixth built a revision that
+passes its own checks and signs off.
 
 1. ``--union-proof``, as for release 1.2 (06:27 to 07:59 UTC): stopped in
    the patch script of stage 1 after 92 minutes. Its proofs that a changed
    point's net computes the changed RTL's function ran into their 60 s
    limit one after another on the tracker state points (``u_hazard.state``,
    36 of the 237 changed points); one such miter, 6,716 variables and
-   52,492 clauses, had no answer after 5 minutes when run alone. At one
-   point a minute the stage would have needed hours.
+   52,492 clauses, had no answer after 5 minutes when run alone.
 2. ``--reference-seconds 5`` (fd552b7), 08:00 to 08:53: stage 1's patch had
    1,015 cells and 376 gates of the changed RTL for 23 points; those gates
    are the RTL's own AND and XOR graph, and put chains of up to twelve AND
-   gates between ``mem_req_ready`` and ``u_hazard.state``. The first route
-   was at -444.7 ps of setup and the repairs ended stage 1 at -107.80 ps
-   (start +38.25 ps), stage 2 at -107.55 ps.
-3. ``--reference-seconds 0`` (every changed point patched from the changed
-   netlist's cone), 08:58 to 09:09: stage 1's patch had 1,151 cells, and
-   1,048 of its nets had no base net of equal values. Stage 1 added 2,059
-   cells, moved 9 base cells, resized 89 and ended at -95.67 ps; stage 2
-   added 179 cells (13 flip-flops) and ended at -95.69 ps. The worst paths
-   run from ``u_fill.buffer_state`` and the crossbar inputs through the
-   patched stall term and a new buffer tree into the enables of
-   ``u_port``'s head and skid registers and the write entries' clock gates.
-   ``make eco-checks`` failed: the equivalence tool finds each stage not
-   equal to its RTL's netlist (a difference at
-   ``u_bank1.u_lookup.s2_id[0]``), one new flip-flop of stage 2 does not
-   feed the scan input it should, and the shift through chain 0 fails.
+   gates between ``mem_req_ready`` and ``u_hazard.state``. The repairs
+   ended stage 1 at -107.80 ps (start +38.25 ps), stage 2 at -107.55 ps.
+3. ``--reference-seconds 0`` (aae22d1, every changed point patched from
+   the changed netlist's cone), 08:58 to 09:09: stage 1's patch had 1,151
+   cells; stage 1 added 2,059 cells, moved 9 base cells, resized 89 and
+   ended at -95.67 ps, stage 2 at -95.69 ps. ``make eco-checks`` failed:
+   neither stage equal to its RTL's netlist (a difference at
+   ``u_bank1.u_lookup.s2_id[0]``), one new flip-flop of stage 2 not feeding
+   the scan input it should, and the shift through chain 0 failing.
+4. By hand in its own folder (``ECO_CUTS_1=u_hazard.fill_blocked``), 09:32
+   to 09:45: the stall term patched at every reader's inputs, 2,376 patch
+   cells; the router left 1,296 violations and the layout stage stopped at
+   extraction on 391 layout faults (RCX-0577).
 
-Cause, as far as it was followed: the stall term of S1 changes in stage 1
-(a demand write no longer waits on a scrub tracker). On release 1.2's base
-the patch script found the old term's base nets and patched 39 cells. On
-the base of a16b06b, synthesized anew, it found the old term on six base
-nets and moved their 17 loads, and reported 521 registers that the change
-does not touch but that differ in simulation between the base netlist and
-the netlist of the changed RTL (0 on release 1.2's base): the head, skid
-and address registers of ``u_port``, tags of ``u_bank1.u_lookup`` and
-tracker states. The script patches such registers from the changed
-netlist's cones, which is where most of the patch and of the lost setup
-come from. Its own comment names the expected cause of such points: where
-the RTL leaves a value open (an index past the end of an array), the two
-syntheses may choose differently. That this is the cause here, and that
-the difference at ``u_bank1.u_lookup.s2_id[0]``, which simulation did not
-show, is another such point, was not confirmed.
+Cause. Builds 1 to 3 patched 521 registers that the change does not touch
+but whose netlists differed in simulation (0 on release 1.2's base). The
+guess of the earlier record, that the two syntheses chose differently
+where the RTL leaves a value open, is wrong: a copy of the patch script
+(outside the repository) compared both netlists with the changed RTL's
+elaborated reference on the same samples, and all 520 register points
+differed where the reference's value is defined, and in each of them the
+patched base was wrong and the changed netlist right. On one such sample
+the old stall term was 1, both scrub line matches 0 and ``fill_blocked[1]``
+1, and the new stall term 0: the stall term changes through
+``fill_blocked`` as well, which reaches it through the fill request and
+the bank arbitration. The patch script moved the loads of the four base
+nets that compute ``fill_blocked`` whole, but synthesis had merged the
+term into some of its readers, which kept its old function.
 
-A fourth build, by hand and in its own folder, took the stall term off the
-signals that stage 1 patches at their base nets (``make ECO_DIR=build/eco-nocut
-ECO_CUTS_1=u_hazard.fill_blocked eco-stage1 eco-equiv1``, with the options of
-build 3, 09:32 to 09:45), so that every register that reads the term is
-patched at its own inputs. Its patch had 2,376 cells (385 nets without a
-base net of equal values, 1,430 changed inputs); its first routing round
-left 1,296 violations in the detailed router, and the layout stage stopped
-at the extraction after it: 391 faults of the layout,
-nets touching metal of other nets (RCX-0577). Its equivalence was not
-reached. The make files keep the stall term among the cut signals.
+Mend (af76280). The patch script takes ``--held-term`` for signal bits that
+are patched only by holding a term of their old cone at a constant, and its
+search for such a term now tries the outputs of the cone's unnamed cells
+after its named signals. Stage 1 names both ``fill_blocked`` bits
+(``ECO_HELD_1`` in ``flow/eco.mk``); the script holds, for each bank, the
+RTL's compare of the scrub location with the fill location (``_36626_``
+and ``_36647_`` of the reference) at 0, after a proof that
+``fill_blocked`` is then its new function (0), and every reader of the
+compare computes its new function. The stall term keeps the held term of
+the earlier builds (``scrub_line_match`` at 0).
 
-Not tried: defining the open values in the RTL, which would lay out the
-base and the speed grade again, or a revision built as a third ECO stage on
-release 1.2's routed revision.
+5. af76280, 12:30 to 12:40 UTC: stage 1's patch had 51 cells, 6 changed
+   inputs (the scrub state and tag-valid registers) and 0 untouched
+   registers that differ; stage 1 ended at +38.22 ps setup and +22.03 ps
+   hold in the flow (start +38.25 and +21.99 ps), stage 2 (83 patch
+   cells, 13 new flip-flops) at +38.27 ps. ``make eco-targets`` failed:
+   the new flip-flop ``u_ring.flag_toggle_applied``, inserted behind
+   ``u_scrub.timer[17]``, drove no scan input, since the repairs of the
+   base had put an inverter pair between ``timer[17]`` and the scan input
+   of ``u_scrub.corr_tag_count[4]`` and the ECO layout script followed
+   only buffers. This is the fault of build 3's scan chain as well.
+6. 9c6090c (the script follows buffers and inverters with their parity,
+   and stops on a scan input reached through an odd number), 12:47 to
+   12:54 UTC: stage 1 at +38.22 ps and +22.03 ps, stage 2 at +38.37 ps
+   and +22.03 ps in the flow. ``make eco-targets``: 0 base instances
+   moved (limit 500), 10 resized, 39 removed, 315 added, 13 new
+   flip-flops each on a leaf of its clock's tree and in its chain.
 
-The revision's whole sign-off run (``signoff run signoff/gavle_l2-eco.toml
--j 8 --record``, from 09:10) was stopped at 09:19 once the own checks had
-failed; its function checks on the revision's RTL had passed (``bench`` 16
-of 16, with the stray fill cases, ``coverage``, ``design``) and
-``frozen`` 9 of 9. It wrote no figures. The revision's goals in
-``signoff/gavle_l2-eco.toml`` are now the new base's setup and hold.
+The own checks of build 6 (``make -k eco-checks``, 12:55 to 12:56) passed:
+each stage proved equal to its RTL's netlist by the equivalence tool, and
+both faulty copies found not equal; no control output unknown after reset;
+the shift through all 16 chains (lengths 240 to 1,797) with its bad case
+failing; ``clk`` insertion 336.5 to 388.4 ps and skew 51.9 ps at SS, 195.5
+to 227.3 ps and 31.9 ps at FF, the base's; 132,437 cells as placed (RVT
+95,783, LVT 22,369, SLVT 14,285), SLVT 10.8%.
 
-The revision of release 1.2 (commit f53d422), built by the same ECO
-scripts on that release's base, passed every check then; it has both
-faults.
+Its whole sign-off run (``signoff run signoff/gavle_l2-eco.toml -j 8
+--record``, 12:55 to 13:31 UTC, the GDS written by the merge of c0e8191,
+which writes no time stamps) ended SIGNOFF PASS with 29 checks passed and
+both goals met (below).
+
+The GDS merge now writes no time stamps (c0e8191), so that a rebuild of the
+same DEF gives the same file: two merges of the revision's DEF gave the
+same SHA-256 (``19a47bbd``).
 
 Sign-off runs
 =============
 
-Each whole run had the machine to itself but for the revision's layout
-build beside it; the check lines of each are in ``runs/fill-derate.txt``.
+The base's and the grade's runs each had the machine to itself but for the
+revision's layout build beside them; the revision's ran beside its own
+checks. The check lines of each are in ``runs/fill-derate.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - base
+     - revision
      - speed grade
    * - command
      - ``signoff run signoff/gavle_l2.toml -j 8 --record``
+     - ``signoff run signoff/gavle_l2-eco.toml -j 8 --record`` (``--out build/signoff/gavle_l2-eco``)
      - ``make signoff-1100-run SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
    * - time (UTC)
      - 07:12 to 07:50
+     - 12:55 to 13:31
      - 08:00 to 08:34
    * - verdict
      - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed (``frozen`` 9 of 9, ``goals`` 9 of 9)
      - SIGNOFF PASS, 29 passed (``frozen`` 7 of 7)
    * - worst setup (func SS)
      - +46.185 ps, ``mem_fill_valid`` to ``u_fill.beat_data[207]``
+     - +46.398 ps (goal at least +46.185), ``u_fill.victim_owner[4]`` to
+       ``u_fill.mem_req_wdata[224]``
      - +19.646 ps at 909 ps, ``u_fill.victim_owner[0]`` to the enable of
        ``u_fill.u_wdata_gate``
    * - worst hold (func and shift FF)
      - +21.519 ps, a scan path in ``u_fill.g_miss[7]``
+     - +21.519 ps (goal at least +21.519), the same path
      - +20.717 ps, a scan path in ``u_port.head_data_lower``
    * - static IR drop, VDD and VSS
+     - 1.80%, 2.04%
      - 1.80%, 2.04%
      - 2.25%, 2.25%
    * - power on the workload run
      - 157.6 mW
+     - 157.6 mW
      - 175.5 mW
+   * - synthesized cells (sign-off's count)
+     - 98,913
+     - 99,161
+     - 98,913
    * - coverage, lines and branches
      - 99.8%, 99.5%
+     - 99.8%, 99.3%
      - 99.8%, 99.5%
    * - mutants, all and control
      - 26 of 30, 19 of 20
+     - 27 of 30 (one proved equivalent), 19 of 20
      - 26 of 30, 19 of 20
 
 The mutant survivors of the base and of the grade are those of release
 1.2: 13, 20, 23 and 29 of all modules and 95 of control logic, with 17 set
-aside (*Gavle-L2*, section Open).
+aside (*Gavle-L2*, section Open). The revision's draw, on its own RTL,
+left 20, 23 and 29 and 96 of control logic, with 17 set aside and 22
+(``sweep_done`` of bank 1 stuck at 1) proved equivalent by the sign-off
+command.

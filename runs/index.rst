@@ -286,4 +286,15 @@ the figure.
      - 133,365 (build 3)
      - -
      - 76,098
+   * - late-change revision on that base, ECO build 6 with the held
+       fill_blocked term and scan inputs found through inverter pairs,
+       whole sign-off run with --record (fill-derate)
+     - 9c6090c (ECO scripts), c0e8191 (GDS merge)
+     - sign-off, SIGNOFF PASS (--record)
+     - +46.4 (flow +38.4)
+     - +21.5 (flow +22.0)
+     - sign-off, whole run
+     - 132,437
+     - 20,835
+     - 76,098
 
