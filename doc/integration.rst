@@ -749,9 +749,10 @@ parasitics differ on the path that binds:
        slack on the views' parasitics, so the views' worst is a register path
        1.2 to 1.7 ps above sign-off's figure
    * - hold at SS, both modes
-     - 2.0 ps
-     - a scan path with 0.9 ps (base of a16b06b) and 1.7 ps (its speed
-       grade) more slack on the views' parasitics
+     - 2.5 ps
+     - the slow corner's worst hold path, with 0.9 ps (base of a16b06b),
+       1.7 ps (its speed grade) and 2.3 ps (its revision) more slack on the
+       views' parasitics
 
 Sign-off extracts the final DEF again with OpenROAD's extractor, while the SPEF
 views come from the final stage, which extracts with the place-and-route
@@ -774,7 +775,12 @@ base's ``func`` FF setup and hold 0.7 ps and 0.0 ps from sign-off's, and the
 speed grade's ``func`` FF setup 0.3 ps, SS setup 0.2 ps and SS hold 0.0 ps
 from its own. The differences are the two extractions', and the table's
 rows for ``func`` setup at FF and hold at SS were widened to 8.0 and 2.0
-ps; those readings, like the one above, are not part of ``make handoff``.
+ps. The release run of 4cff80b then read the revision's hold at SS 2.257
+ps above its sign-off figure (54.553 against 52.296 ps, in both modes);
+with the revision's sign-off parasitics the same session read 52.272 ps,
+and its ``func`` setup 45.260 ps at SS (sign-off 46.398) and 222.650 ps
+at FF (221.404), so the row for hold at SS is now 2.5 ps, that of hold at
+FF. Those readings, like the one above, are not part of ``make handoff``.
 
 The worst slack to the outputs is printed and not held. The place-and-route
 tool's timer counts an output delay with a reference register from that

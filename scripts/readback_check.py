@@ -21,8 +21,8 @@ CORNERS = ("SS", "FF")
 DEFAULT_TOLERANCE_PS = 1.0
 # On the layouts of a16b06b the differences below were read again with sign-off's own parasitics in place of the
 # views' (the same sessions, the views' netlist and SDC): every setup and hold figure of the base and of the speed
-# grade then came within 0.7 ps of sign-off's, so the larger rows are the two extractions' difference on the path
-# that binds.
+# grade then came within 0.7 ps of sign-off's, and the revision's hold figures within 0.1 ps (its setup at SS and FF
+# within 1.3 ps), so the larger rows are the two extractions' difference on the path that binds.
 TOLERANCES_PS = {
     # the views' worst path ends on a tag macro's data pin, 7 to 10 ps slower on the views' parasitics (8.0 ps on
     # the base of a16b06b, 4.0 ps on the speed grade)
@@ -33,10 +33,11 @@ TOLERANCES_PS = {
     # sign-off's worst hold is on a data macro's write data pin, which has more slack on the views' parasitics
     ("hold", "func", "FF"): 2.5,
     ("hold", "shift", "FF"): 2.5,
-    # a scan path at the slow corner, 0.9 ps more slack on the views' parasitics on the base of a16b06b and 1.7 ps
-    # on its speed grade
-    ("hold", "func", "SS"): 2.0,
-    ("hold", "shift", "SS"): 2.0,
+    # the slow corner's worst hold, 0.9 ps more slack on the views' parasitics on the base of a16b06b, 1.7 ps on its
+    # speed grade and 2.3 ps on its revision (sign-off's path from u_bank1.u_rcw.g_line[0].data_q[48] into a victim
+    # buffer entry)
+    ("hold", "func", "SS"): 2.5,
+    ("hold", "shift", "SS"): 2.5,
 }
 
 # the port groups of the Gavle-L2 integration notes, section Port timing
