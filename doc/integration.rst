@@ -16,7 +16,9 @@ the speed grade's layout of 5128e41), which have a fault at the memory port
 and lack the 10% derate of the macros' setup and hold checks (*Gavle-L2
 design review*, rows F1 and F2). The base and the speed grade laid out again
 from commit a16b06b, and the late-change revision built on that base by the
-ECO scripts of 9c6090c, are signed off, but their views have not been
+ECO scripts of 9c6090c, are signed off. Their views were collected and read
+back in the release run of 4cff80b (record *Release 1.3 run: the three
+levels from one checkout*), which did not end clean, so they have not been
 handed off as a release (*Gavle-L2*, section Open).
 
 Figures name the run that made them. Both revisions of release 1.1 are

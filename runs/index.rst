@@ -297,4 +297,15 @@ the figure.
      - 132,437
      - 20,835
      - 76,098
+   * - release run of the three levels from one checkout, make signoff
+       SIGNOFF_FLAGS=--release (signoff-release-1.3); hand-off read-back
+       failed on one tolerance
+     - 4cff80b
+     - sign-off, SIGNOFF PASS for each level (--release)
+     - +46.2, +46.4, +19.6 at 909 ps
+     - +21.5, +21.5, +20.7
+     - sign-off, whole runs
+     - 132,161, 132,437, 140,510
+     - 20,810, 20,835, 21,505
+     - 76,098
 
