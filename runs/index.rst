@@ -308,4 +308,14 @@ the figure.
      - 132,161, 132,437, 140,510
      - 20,810, 20,835, 21,505
      - 76,098
+   * - second release run, clean (signoff-release-1.3): release 1.3
+     - 90c087c
+     - sign-off, SIGNOFF PASS for each level (--release); own checks and
+       hand-off read-back passed
+     - +46.2, +46.4, +19.6 at 909 ps
+     - +21.5, +21.5, +20.7
+     - sign-off, whole runs
+     - 132,161, 132,437, 140,510
+     - 20,810, 20,835, 21,505
+     - 76,098
 

@@ -71,10 +71,16 @@ clone moved to that commit, which changes only that check and documents
 among the run's inputs), printed ``read-back: every figure within its
 tolerance and every port group within its budget``.
 
-No whole ``make signoff SIGNOFF_FLAGS=--release`` has run at 236ec41 or
-later, so release 1.3 is not declared: the release bars of the sign-off
-command were met for all three levels at 4cff80b, and the hand-off
-read-back passed only after its tolerance was changed.
+The second run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10
+SIGNOFF_BESIDE_JOBS=8`` in a clean clone of commit 90c087c (236ec41's
+tolerance and the records above), 15:40 to 17:30 UTC, wall 1 h 49 min, with
+nothing else on the machine, ended clean: ``base 0, revision own checks 0,
+revision sign-off 0, speed grade own checks 0, speed grade sign-off 0,
+hand-off read-back 0`` (its lines in ``runs/signoff-release-1.3.txt``).
+Release 1.3 is commit 90c087c.
 
 Time
 ====
