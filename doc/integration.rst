@@ -17,9 +17,9 @@ and lack the 10% derate of the macros' setup and hold checks (*Gavle-L2
 design review*, rows F1 and F2). The base and the speed grade laid out again
 from commit a16b06b, and the late-change revision built on that base by the
 ECO scripts of 9c6090c, are signed off. Their views were collected and read
-back in the release run of 4cff80b (record *Release 1.3 run: the three
-levels from one checkout*), which did not end clean, so they have not been
-handed off as a release (*Gavle-L2*, section Open).
+back in the release run of 4cff80b, which missed one read-back tolerance,
+and again in the clean release run of 90c087c, release 1.3 (record *Release
+1.3 run: the three levels from one checkout*).
 
 Figures name the run that made them. Both revisions of release 1.1 are
 the layouts that the release 1.1 run built: ``make signoff
